@@ -133,9 +133,10 @@ frame only, and TLAST on the last beat of every chroma line.
 
 The two streams are independent AXI4-Stream masters. With both sinks ready,
 the chroma beat of quad ``(r, 2j)`` is offered in the same cycle as the luma
-beat ``j`` of line ``r``. When one sink holds TREADY low, the other stream
-carries on until the block's output buffer of that stream is empty, and the
-pipeline and ``s_raw_tready`` then stall. No beat is lost or reordered.
+beat ``j`` of line ``r``. When one sink holds TREADY low, the output buffer
+of that stream fills, and the pipeline and ``s_raw_tready`` then stall. The
+other stream carries on until its own buffer is empty. No beat is lost or
+reordered.
 
 3.1 Throughput and latency
 --------------------------
@@ -166,7 +167,8 @@ from the flush and have no latency bound.
 
 Every register has a shadow copy, written by configuration beats, and an
 active copy that the pipeline uses. The active copies load from the shadows
-when a start-of-frame beat is accepted. A reset sets both copies to the reset
+once the previous frame has drained and before the start-of-frame beat is
+accepted (section 2.3). A reset sets both copies to the reset
 values. A write to an address not listed is ignored. When a packet writes one
 register twice, the later write wins. A write whose value is out of range is
 ignored and leaves the shadow unchanged.
