@@ -21,8 +21,22 @@
     "files": ["tb/ossipee_model.sv", "tb/ossipee_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "seconds": 1,
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=one_stream",
+      "+test=phases +seed=1",
+      "+test=sizes",
+      "+test=backpressure +seed=2",
+      "+test=config",
+      "+test=line_rules",
+      "+test=frames",
+      "+test=reset +seed=3",
+      "+test=reset +seed=4",
+      "+test=random +seed=5"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/ossipee_model.sv",

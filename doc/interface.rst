@@ -82,12 +82,16 @@ Every line that the pipeline takes has exactly ``W/2`` pixel beats:
 
 - A line that ends with TLAST after fewer than ``W/2`` beats is padded. The
   block inserts the missing beats itself, each a copy of the last pixel beat
-  received, and holds ``s_raw_tready`` low while it does so.
+  received, and holds ``s_raw_tready`` low while it does so, for at most the
+  number of missing beats plus two cycles.
 - Pixel beats after the ``W/2``-th beat of a line are accepted and dropped up
   to and including the next beat with TLAST. The line ends at its
   ``W/2``-th beat.
 - A start-of-frame beat that arrives inside a line ends that line first, as if
-  the beat before it had carried TLAST (and so pads it).
+  the beat before it had carried TLAST, and the line is padded when it is
+  line 2 or later of its frame. A frame that a start of frame ends before it
+  reaches three lines produces no output (section 2.3), so its partial line
+  is dropped without padding.
 
 Lines ``H`` and beyond of a frame are accepted and dropped. Pixel beats are
 also accepted and dropped when no frame is open, which is the case after reset
@@ -100,18 +104,26 @@ A frame ends in one of two ways:
 
 - at the end of line ``H-1``. The block then produces output lines ``H-2``
   and ``H-1`` from the line buffer alone, one beat per cycle, with
-  ``s_raw_tready`` low (the flush). After the flush the input is accepted
-  again, and later pixel beats are dropped until the next start of frame.
-- at a start-of-frame beat that arrives after ``n`` lines, with ``n`` below
-  ``H``. The frame is then a short frame of ``n`` lines. With ``n`` of 3 or
-  more it is flushed like a full frame, producing lines ``n-2`` and ``n-1``.
+  ``s_raw_tready`` low (the flush). After the flush and the drain the input
+  is accepted again, and later pixel beats are dropped until the next start
+  of frame.
+- at a start-of-frame beat that arrives (is offered with TVALID high) after
+  ``n`` lines, with ``n`` below ``H``. The frame is then a short frame of
+  ``n`` lines. With ``n`` of 3 or more it is flushed like a full frame,
+  producing lines ``n-2`` and ``n-1``.
   With ``n`` of 1 or 2 it produces no output at all, and nothing of it has
   left the block.
 
-A start-of-frame beat is held (``s_raw_tready`` low) until the flush of the
-previous frame is done and every output beat of it has been transferred (the
-drain). The active registers then load from the shadow registers, and the
-beat is accepted in a later cycle. No beat is lost in any of these cases.
+The drain is the time until every output beat of a frame has been
+transferred. A start-of-frame beat that is offered while ``s_raw_tready`` is
+high is transferred, because ``s_raw_tready`` is a register and the block
+cannot tell the beat's kind before it takes it. The block then holds the beat
+inside, with ``s_raw_tready`` low, through the padding, the flush and the
+drain of the frame that it ends. A start-of-frame beat offered while
+``s_raw_tready`` is low waits at the port until the flush and the drain are
+done. In both cases the active registers then load from the shadow registers,
+and the beat enters the pipeline as the first beat of line 0 of the new
+frame. No beat is lost in any of these cases.
 
 Frames closer together than two line times plus the drain are held off by
 ``s_raw_tready``. With both sinks ready, every video timing with vertical
@@ -142,8 +154,8 @@ reordered.
 --------------------------
 
 With both sinks ready, ``s_raw_tready`` stays high at every edge from the
-accepted start-of-frame beat to the end of line ``H-1``, except while a line
-is padded. Lines may follow each other with no idle cycle, and a luma beat
+start-of-frame beat's entry into the pipeline to the end of line ``H-1``,
+except while a line is padded. Lines may follow each other with no idle cycle, and a luma beat
 then leaves in every cycle, which is two pixels per cycle (230 Mpixel/s at
 115 MHz).
 
@@ -167,14 +179,14 @@ from the flush and have no latency bound.
 
 Every register has a shadow copy, written by configuration beats, and an
 active copy that the pipeline uses. The active copies load from the shadows
-once the previous frame has drained and before the start-of-frame beat is
-accepted (section 2.3). A reset sets both copies to the reset
+once the previous frame has drained and before the start-of-frame beat enters
+the pipeline (section 2.3). A reset sets both copies to the reset
 values. A write to an address not listed is ignored. When a packet writes one
 register twice, the later write wins. A write whose value is out of range is
 ignored and leaves the shadow unchanged.
 
 The register map is given in the table below. TAPS is the number of luma
-filter taps, 9 in this design.
+filter taps, 13 in this design.
 
 ================= =============== ======== ========= =========================================
 Address           Register        Bits     Reset     Range and use

@@ -121,7 +121,7 @@ package ossipee_model_pkg;
     return (set >= 0) && (set < LUMA_SETS) && (tap < TAPS);
   endfunction
 
-  // A write that this returns 0 for leaves the shadow registers unchanged
+  // Out-of-range values and unlisted addresses are ignored
   function automatic bit write_accepted(int address, int value);
     int set;
     int tap;
@@ -820,7 +820,7 @@ package ossipee_model_pkg;
     failures += self_test_check("unknown address matrix", regs.cr_from_r, -128);
     failures += self_test_check("unknown address width", regs.width, 2048);
 
-    // Early TLAST pads, late TLAST drops, lines past the height are dropped
+    // Early TLAST, late TLAST, start of frame inside a line
     model = new();
     model.write(ADDRESS_WIDTH, 16);
     model.write(ADDRESS_HEIGHT, 4);

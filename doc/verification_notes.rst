@@ -1,0 +1,241 @@
+.. ============================================================================
+.. verification_notes.rst    Testbench runs, checks and limits
+.. ============================================================================
+
+===============================
+Ossipee-DMS Verification Notes
+===============================
+
+The top-level testbench ``ossipee_tb`` checks Ossipee-DMS at its ports only,
+against a bit-exact reference model written from the Ossipee-DMS Interface
+document. It instantiates the design once as ``dut`` with its default
+parameters, and takes the clock period from ``+period_ns``.
+
+1 Testbench
+===========
+
+1.1 Structure
+-------------
+
+The testbench has four parts around the design:
+
+- an input driver, which sends a queue of beats on ``s_raw`` under the
+  AXI4-Stream rules, with a chosen number of idle cycles in front of each
+  beat, and random values on the data lines while TVALID is low (except in
+  the idle, one-stream and workload runs, which give the activity for power);
+- two sinks, which drive ``m_luma_tready`` and ``m_chroma_tready`` always
+  high, high on a set share of cycles, or low for bursts of 10 to 300 cycles;
+- a monitor, which samples every port at the rising edge, feeds the accepted
+  input beats to the model and checks every output beat against it;
+- the reference model package ``ossipee_model_pkg`` (section 2).
+
+Stimulus comes from the testbench's own generator, seeded from ``+seed``, and
+the sequence acts at falling edges only. A run therefore sends the same beats
+in every simulator, and in gate-level runs that reseed the simulator's own
+random functions. Every variable of the testbench is initialised, and the
+ports are judged from the edge after the first one that samples
+``core_rst_n`` low.
+
+1.2 Checks
+----------
+
+The checks below are applied in every run. A failed check prints a line
+starting with ``ERROR`` and the edge number, and the run ends with
+``BENCH FAIL``.
+
+======================================= ============================================================
+Check                                   Rule
+======================================= ============================================================
+Output data                             Every luma and chroma beat equals the model's, TDATA, TUSER
+                                        and TLAST, in order
+No loss, no extra beat                  A beat that is not expected, or that comes before its input
+                                        beats were taken, fails. At the end of the run all expected
+                                        beats must have left
+AXI4-Stream on the outputs              TVALID, TDATA, TUSER and TLAST hold while a beat waits
+Known handshake                         TVALID and TREADY are never unknown once reset has acted
+Latency                                 ``b - a`` is at most 14 on every eligible luma beat, as
+                                        section 3.1 of the interface defines it
+Chroma with luma                        With both sinks ready since the start of frame, each chroma
+                                        beat leaves in the same cycle as its luma beat
+Flush rate                              With both sinks ready, lines n-2 and n-1 leave one beat per
+                                        cycle
+Input ready in a frame                  With both sinks ready since the start of frame,
+                                        ``s_raw_tready`` is high at every edge to the end of line
+                                        H-1, except while a line is padded
+Start of frame                          Taken only after every output beat of the previous frame
+Reset levels                            ``s_raw_tready`` and both TVALIDs are low at edges k+1 up to
+                                        the first edge that samples the reset high
+Release                                 ``s_raw_tready`` is high within two cycles of the end of a
+                                        reset, and stays high until a start of frame is offered
+Watchdog                                A beat offered for 20,000 cycles, or a run past its cycle
+                                        limit, fails
+======================================= ============================================================
+
+A luma beat is eligible for the latency check when its line is 0 to n-3, its
+input beats were not padded and both sinks were ready at every edge from its
+reference edge to the edge that first offered it. The monitor counts edges
+from the start of the run.
+
+2 Reference model
+=================
+
+The model takes the input beats in the order the block accepts them. It
+keeps the shadow and active registers, opens a frame at each accepted start
+of frame, pads short lines, drops late beats and lines past the height, and
+closes a frame at the end of line H-1 or when a start of frame is offered.
+Output beats are computed on request from the frame's stored pixels, with the
+borders, direction, luma and chroma rules of section 5 of the interface and
+TAPS = 9. The model also keeps the edge of every input beat, from which it
+gives each luma beat's reference edge.
+
+A start of frame accepted while the previous frame still owes output beats is
+reported once, and the older frame's remaining beats are still checked ahead
+of the new frame's.
+
+Every run starts with a self-check of the model against the values below,
+computed by hand from section 5 of the interface. The reset coefficients are
+used unless a case says otherwise.
+
+=================================================== =========================================
+Case                                                Expected
+=================================================== =========================================
+Flat field of 1000                                  Y 250, Cb 512, Cr 512
+Field of 4095                                       Y 1023 (clamped from 1024)
+Ramp P = 100x, W = 16, pixel (1, 4)                 set 2, Y 100
+Same ramp, pixel (0, 0) and (3, 15)                 set 0, Y 13 and Y 363 (reflected columns)
+RGGB mosaic R 2000, G 1000, B 500                   Y 375 at R, Y 281 at G, Cb 422, Cr 643
+Same mosaic with BAYER = 3                          Cb 651, Cr 438
+Ramp P = 16x, gh 96, gv 0                           set 0 with THRESHOLD 96, set 2 with 95
+Single tap of 1, pixel 128 and 127                  Y 1 and Y 0 (half rounds up)
+Single tap of -1, pixel 129                         Y 0 (floor, then clamp)
+CB_FROM_B 1, CR_FROM_B -1, db -256, -258, -254      Cb 512 and 511, Cr 513 and 512
+WIDTH 2050, 17, 14; HEIGHT 4096, 2, 5               ignored
+BAYER 0xFFFE, CR_FROM_R 0x1280                      2 and -128
+Repeated write, addresses 0x19, 0x08, 0xFF          later write wins, others ignored
+Early TLAST, late TLAST, start of frame in a line   padding copies the last beat, late beats
+                                                    dropped, frame of three lines
+Three-line frame                                    24 luma and 16 chroma beats, flags in order
+Start of frame with output still owed               one fault, older frame served first
+=================================================== =========================================
+
+3 Runs
+======
+
+The runs listed in ``design.json`` are given below, with the cycles that each
+takes, rounded since the count depends on the design's hold-off. R1 to R7
+refer to the findings of the design review. R5 and R7 concern the
+constraints and are covered by sign-off timing and the early check in both
+modes, not by the testbench.
+
+============================== ====== ==================================================== ======================
+Plusargs                       Cycles Content                                              Covers
+============================== ====== ==================================================== ======================
+``+test=workload``             21,000 Two frames of 2048 x 8, random pixels, lines and     Throughput, latency,
+                                      frames back to back, sinks always ready; prints the  R2 at full width
+                                      figures
+``+test=idle``                 4,000  Reset, then 4,000 cycles with no input               No output, input ready
+``+test=one_stream``           30,000 Two frames of 2048 x 4, line blanking of 1,504       R1, blanking
+                                      cycles, two lines of frame blanking; pixels on 27%
+                                      of cycles
+``+test=phases +seed=1``       2,000  Twelve frames: each Bayer phase with random, near-   Function, all three
+                                      reset and extreme coefficients, random thresholds,   sets, both clamps
+                                      widths 16 to 40
+``+test=sizes``                39,000 16 x 4, 2048 x 4 and 16 x 4094                       R6, size limits
+``+test=backpressure +seed=2`` 5,000  Random ready on luma alone, chroma alone and both,   Stalls, no loss
+                                      bursts of stalls, both sinks stopped in the flush
+                                      and while a start of frame is held
+``+test=config``               700    Packets in mid-line and between frames, a register   Registers
+                                      written twice, out-of-range values, unlisted
+                                      addresses, ignored value bits, beats with ``tuser``
+                                      11, a packet left open before a start of frame
+``+test=line_rules``           1,700  Beats before any frame, widths 18, 22 and 30 with 0, Line rules
+                                      1 and 2 idle cycles between lines, early and late
+                                      TLAST, a line without TLAST, lines past the height,
+                                      start of frame inside a line and with TLAST
+``+test=frames``               4,700  Gaps of 0 to 300 cycles after TLAST, frames back to  R1, R2, R6, short
+                                      back with and without blanking (hold-off printed),   frames
+                                      start of frame after 1, 2, 3 and 4 lines and inside
+                                      lines 2 and 0
+``+test=reset +seed=3``        4,000  One-cycle reset from the start and alone, resets of  R3, R4
+                                      1 to 6 cycles in a line, in the flush, while a start
+                                      of frame is held, with a sink stopped and in a
+                                      packet; beats offered at edges k and k+1 and in the
+                                      first cycle after release
+``+test=reset +seed=4``        4,000  The same with other reset points and lengths         R3, R4
+``+test=random +seed=5``       11,000 24 frames of random size, registers, gaps, sink      Mixed
+                                      ready, line faults, short frames and resets
+============================== ====== ==================================================== ======================
+
+Every run checks the latency bound and the reset levels, so R1 and R3 are also
+covered wherever lines end with a gap or a reset falls in traffic. The twelve
+runs take under 1 s in all under Verilator.
+
+4 Figures
+=========
+
+The workload run prints the two figures below. Other runs print their
+statistics in plain lines (frames, beats, padded lines, dropped beats,
+register writes, coefficient sets chosen, clamps, resets and the largest
+latency seen).
+
+==================================== =========================================================
+Line                                 Meaning
+==================================== =========================================================
+``FIGURE pixels_per_cycle``          Luma pixels over cycles from the first beat of line 0 to
+                                     the last beat of line n-3, lowest over the frames
+``FIGURE latency_cycles``            Largest ``b - a`` over the eligible luma beats
+==================================== =========================================================
+
+The one-stream run prints its share of cycles with pixels, and the frames run
+prints how long each start of frame was held.
+
+5 Running
+=========
+
+The make targets ``sim``, ``sim-all``, ``sim-4state`` and ``sim-4state-all``
+build and run the testbench under Verilator and under the four-state
+simulator, one run (``RUN='+test=reset +seed=3'``) or all runs of
+``design.json``. The simulator commands stand in tools/.
+A failing run can be traced with ``+trace_from=N +trace_to=M``, which prints
+every port at each edge in that range.
+
+6 Readings of the interface
+===========================
+
+Where the interface leaves room, the testbench takes the readings below.
+
+=========================================== =================================================
+Point                                       Reading
+=========================================== =================================================
+When a start of frame arrives               The first edge at which it is offered with
+                                            TVALID high
+Padding time                                ``s_raw_tready`` may be low for the missing beats
+                                            plus two cycles after an early TLAST
+Latency after backpressure                  The bound applies as written, with both sinks
+                                            ready from ``a`` to ``b``
+Late TLAST                                  The W/2-th beat ends the line and is the
+                                            reference edge of the line's last luma beat
+Configuration beat taken at edge k          Discarded with the pipeline
+``tuser`` of 11                             A configuration beat
+Release                                     The two-cycle rule holds for every beat kind
+=========================================== =================================================
+
+7 What is not checked
+=====================
+
+The testbench does not check the following:
+
+- scan, since ``scan_en`` and ``scan_in`` are held low and ``scan_out`` is
+  not read;
+- timing, power and clock gating, for which the runs only give the activity;
+- the depth of the output buffers, or how long one stream carries on while
+  the other sink is stopped;
+- a bound on the hold-off of a start of frame after vertical blanking, which
+  is printed but not judged;
+- the throughput after backpressure or with gaps in the input;
+- TDATA, TUSER and TLAST while TVALID is low;
+- TAPS other than 9;
+- a random start state in the make targets above, which start from zero
+  under Verilator and from unknown values under the four-state simulator.
+  Sign-off builds its RTL runs with random initial values and makes the
+  gate-level runs from random starts.
