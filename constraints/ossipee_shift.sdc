@@ -1,0 +1,32 @@
+# =============================================================================
+# ossipee_shift.sdc    Scan shift mode at 25 MHz
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Clock
+# -----------------------------------------------------------------------------
+create_clock -name core_clk -period 40.0 [get_ports core_clk]
+set_clock_uncertainty -setup 0.26 [get_clocks core_clk]
+set_clock_uncertainty -hold  0.05 [get_clocks core_clk]
+
+# -----------------------------------------------------------------------------
+# Mode
+# -----------------------------------------------------------------------------
+# Hold scan_en high: every flop loads its scan input, and every clock gate is
+# held open by its test enable, so gated branches shift too.
+set_case_analysis 1 [get_ports scan_en]
+
+source constraints/ossipee_common.sdc
+
+# -----------------------------------------------------------------------------
+# Port budgets, counted from the mean clock arrival at the registers
+# -----------------------------------------------------------------------------
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+set inputs  [all_inputs -no_clocks]
+set outputs [all_outputs]
+set_input_delay  {*}$outside -max 4.35 $inputs
+set_input_delay  {*}$outside -min 0.00 $inputs
+set_output_delay {*}$outside -max 4.35 $outputs
+set_output_delay {*}$outside -min 0.00 $outputs
