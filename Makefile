@@ -1,0 +1,186 @@
+# =============================================================================
+# Makefile    Synthesis, layout and checks of the ossipee macro
+# =============================================================================
+
+TOP     := ossipee
+THREADS ?= 4
+TAPS    ?=
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -e -o pipefail -c
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+# -----------------------------------------------------------------------------
+# Sources and kit
+# -----------------------------------------------------------------------------
+RTL_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
+ifeq ($(RTL_FILES),)
+$(error design.json lists no RTL files)
+endif
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+CELL_LIB     := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+RAM_LIB      := $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+TECH_LEF     := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF     := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+
+SDC_HELPERS := /opt/signoff
+SDC_FILES   := $(sort $(wildcard constraints/*.sdc))
+SYNTH_SDC   := constraints/$(TOP)_func.sdc
+
+SIGNOFF = signoff run signoff/$(TOP).toml -j $(THREADS)
+
+include tools/tools.mk
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+# $(call update-stamp,FILES,SETTINGS)
+# A stamp lists the hash of every input and is rewritten only when one of them
+# changes, so a stage reruns on new content, never on a newer date alone.
+define update-stamp
+@mkdir -p $(@D)
+@sha256sum $(1) > $@.next
+@echo '$(2)' >> $@.next
+@cmp -s $@.next $@ && rm $@.next || mv $@.next $@
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+SYNTH_DIR   := build/synth
+SYNTH_FILES  = design.json $(RTL_FILES) $(SDC_FILES) $(SDC_HELPERS)/sdc.tcl $(SYNTH_INPUTS) \
+               $(CELL_LIB) $(RAM_LIB) $(TECH_LEF) $(CELL_LEF)
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(call update-stamp,$(SYNTH_FILES),TAPS=$(TAPS) $(SYNTH_VERSION))
+
+$(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha
+	$(call synthesize,$(SYNTH_DIR),$(SYNTH_SDC))
+
+# -----------------------------------------------------------------------------
+# Layout stages
+# -----------------------------------------------------------------------------
+STAGES      := floorplan pdn place scan detail cts groute droute eco final
+FLOW_SHARED  = $(filter-out $(STAGES:%=flow/%.tcl),$(shell find flow -type f 2>/dev/null | sort))
+
+# $(call stage,NAME,INPUT,VARIABLE)
+# Runs flow/NAME.tcl on INPUT, handed over in the environment as VARIABLE.
+define stage
+build/$(1)/inputs.sha: $(2) FORCE
+	$$(call update-stamp,flow/$(1).tcl $$(FLOW_SHARED) $$(SDC_FILES) $(2),THREADS=$$(THREADS) $$(PNR_VERSION))
+
+build/$(1)/$(TOP).odb: build/$(1)/inputs.sha
+	rm -f build/$(1)/$(TOP).*
+	THREADS=$$(THREADS) $(3)=$(2) OUT_DIR=build/$(1) $$(call pnr,flow/$(1).tcl)
+	$$(pnr-log-check)
+	test -s build/$(1)/$(TOP).def
+
+build/$(1)/$(TOP).def: build/$(1)/$(TOP).odb ;
+
+.PHONY: $(1)
+$(1): build/$(1)/$(TOP).odb
+endef
+
+$(eval $(call stage,floorplan,$(SYNTH_DIR)/$(TOP).v,NETLIST))
+$(eval $(call stage,pdn,build/floorplan/$(TOP).odb,IN_DB))
+$(eval $(call stage,place,build/pdn/$(TOP).odb,IN_DB))
+$(eval $(call stage,scan,build/place/$(TOP).odb,IN_DB))
+$(eval $(call stage,detail,build/scan/$(TOP).odb,IN_DB))
+$(eval $(call stage,cts,build/detail/$(TOP).odb,IN_DB))
+$(eval $(call stage,groute,build/cts/$(TOP).odb,IN_DB))
+$(eval $(call stage,droute,build/groute/$(TOP).odb,IN_DB))
+$(eval $(call stage,eco,build/droute/$(TOP).odb,IN_DB))
+$(eval $(call stage,final,build/eco/$(TOP).odb,IN_DB))
+
+# Scan stitching also writes the last netlist before the tree, and the chains
+build/scan/$(TOP).v build/scan/chains.txt: build/scan/$(TOP).odb
+	test -s $@
+
+build/final/$(TOP).gds: build/final/$(TOP).odb
+	test -s $@
+
+# -----------------------------------------------------------------------------
+# Equivalence with the RTL
+# -----------------------------------------------------------------------------
+EQUIV_SECONDS ?= 1800
+
+build/eqcheck/synth.sha: $(SYNTH_DIR)/$(TOP).v FORCE
+	$(call update-stamp,design.json $(RTL_FILES) $(SYNTH_DIR)/$(TOP).v $(EQUIV_INPUTS),TAPS=$(TAPS) $(EQUIV_VERSION))
+
+build/eqcheck/synth.pass: build/eqcheck/synth.sha
+	rm -f $@
+	$(call prove,build/eqcheck/synth,$(SYNTH_DIR)/$(TOP).v,)
+	touch $@
+
+build/eqcheck/scan.sha: build/scan/$(TOP).v FORCE
+	$(call update-stamp,design.json $(RTL_FILES) build/scan/$(TOP).v $(EQUIV_INPUTS),TAPS=$(TAPS) $(EQUIV_VERSION))
+
+build/eqcheck/scan.pass: build/eqcheck/scan.sha
+	rm -f $@
+	$(call prove,build/eqcheck/scan,build/scan/$(TOP).v,held)
+	touch $@
+
+# -----------------------------------------------------------------------------
+# Floorplan and scan rules on the stitched placement
+# -----------------------------------------------------------------------------
+build/check/done: build/pdn/$(TOP).def build/scan/$(TOP).def build/scan/chains.txt FORCE
+	rm -f $@
+	mkdir -p $(@D)
+	THREADS=$(THREADS) START_DEF=build/pdn/$(TOP).def PLACED_DEF=build/scan/$(TOP).def \
+	  CHAINS=build/scan/chains.txt OUT_DIR=$(@D) $(PNR) scripts/check_floorplan.tcl
+	touch $@
+
+# -----------------------------------------------------------------------------
+# Targets
+# -----------------------------------------------------------------------------
+BENCH_CHECKS ?= lock,design,bench
+
+# Targets of the specification that the sign-off command does not measure and
+# that no script of the project covers yet. make signoff fails while any is
+# listed here.
+UNCHECKED := power_ratios gating_share port_register_skew clock_pin_slew \
+             topmetal2_spacing scan_flush reset_four_state
+
+.PHONY: all synth eqcheck eqcheck-synth early early-synth bench check ci signoff clean
+
+all: build/final/$(TOP).gds
+
+synth: $(SYNTH_DIR)/$(TOP).v
+
+eqcheck: build/eqcheck/scan.pass
+
+eqcheck-synth: build/eqcheck/synth.pass
+
+early: build/place/$(TOP).def
+	$(SIGNOFF) --early $< --out build/signoff-early
+
+early-synth: $(SYNTH_DIR)/$(TOP).v
+	$(SIGNOFF) --early $< --out build/signoff-early-synth
+
+bench:
+	mkdir -p build
+	$(SIGNOFF) --only $(BENCH_CHECKS) --out build/signoff-bench
+
+check: build/check/done
+
+ci:
+	$(MAKE) bench
+	$(MAKE) scan
+	$(MAKE) eqcheck
+	$(MAKE) early
+	$(MAKE) check
+
+signoff: build/final/$(TOP).gds build/final/$(TOP).def check
+	$(SIGNOFF) --out build/signoff
+	@test -z "$(UNCHECKED)" || { echo "No script yet for: $(UNCHECKED)" >&2; exit 1; }
+
+# Only the flow's own folders: build/ may hold other work beside them.
+clean:
+	rm -rf $(SYNTH_DIR) $(STAGES:%=build/%) build/eqcheck build/check build/signoff-*

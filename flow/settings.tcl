@@ -1,0 +1,123 @@
+# ==============================================================================
+# settings.tcl    Kit, corners, design and targets of every stage
+# ==============================================================================
+
+set design_name  ossipee
+set out_dir      $::env(OUT_DIR)
+file mkdir $out_dir
+set_thread_count $::env(THREADS)
+
+# ==============================================================================
+# Kit
+# ==============================================================================
+if {[info exists ::env(PLATFORM_DIR)]} {
+  set platform_dir $::env(PLATFORM_DIR)
+} else {
+  set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+}
+set ram_master   RM_IHPSG13_1P_512x64_c2_bm_bist
+set site_name    CoreSite
+set site_width   0.48
+set row_height   3.78
+
+# Slow and fast corners
+define_corners slow fast
+read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+
+# The RAM views give A_DOUT a limit of 6.4e-14 under a pF unit, the farad
+# value of the 0.064 pF that ends the pin's own load table. Repair would put a
+# buffer between every read pin and its capture flop, so each stage reads a
+# copy with the limit in pF.
+foreach {corner view} [list slow ${ram_master}_slow_1p08V_125C fast ${ram_master}_fast_1p32V_m55C] {
+  set channel [open $platform_dir/lib/$view.lib r]
+  set text [read $channel]
+  close $channel
+  regsub -all {max_capacitance\s*:\s*"6\.4e-14"} $text {max_capacitance : 0.064} text
+  set channel [open $out_dir/$view.lib w]
+  puts -nonewline $channel $text
+  close $channel
+  read_liberty -corner $corner $out_dir/$view.lib
+}
+
+# ==============================================================================
+# Design and constraints
+# ==============================================================================
+source flow/checks.tcl
+
+if {[info exists ::env(NETLIST)]} {
+  read_lef $platform_dir/lef/sg13g2_tech.lef
+  read_lef $platform_dir/lef/sg13g2_stdcell.lef
+  read_lef $platform_dir/lef/$ram_master.lef
+  read_verilog $::env(NETLIST)
+  link_design $design_name
+} else {
+  read_db $::env(IN_DB)
+}
+
+if {[info exists ::env(SDC_FILE)]} {
+  set flow_sdc $::env(SDC_FILE)
+} else {
+  set flow_sdc constraints/ossipee_flow.sdc
+}
+read_flow_constraints $flow_sdc $out_dir/constraints.log
+
+# ==============================================================================
+# Floorplan
+# ==============================================================================
+set target_utilization   54.0
+set utilization_margin   1.0
+set aspect_ratio         1.6
+set core_margin          10.0
+set keepout_size         160.0
+set keepout_clearance    20.0
+set ram_halo             5.0
+set blocked_layers       {Metal1 Metal2 Metal3 Metal4 Metal5}
+set pin_layer_vertical   Metal4
+set pin_layer_horizontal Metal3
+
+# ==============================================================================
+# Power grid
+# ==============================================================================
+set top_supply_layer     TopMetal1
+
+add_global_connection -net VDD -pin_pattern {^VDD$}       -power
+add_global_connection -net VSS -pin_pattern {^VSS$}       -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}      -power
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net VSS -pin_pattern {^VSS!$}      -ground
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ==============================================================================
+# Placement and repair
+# ==============================================================================
+set min_signal_layer     Metal2
+set max_signal_layer     Metal5
+
+source $platform_dir/setRC.tcl
+
+# Layer settings need tracks, which the floorplan stage makes
+if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
+  set_routing_layers -signal $min_signal_layer-$max_signal_layer \
+    -clock $min_signal_layer-$max_signal_layer
+}
+
+# Cells that the platform bars
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# ==============================================================================
+# Scan
+# ==============================================================================
+set scan_chain_count     8
+set scan_enable_port     scan_en
+set scan_in_port         scan_in
+set scan_out_port        scan_out
+set scan_buffer_master   sg13g2_buf_2
+set scan_chain_file      [file join [file dirname $out_dir] scan chains.txt]
+
+# Each flop's scan twin keeps its reset and outputs
+set scan_twins [dict create \
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1 \
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2 \
+  sg13g2_dfrbp_1   sg13g2_sdfrbp_1  \
+  sg13g2_dfrbp_2   sg13g2_sdfrbp_2]
