@@ -115,15 +115,14 @@ A frame ends in one of two ways:
   left the block.
 
 The drain is the time until every output beat of a frame has been
-transferred. A start-of-frame beat that is offered while ``s_raw_tready`` is
-high is transferred, because ``s_raw_tready`` is a register and the block
-cannot tell the beat's kind before it takes it. The block then holds the beat
-inside, with ``s_raw_tready`` low, through the padding, the flush and the
-drain of the frame that it ends. A start-of-frame beat offered while
-``s_raw_tready`` is low waits at the port until the flush and the drain are
-done. In both cases the active registers then load from the shadow registers,
-and the beat enters the pipeline as the first beat of line 0 of the new
-frame. No beat is lost in any of these cases.
+transferred. A start-of-frame beat is transferred at the first edge at which
+it is offered with ``s_raw_tready`` high, because ``s_raw_tready`` is a
+register and the block cannot tell the beat's kind before it takes it. When
+the beat ends a frame, the block then holds it inside, with ``s_raw_tready``
+low, through whatever is left of the padding, the flush and the drain of that
+frame. Once the drain is done, the active registers load from the shadow
+registers, and the beat enters the pipeline as the first beat of line 0 of
+the new frame. No beat is lost in any of these cases.
 
 Frames closer together than two line times plus the drain are held off by
 ``s_raw_tready``. With both sinks ready, every video timing with vertical

@@ -55,14 +55,20 @@ AXI4-Stream on the outputs              TVALID, TDATA, TUSER and TLAST hold whil
 Known handshake                         TVALID and TREADY are never unknown once reset has acted
 Latency                                 ``b - a`` is at most 14 on every eligible luma beat, as
                                         section 3.1 of the interface defines it
-Chroma with luma                        With both sinks ready since the start of frame, each chroma
-                                        beat leaves in the same cycle as its luma beat
+Chroma with luma                        With both sinks ready since the start of frame entered the
+                                        pipeline, each chroma beat leaves in the same cycle as its
+                                        luma beat
 Flush rate                              With both sinks ready, lines n-2 and n-1 leave one beat per
                                         cycle
-Input ready in a frame                  With both sinks ready since the start of frame,
-                                        ``s_raw_tready`` is high at every edge to the end of line
-                                        H-1, except while a line is padded
-Start of frame                          Taken only after every output beat of the previous frame
+Input ready in a frame                  With both sinks ready since the start of frame entered the
+                                        pipeline, ``s_raw_tready`` is high at every edge to the end
+                                        of line H-1, except for the missing beats plus two cycles
+                                        after a line ends early
+Input held to the drain                 Once a frame of three lines or more has ended,
+                                        ``s_raw_tready`` is low at every edge up to and including
+                                        the one that transfers its last output beat. The one
+                                        exception is the start of frame that ended the frame, which
+                                        may be taken when it waited at the port
 Reset levels                            ``s_raw_tready`` and both TVALIDs are low at edges k+1 up to
                                         the first edge that samples the reset high
 Release                                 ``s_raw_tready`` is high within two cycles of the end of a
@@ -83,14 +89,18 @@ The model takes the input beats in the order the block accepts them. It
 keeps the shadow and active registers, opens a frame at each accepted start
 of frame, pads short lines, drops late beats and lines past the height, and
 closes a frame at the end of line H-1 or when a start of frame is offered.
-Output beats are computed on request from the frame's stored pixels, with the
-borders, direction, luma and chroma rules of section 5 of the interface and
-TAPS = 9. The model also keeps the edge of every input beat, from which it
-gives each luma beat's reference edge.
+A start of frame offered inside a line pads that line when it is line 2 or
+later, and otherwise drops the partial line. Output beats are computed on
+request from the frame's stored pixels, with the borders, direction, luma and
+chroma rules of section 5 of the interface and TAPS = 13. The model also keeps
+the edge of every input beat, from which it gives each luma beat's reference
+edge.
 
-A start of frame accepted while the previous frame still owes output beats is
-reported once, and the older frame's remaining beats are still checked ahead
-of the new frame's.
+A start of frame accepted while the frame that it ends still owes output
+beats opens the new frame at once, since no configuration beat can pass it.
+The older frame's remaining beats are checked ahead of the new frame's, and
+the testbench holds the input check of section 1.2 until the new frame
+enters the pipeline.
 
 Every run starts with a self-check of the model against the values below,
 computed by hand from section 5 of the interface. The reset coefficients are
@@ -111,11 +121,13 @@ Single tap of -1, pixel 129                         Y 0 (floor, then clamp)
 CB_FROM_B 1, CR_FROM_B -1, db -256, -258, -254      Cb 512 and 511, Cr 513 and 512
 WIDTH 2050, 17, 14; HEIGHT 4096, 2, 5               ignored
 BAYER 0xFFFE, CR_FROM_R 0x1280                      2 and -128
-Repeated write, addresses 0x19, 0x08, 0xFF          later write wins, others ignored
+Repeated write, addresses 0x1D, 0x08, 0xFF          later write wins, others ignored
 Early TLAST, late TLAST, start of frame in a line   padding copies the last beat, late beats
                                                     dropped, frame of three lines
 Three-line frame                                    24 luma and 16 chroma beats, flags in order
-Start of frame with output still owed               one fault, older frame served first
+Start of frame with output still owed               held, older frame served first
+Start of frame after 3 beats of line 1              frame of one line, no padding, 3 beats
+                                                    dropped, nothing owed
 =================================================== =========================================
 
 3 Runs
@@ -152,17 +164,18 @@ Plusargs                       Cycles Content                                   
                                       1 and 2 idle cycles between lines, early and late
                                       TLAST, a line without TLAST, lines past the height,
                                       start of frame inside a line and with TLAST
-``+test=frames``               4,700  Gaps of 0 to 300 cycles after TLAST, frames back to  R1, R2, R6, short
-                                      back with and without blanking (hold-off printed),   frames
-                                      start of frame after 1, 2, 3 and 4 lines and inside
-                                      lines 2 and 0
+``+test=frames``               5,000  Gaps of 0 to 300 cycles after TLAST, frames back to  R1, R2, R6, short
+                                      back with and without blanking (hold-off printed),   frames, held start
+                                      start of frame after 1, 2, 3 and 4 lines and inside  of frame
+                                      lines 2, 1 and 0, start of frame offered while the
+                                      last line of a short frame is padded
 ``+test=reset +seed=3``        4,000  One-cycle reset from the start and alone, resets of  R3, R4
                                       1 to 6 cycles in a line, in the flush, while a start
                                       of frame is held, with a sink stopped and in a
                                       packet; beats offered at edges k and k+1 and in the
                                       first cycle after release
 ``+test=reset +seed=4``        4,000  The same with other reset points and lengths         R3, R4
-``+test=random +seed=5``       11,000 24 frames of random size, registers, gaps, sink      Mixed
+``+test=random +seed=5``       13,000 24 frames of random size, registers, gaps, sink      Mixed
                                       ready, line faults, short frames and resets
 ============================== ====== ==================================================== ======================
 
@@ -175,8 +188,8 @@ runs take under 1 s in all under Verilator.
 
 The workload run prints the two figures below. Other runs print their
 statistics in plain lines (frames, beats, padded lines, dropped beats,
-register writes, coefficient sets chosen, clamps, resets and the largest
-latency seen).
+register writes, coefficient sets chosen, clamps, held starts of frame,
+resets and the largest latency seen).
 
 ==================================== =========================================================
 Line                                 Meaning
@@ -186,8 +199,26 @@ Line                                 Meaning
 ``FIGURE latency_cycles``            Largest ``b - a`` over the eligible luma beats
 ==================================== =========================================================
 
-The one-stream run prints its share of cycles with pixels, and the frames run
-prints how long each start of frame was held.
+The three runs that give the activity for power also print
+``FIGURE power_from_ns`` and ``FIGURE power_to_ns``, the simulation times in
+whole nanoseconds between which power is judged. The windows are given in
+the table below.
+
+================== ===================================================== ======================
+Run                Window                                                Times at 8.70 ns
+================== ===================================================== ======================
+``workload``       First luma beat of frame 1 to its last luma beat,     18,378 to 89,641
+                   8,192 cycles with a luma beat in each
+``idle``           From 100 to 4,000 cycles after the reset ends, with   909 to 34,839
+                   no input offered
+``one_stream``     Two frame times of six line times each, from the      465 to 264,388
+                   edge that takes the first start of frame, which is
+                   30,336 cycles holding 8,192 pixel beats (27.0%)
+================== ===================================================== ======================
+
+The one-stream run fails when its window does not hold exactly the pixel
+beats of both frames. The frames run prints how long each start of frame
+was held, from its first offer to its entry into the pipeline.
 
 5 Running
 =========
@@ -209,8 +240,13 @@ Point                                       Reading
 =========================================== =================================================
 When a start of frame arrives               The first edge at which it is offered with
                                             TVALID high
-Padding time                                ``s_raw_tready`` may be low for the missing beats
-                                            plus two cycles after an early TLAST
+Entry of a held start of frame              The first edge after the drain at which
+                                            ``s_raw_tready`` is high
+End of the drain                            The edge that transfers the frame's last output
+                                            beat, at which ``s_raw_tready`` must still be low
+Start of frame offered while                Taken when ``s_raw_tready`` rises after padding or
+``s_raw_tready`` is low inside a frame      a stall, then held to the drain, because the block
+                                            cannot tell its kind before it takes it
 Latency after backpressure                  The bound applies as written, with both sinks
                                             ready from ``a`` to ``b``
 Late TLAST                                  The W/2-th beat ends the line and is the
@@ -230,12 +266,58 @@ The testbench does not check the following:
 - timing, power and clock gating, for which the runs only give the activity;
 - the depth of the output buffers, or how long one stream carries on while
   the other sink is stopped;
-- a bound on the hold-off of a start of frame after vertical blanking, which
-  is printed but not judged;
+- a bound on the hold-off of a start of frame after vertical blanking, or on
+  the time from the drain to the entry of a held start of frame, which are
+  printed but not judged;
 - the throughput after backpressure or with gaps in the input;
 - TDATA, TUSER and TLAST while TVALID is low;
-- TAPS other than 9;
+- TAPS other than 13;
 - a random start state in the make targets above, which start from zero
   under Verilator and from unknown values under the four-state simulator.
   Sign-off builds its RTL runs with random initial values and makes the
   gate-level runs from random starts.
+
+8 Coverage and mutants
+======================
+
+Sign-off measures line and branch coverage of the RTL over the twelve runs
+and draws mutants of the RTL (30 over all modules and 20 in control logic).
+With TAPS = 13 the runs reach 401 of 401 lines and 164 of 165 branch arms,
+and catch 27 of 30 mutants and 18 of 20 control mutants.
+
+The branch arm that no run reaches is given in the table below, with the
+reason that no input can reach it.
+
+==================================== ===============================================
+Arm                                  Reason
+==================================== ===============================================
+``ossipee_window``, implicit else of The clock gate of the valid and flag registers
+``else if (!stall)``                 opens only in reset or with ``stall`` low, so
+                                     the arm needs ``scan_en`` high, which must be
+                                     held low in functional operation
+==================================== ===============================================
+
+The surviving mutants are given in the table below. Each was also run
+against 120 further seeds of the random, backpressure and reset runs, none
+of which caught it.
+
+==================================== ===============================================
+Mutant                               Why no port-level run can catch it
+==================================== ===============================================
+``ossipee_line_buffer``,             Adds a RAM read at odd steps. The next even
+``~odd`` stuck at 1 in               step reads the same RAM again before the
+``read_step``                        capture registers load, so no output uses the
+                                     extra read
+``ossipee_input``, ``flush_phase``   The line count is at least 3 in both flush
+stuck at 0 in ``beat_output``        phases, so the other term already holds
+``ossipee_input``, reset value of    The first edge after reset rewrites the
+``beat_flush`` inverted              register while ``beat_valid`` is low, and
+                                     every use of ``beat_flush`` is qualified by
+                                     ``beat_valid``
+``ossipee``, luma filter busy stuck  In the drain the luma stages hold a run of
+at 0 in ``pipeline_busy``            flush beats without gaps, which moves only
+                                     with every other stage, so the output buffers
+                                     are never empty while a luma beat is in flight
+``ossipee_clock_gate`` of a luma     Shows only with ``scan_en`` high, which must be
+lane, test enable stuck at 0         held low in functional operation
+==================================== ===============================================

@@ -7,7 +7,7 @@ package ossipee_model_pkg;
   // ===========================================================================
   // Sizes and register map
   // ===========================================================================
-  localparam int TAPS          = 9;
+  localparam int TAPS          = 13;
   localparam int LUMA_SETS     = 3;
   localparam int LATENCY_BOUND = 14;
 
@@ -190,7 +190,7 @@ package ossipee_model_pkg;
     int dropped_beats;
     int accepted_writes;
     int ignored_writes;
-    int late_starts;
+    int held_starts;
     int luma_clamps;
     int chroma_clamps;
     int set_count [LUMA_SETS];
@@ -205,7 +205,7 @@ package ossipee_model_pkg;
       dropped_beats   = 0;
       accepted_writes = 0;
       ignored_writes  = 0;
-      late_starts     = 0;
+      held_starts     = 0;
       luma_clamps     = 0;
       chroma_clamps   = 0;
       for (int set = 0; set < LUMA_SETS; set++)
@@ -219,14 +219,15 @@ package ossipee_model_pkg;
   // Frame record
   // ===========================================================================
   // One frame as the block took it: its active registers, its pixels after
-  // padding, the edge of every input beat (-1 when padded) and how far its
-  // output has been checked.
+  // padding, the edge of every input beat (-1 when padded), how far its
+  // output has been checked and the testbench's timing marks.
   class frame_record;
 
     registers_t      regs;
     model_statistics stats;
     int              number;
     bit              closed;
+    bit              ended_by_start;
     int              lines;
     int              rows;
     int              pixel [$];
@@ -236,17 +237,26 @@ package ossipee_model_pkg;
     int              chroma_line;
     int              chroma_beat;
 
+    // Set by the testbench
+    bit              sinks_ready;
+    int              steady_start;
+    int              flush_start;
+
     function new(registers_t frame_regs, int frame_number, model_statistics shared);
-      regs        = frame_regs;
-      stats       = shared;
-      number      = frame_number;
-      closed      = 1'b0;
-      lines       = 0;
-      rows        = 0;
-      luma_line   = 0;
-      luma_beat   = 0;
-      chroma_line = 0;
-      chroma_beat = 0;
+      regs           = frame_regs;
+      stats          = shared;
+      number         = frame_number;
+      closed         = 1'b0;
+      ended_by_start = 1'b0;
+      lines          = 0;
+      rows           = 0;
+      luma_line      = 0;
+      luma_beat      = 0;
+      chroma_line    = 0;
+      chroma_beat    = 0;
+      sinks_ready    = 1'b0;
+      steady_start   = -1;
+      flush_start    = -1;
       pixel.delete();
       beat_edge.delete();
     endfunction
@@ -430,9 +440,9 @@ package ossipee_model_pkg;
   // Stream model
   // ===========================================================================
   // The model takes the input beats in the order the block accepts them, and
-  // hands out the expected output beats in order. A frame whose start of frame
-  // came before its predecessor's output was complete is a fault, and the
-  // older frame's remaining beats are still checked ahead of the new one's.
+  // hands out the expected output beats in order. A start of frame taken while
+  // the frame it ends still owes output opens the new record at once, and the
+  // older record is served first. The block holds that beat until the drain.
   class ossipee_model;
 
     registers_t      shadow;
@@ -444,8 +454,6 @@ package ossipee_model_pkg;
     bit frame_open;
     bit dropping;
     int line_beat;
-
-    string faults [$];
 
     function new();
       stats = new();
@@ -515,6 +523,37 @@ package ossipee_model_pkg;
       return older.size() == 0 && (frame == null || frame.complete());
     endfunction
 
+    // A closed frame of three lines or more still owes output beats
+    function bit drain_owed();
+      return luma_missing() + chroma_missing() > 0;
+    endfunction
+
+    // The frame was ended by a start of frame that is still at the port
+    function bit start_pending();
+      return frame != null && frame.closed && frame.ended_by_start;
+    endfunction
+
+    function int owing_frame();
+      foreach (older[index])
+        if (older[index].luma_missing() + older[index].chroma_missing() > 0)
+          return older[index].number;
+      return frame_number();
+    endfunction
+
+    function frame_record luma_source();
+      foreach (older[index])
+        if (older[index].luma_missing() > 0)
+          return older[index];
+      return frame;
+    endfunction
+
+    function frame_record chroma_source();
+      foreach (older[index])
+        if (older[index].chroma_missing() > 0)
+          return older[index];
+      return frame;
+    endfunction
+
     // -------------------------------------------------------------------------
     // Frame rules
     // -------------------------------------------------------------------------
@@ -557,24 +596,30 @@ package ossipee_model_pkg;
         close_frame();
     endfunction
 
-    // A start of frame inside a line ends that line and the frame
+    // A start of frame inside a line ends that line and the frame. The line
+    // is padded from line 2 on, and dropped in a frame that gives no output.
     function void sof_offered();
       if (!frame_open)
         return;
-      if (line_beat > 0) begin
+      if (line_beat > 0 && frame.lines >= 2) begin
         pad_line();
         frame.lines++;
-        line_beat = 0;
+      end else if (line_beat > 0) begin
+        stats.dropped_beats += line_beat;
+        repeat (line_beat) begin
+          void'(frame.pixel.pop_back());
+          void'(frame.pixel.pop_back());
+          void'(frame.beat_edge.pop_back());
+        end
       end
+      line_beat            = 0;
+      frame.ended_by_start = 1'b1;
       close_frame();
     endfunction
 
     function void open_frame();
       if (frame != null && !frame.complete()) begin
-        stats.late_starts++;
-        faults.push_back($sformatf(
-          "start of frame %0d taken while %0d luma and %0d chroma beats of frame %0d were still to come",
-          stats.frames + 1, frame.luma_missing(), frame.chroma_missing(), frame.number));
+        stats.held_starts++;
         older.push_back(frame);
       end
       stats.frames++;
@@ -630,10 +675,7 @@ package ossipee_model_pkg;
                            output int row, output int beat, output int reference);
       frame_record source;
       int          status;
-      source = frame;
-      foreach (older[index])
-        if (source == frame && older[index].luma_missing() > 0)
-          source = older[index];
+      source = luma_source();
       if (source == null) begin
         {data, user, last, number, row, beat, reference} = '0;
         return BEAT_UNEXPECTED;
@@ -648,10 +690,7 @@ package ossipee_model_pkg;
                              output int row, output int beat);
       frame_record source;
       int          status;
-      source = frame;
-      foreach (older[index])
-        if (source == frame && older[index].chroma_missing() > 0)
-          source = older[index];
+      source = chroma_source();
       if (source == null) begin
         {data, user, last, number, row, beat} = '0;
         return BEAT_UNEXPECTED;
@@ -836,6 +875,7 @@ package ossipee_model_pkg;
     model.sof_offered();
     failures += self_test_check("start of frame ends line", model.frame.rows, 3);
     failures += self_test_check("short frame padded", model.frame.pixel[2 * 16 + 15], 1);
+    failures += self_test_check("ended by start", int'(model.start_pending()), 1);
 
     // Output order and flags of a three-line frame
     failures += self_test_check("three lines luma", model.luma_missing(), 24);
@@ -848,13 +888,28 @@ package ossipee_model_pkg;
     failures += self_test_check("row after line", row, 1);
     failures += self_test_check("not first", int'(user), 0);
 
-    // A start of frame taken early is a fault, and the old frame is served first
+    // A start of frame taken during the drain is held, and the old frame is served first
+    failures += self_test_check("drain owed", int'(model.drain_owed()), 1);
     model.accept(24'h000000, 2'b01, 1'b1, 30);
-    failures += self_test_check("late start fault", model.faults.size(), 1);
+    failures += self_test_check("held start", model.stats.held_starts, 1);
+    failures += self_test_check("start taken", int'(model.start_pending()), 0);
     void'(model.take_luma(data, user, last, number, row, beat, reference));
     failures += self_test_check("old frame first", number, 1);
     failures += self_test_check("old frame row", row, 1);
     failures += self_test_check("old frame owed", model.luma_missing(), 14);
+
+
+    // A start of frame in line 1 drops the partial line without padding
+    model = new();
+    model.write(ADDRESS_WIDTH, 16);
+    model.write(ADDRESS_HEIGHT, 8);
+    for (int j = 0; j < 11; j++)
+      model.accept(24'(j), {1'b0, j == 0}, j == 7, j);
+    model.sof_offered();
+    failures += self_test_check("partial line dropped", model.frame.rows, 1);
+    failures += self_test_check("partial line not padded", model.stats.padded_lines, 0);
+    failures += self_test_check("partial beats dropped", model.stats.dropped_beats, 3);
+    failures += self_test_check("nothing owed", int'(model.drain_owed()), 0);
 
     cases = self_test_cases;
     return failures;

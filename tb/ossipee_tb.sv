@@ -110,6 +110,22 @@ module ossipee_tb;
   ossipee_model model;
   registers_t   plan;
 
+  // Power windows, as simulation times in whole nanoseconds. The workload
+  // marks one frame of luma, the others set edges or a length from the first
+  // start of frame.
+  int power_frame         = 0;
+  int power_window_cycles = 0;
+  int power_from_edge     = -1;
+  int power_to_edge       = -1;
+  int window_pixel_start  = 0;
+  int window_pixels       = 0;
+
+  function automatic void print_time(string name, bit round_up);
+    int now;
+    now = $rtoi($realtime);
+    $display("FIGURE %s %0d", name, round_up ? now + 1 : now);
+  endfunction
+
   // ===========================================================================
   // Clock
   // ===========================================================================
@@ -241,15 +257,18 @@ module ossipee_tb;
   int          luma_offer_edge   = 0;
 
   int          last_stall_edge   = 0;
-  bit          frame_sinks_ready = 1'b0;
+  bit          sinks_ready_now   = 1'b0;
   int          pad_window_end    = -1;
   int          sof_offer_edge    = -1;
   int          ready_low_edges   = 0;
+  bit          entry_pending     = 1'b0;
+  bit          drain_owed        = 1'b0;
+  bit          hold_reported     = 1'b0;
+  int          hold_edges        = 0;
+  int          late_taken_starts = 0;
 
   int          latency_max       = -1;
   int          latency_checked   = 0;
-  int          steady_start_edge = -1;
-  int          flush_start_edge  = -1;
   int          flushes_checked   = 0;
   real         throughput_min    = 1.0e9;
   int          throughput_frames = 0;
@@ -330,6 +349,7 @@ module ossipee_tb;
     int        reference;
     int        latency;
     int        pixels;
+    frame_record source;
 
     if (luma_waiting && (m_luma_tvalid !== 1'b1 ||
                          {m_luma_tdata, m_luma_tuser, m_luma_tlast} !== luma_held))
@@ -342,6 +362,7 @@ module ossipee_tb;
 
     if (m_luma_tvalid === 1'b1 && m_luma_tready === 1'b1) begin
       luma_beats++;
+      source = model.luma_source();
       status = model.take_luma(expected, expected_user, expected_last, number, row, beat, reference);
       if (status != BEAT_OK)
         report_error($sformatf("luma beat %s offered %s", beat_text(m_luma_tdata, m_luma_tuser, m_luma_tlast),
@@ -365,31 +386,37 @@ module ossipee_tb;
         end
 
         // Chroma of an even line leaves with its luma
-        if (frame_sinks_ready && row % 2 == 0 && (chroma_row != row || chroma_beat != beat))
+        if (source.sinks_ready && row % 2 == 0 && (chroma_row != row || chroma_beat != beat))
           report_error($sformatf("luma frame %0d line %0d beat %0d left without its chroma beat",
                           number, row, beat));
 
         // Flush lines leave one beat per cycle
-        if (number == model.frame_number() && model.record_closed() && row == model.frame.rows - 2 && beat == 0)
-          flush_start_edge = edge_count;
-        if (number == model.frame_number() && model.record_closed() && row == model.frame.rows - 1 &&
-            beat == model.frame.beats_per_line() - 1 && flush_start_edge >= 0 && frame_sinks_ready) begin
+        if (source.closed && row == source.rows - 2 && beat == 0)
+          source.flush_start = edge_count;
+        if (source.closed && row == source.rows - 1 && beat == source.beats_per_line() - 1 &&
+            source.flush_start >= 0 && source.sinks_ready) begin
           flushes_checked++;
-          if (edge_count - flush_start_edge + 1 != 2 * model.frame.beats_per_line())
+          if (edge_count - source.flush_start + 1 != 2 * source.beats_per_line())
             report_error($sformatf("flush of frame %0d: %0d luma beats took %0d cycles with both sinks ready",
-                                   number, 2 * model.frame.beats_per_line(), edge_count - flush_start_edge + 1));
+                                   number, 2 * source.beats_per_line(), edge_count - source.flush_start + 1));
         end
 
         // Steady part of the frame, lines 0 to n-3
         if (row == 0 && beat == 0)
-          steady_start_edge = edge_count;
-        if (number == model.frame_number() && row == model.frame.regs.height - 3 &&
-            beat == model.frame.beats_per_line() - 1 && steady_start_edge >= 0 && frame_sinks_ready) begin
-          pixels = model.frame.regs.width * (model.frame.regs.height - 2);
-          if (real'(pixels) / real'(edge_count - steady_start_edge + 1) < throughput_min)
-            throughput_min = real'(pixels) / real'(edge_count - steady_start_edge + 1);
+          source.steady_start = edge_count;
+        if (row == source.regs.height - 3 && beat == source.beats_per_line() - 1 &&
+            source.steady_start >= 0 && source.sinks_ready) begin
+          pixels = source.regs.width * (source.regs.height - 2);
+          if (real'(pixels) / real'(edge_count - source.steady_start + 1) < throughput_min)
+            throughput_min = real'(pixels) / real'(edge_count - source.steady_start + 1);
           throughput_frames++;
         end
+
+        // Power window of the workload, one whole frame of luma
+        if (number == power_frame && row == 0 && beat == 0)
+          print_time("power_from_ns", 1'b0);
+        if (number == power_frame && row == source.rows - 1 && beat == source.beats_per_line() - 1)
+          print_time("power_to_ns", 1'b1);
       end
       luma_offered = 1'b0;
     end
@@ -398,10 +425,39 @@ module ossipee_tb;
     luma_held    = {m_luma_tdata, m_luma_tuser, m_luma_tlast};
   endfunction
 
+  // A start of frame ends the frame at its first offer. One that is taken
+  // while that frame still owes output stays inside the block until the
+  // drain, and enters the pipeline at the first edge after it at which
+  // s_raw_tready is high.
+  function automatic void frame_entered();
+    holdoffs.push_back(edge_count - sof_offer_edge);
+    sof_offer_edge          = -1;
+    entry_pending           = 1'b0;
+    ready_low_edges         = 0;
+    model.frame.sinks_ready = sinks_ready_now;
+  endfunction
+
   function automatic void check_input();
     int padded_before;
+    bit start_offered;
 
-    if (s_raw_tvalid === 1'b1 && s_raw_tuser === 2'b01) begin
+    start_offered = (s_raw_tvalid === 1'b1 && s_raw_tuser === 2'b01);
+
+    // Input closed through the padding, flush and drain of a frame, except to
+    // take the start of frame that ended it
+    if (drain_owed) begin
+      hold_edges++;
+      if (s_raw_tready === 1'b1 && start_offered && model.start_pending())
+        late_taken_starts++;
+      else if (s_raw_tready === 1'b1 && !hold_reported) begin
+        hold_reported = 1'b1;
+        report_error($sformatf("s_raw_tready high while frame %0d still owes %0d luma and %0d chroma beats",
+                               model.owing_frame(), model.luma_missing(), model.chroma_missing()));
+      end
+    end else
+      hold_reported = 1'b0;
+
+    if (start_offered) begin
       model.sof_offered();
       if (sof_offer_edge < 0)
         sof_offer_edge = edge_count;
@@ -417,18 +473,20 @@ module ossipee_tb;
         pixel_beats++;
       padded_before = model.stats.padded_beats;
       model.accept(s_raw_tdata, s_raw_tuser, s_raw_tlast, edge_count);
+      if (s_raw_tuser === 2'b01 && power_window_cycles > 0 && power_from_edge < 0) begin
+        power_from_edge    = edge_count;
+        power_to_edge      = edge_count + power_window_cycles;
+        window_pixel_start = pixel_beats - 1;
+        print_time("power_from_ns", 1'b0);
+      end
       if (s_raw_tuser === 2'b01) begin
-        holdoffs.push_back(edge_count - sof_offer_edge);
-        sof_offer_edge    = -1;
-        frame_sinks_ready = (m_luma_tready === 1'b1) && (m_chroma_tready === 1'b1);
-        steady_start_edge = -1;
-        flush_start_edge  = -1;
-        ready_low_edges   = 0;
+        if (model.older.size() > 0)
+          entry_pending = 1'b1;
+        else
+          frame_entered();
       end
       if (model.stats.padded_beats > padded_before)
         pad_window_end = edge_count + model.stats.padded_beats - padded_before + PAD_SLACK;
-      while (model.faults.size() > 0)
-        report_error(model.faults.pop_front());
     end
   endfunction
 
@@ -444,9 +502,12 @@ module ossipee_tb;
         s_raw_tready !== 1'b1)
       report_error("s_raw_tready low with no frame open since reset");
 
+    if (entry_pending && model.older.size() == 0 && s_raw_tready === 1'b1)
+      frame_entered();
+
     // Inside a frame with both sinks ready, only padding holds the input. A
     // frame reports this once, since one cause usually holds it for a while.
-    if (model.frame_open && frame_sinks_ready && model.older.size() == 0 &&
+    if (model.frame_open && model.frame.sinks_ready && !entry_pending &&
         edge_count > pad_window_end && s_raw_tready !== 1'b1) begin
       ready_low_edges++;
       if (ready_low_edges == 1)
@@ -463,6 +524,15 @@ module ossipee_tb;
     int chroma_beat;
     edge_count++;
 
+    if (edge_count == power_from_edge) begin
+      window_pixel_start = pixel_beats;
+      print_time("power_from_ns", 1'b0);
+    end
+    if (edge_count == power_to_edge) begin
+      window_pixels = pixel_beats - window_pixel_start;
+      print_time("power_to_ns", 1'b0);
+    end
+
     if (edge_count >= trace_from && edge_count <= trace_to)
       $display("edge %0d rst %b | in v%b r%b u%b l%b %h | luma v%b r%b u%b l%b %0d/%0d | chroma v%b r%b u%b l%b %0d/%0d | model lines %0d beat %0d open %b out %0d.%0d",
                edge_count, core_rst_n, s_raw_tvalid, s_raw_tready, s_raw_tuser, s_raw_tlast, s_raw_tdata,
@@ -472,9 +542,14 @@ module ossipee_tb;
                (model.frame == null) ? 0 : model.frame.luma_beat);
 
     if (armed) begin
-      if (m_luma_tready !== 1'b1 || m_chroma_tready !== 1'b1) begin
-        last_stall_edge   = edge_count;
-        frame_sinks_ready = 1'b0;
+      sinks_ready_now = (m_luma_tready === 1'b1) && (m_chroma_tready === 1'b1);
+      drain_owed      = model.drain_owed();
+      if (!sinks_ready_now) begin
+        last_stall_edge = edge_count;
+        foreach (model.older[index])
+          model.older[index].sinks_ready = 1'b0;
+        if (model.frame != null)
+          model.frame.sinks_ready = 1'b0;
       end
 
       if (reset_sample !== 1'b1)
@@ -503,11 +578,10 @@ module ossipee_tb;
       luma_waiting      = 1'b0;
       chroma_waiting    = 1'b0;
       luma_offered      = 1'b0;
-      frame_sinks_ready = 1'b0;
       sof_offer_edge    = -1;
       pad_window_end    = -1;
-      steady_start_edge = -1;
-      flush_start_edge  = -1;
+      entry_pending     = 1'b0;
+      hold_reported     = 1'b0;
     end else if (reset_sample !== 1'b1) begin
       release_edge = edge_count;
     end
@@ -707,25 +781,31 @@ module ossipee_tb;
     plan        = reset_registers();
     plan.width  = 2048;
     plan.height = 8;
+    power_frame = 1;
     send_registers(plan);
     send_frame(PATTERN_RANDOM, 2048, 8, 0);
     send_frame(PATTERN_RANDOM, 2048, 8, 0);
   endtask
 
+  // Window from 100 cycles after reset, clear of the reset's own activity
   task automatic test_idle();
-    cycle_limit = 6000;
-    idle_noise  = 1'b0;
+    cycle_limit     = 6000;
+    idle_noise      = 1'b0;
     start(4);
+    power_from_edge = edge_count + 100;
+    power_to_edge   = edge_count + 4000;
     cycles(4000);
     if (luma_beats + chroma_beats + input_beats > 0)
       report_error("transfers seen in the idle run");
   endtask
 
   // Pixels on 27% of cycles, as four lines of 1024 beats in six line times of
-  // 2528 cycles, the last two being vertical blanking
+  // 2528 cycles, the last two being vertical blanking. The power window is
+  // both frame times, from the first start of frame.
   task automatic test_one_stream();
-    cycle_limit = 40000;
-    idle_noise  = 1'b0;
+    cycle_limit         = 40000;
+    idle_noise          = 1'b0;
+    power_window_cycles = 2 * 6 * 2528;
     start(4);
     plan        = reset_registers();
     plan.width  = 2048;
@@ -734,9 +814,12 @@ module ossipee_tb;
     send_frame(PATTERN_RANDOM, 2048, 4, 1504);
     send_frame(PATTERN_RANDOM, 2048, 4, 1504, 2 * 2528 + 1504);
     wait_input();
-    cycles(2 * 2528 + 1504);
-    $display("one stream: %0d pixel beats in %0d cycles (%0.1f%%)", pixel_beats, edge_count,
-             100.0 * real'(pixel_beats) / real'(edge_count));
+    while (power_to_edge < 0 || edge_count <= power_to_edge)
+      @(negedge core_clk);
+    $display("one stream: %0d pixel beats in %0d cycles of the power window (%0.1f%%)", window_pixels,
+             power_window_cycles, 100.0 * real'(window_pixels) / real'(power_window_cycles));
+    if (window_pixels != 2 * 4 * 1024)
+      report_error($sformatf("power window holds %0d pixel beats, expected %0d", window_pixels, 2 * 4 * 1024));
   endtask
 
   task automatic test_phases();
@@ -958,7 +1041,7 @@ module ossipee_tb;
     settle();
     show_holdoffs("frames back to back");
 
-    // Start of frame after one to four lines, and inside lines 2 and 0
+    // Start of frame after one to four lines, and inside lines 2, 1 and 0
     send_size(32, 8);
     for (int lines = 1; lines <= 4; lines++) begin
       for (int y = 0; y < lines; y++)
@@ -970,7 +1053,16 @@ module ossipee_tb;
     send_line(PATTERN_SCENE, 2, 7, 1'b0, 1'b0, 0);
     frame_index++;
     send_frame(PATTERN_SCENE, 32, 8, 0);
+    send_line(PATTERN_SCENE, 0, 16, 1'b1, 1'b1, 0);
+    send_line(PATTERN_SCENE, 1, 9, 1'b0, 1'b0, 0);
+    frame_index++;
     send_line(PATTERN_SCENE, 0, 3, 1'b1, 1'b0, 0);
+    frame_index++;
+    send_frame(PATTERN_SCENE, 32, 8, 0);
+
+    // Start of frame offered while the last line of a short frame is padded
+    for (int y = 0; y < 4; y++)
+      send_line(PATTERN_SCENE, y, (y == 3) ? 5 : 16, y == 0, 1'b1, 0);
     frame_index++;
     send_frame(PATTERN_SCENE, 32, 8, 0);
   endtask
@@ -1132,7 +1224,8 @@ module ossipee_tb;
     $display("coefficient sets %0d/%0d/%0d, luma clamps %0d, chroma clamps %0d",
              model.stats.set_count[0], model.stats.set_count[1], model.stats.set_count[2],
              model.stats.luma_clamps, model.stats.chroma_clamps);
-    $display("starts of frame taken before the previous frame's output: %0d", model.stats.late_starts);
+    $display("starts of frame held through a drain %0d (taken after the frame had ended %0d), input hold checked on %0d edges",
+             model.stats.held_starts, late_taken_starts, hold_edges);
     $display("resets %0d (input offered at k and k+1: %0d, output valid at k: %0d, beats discarded: %0d)",
              resets, resets_input_both, resets_output, discarded_beats);
     $display("latency checked on %0d luma beats, largest %0d cycles; flush rate checked on %0d frames",
