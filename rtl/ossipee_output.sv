@@ -129,14 +129,16 @@ module ossipee_output (
   // ---------------------------------------------------------------------------
   // Ports
   // ---------------------------------------------------------------------------
+  // The beat store has no reset: mask the framing bits so that they are
+  // known from the first cycle after reset, as TVALID is
   assign m_luma_tdata    = port_beat[0][19:0];
-  assign m_luma_tuser    = port_beat[0][20];
-  assign m_luma_tlast    = port_beat[0][21];
+  assign m_luma_tuser    = port_beat[0][20] & port_valid[0];
+  assign m_luma_tlast    = port_beat[0][21] & port_valid[0];
   assign m_luma_tvalid   = port_valid[0] & ~rst;
 
   assign m_chroma_tdata  = port_beat[1][19:0];
-  assign m_chroma_tuser  = port_beat[1][20];
-  assign m_chroma_tlast  = port_beat[1][21];
+  assign m_chroma_tuser  = port_beat[1][20] & port_valid[1];
+  assign m_chroma_tlast  = port_beat[1][21] & port_valid[1];
   assign m_chroma_tvalid = port_valid[1] & ~rst;
 
 endmodule
