@@ -1,0 +1,183 @@
+# =============================================================================
+# checks.mk    The project's own checks and their failing cases
+# =============================================================================
+
+CHECKS_DIR := build/checks
+PYTHON_EXE ?= python3
+
+FINAL_NETLIST := build/final/$(TOP).v
+FINAL_SPEF    := build/final/$(TOP)_typ.spef
+FINAL_DEF     := build/final/$(TOP).def
+FINAL_GDS     := build/final/$(TOP).gds
+SCAN_NETLIST  := build/scan/$(TOP).v
+SCAN_CHAINS   := build/scan/chains.txt
+POWER_SDC     := constraints/$(TOP)_func.sdc
+
+# -----------------------------------------------------------------------------
+# Cell models
+# -----------------------------------------------------------------------------
+KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+RAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+RAM_MODELS  := $(RAM_VERILOG)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+               $(RAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# The simulator records no activity inside cells marked as cell definitions,
+# which the kit's models are, so power and scan runs use models written from
+# the typical Liberty. Liberty leaves the clock gate out, and the testbench's
+# own model of it stands in.
+TYPICAL_CELL_LIB    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+LIBERTY_CELL_MODELS := $(CHECKS_DIR)/cells/sg13g2_stdcell.v
+LIBERTY_MODELS       = $(LIBERTY_CELL_MODELS) tb/cells/sg13g2_slgcp_1.v $(RAM_MODELS)
+KIT_MODELS           = $(KIT_MODEL_OPTIONS) $(KIT_VERILOG)/sg13g2_udp.v \
+                       $(KIT_VERILOG)/sg13g2_stdcell.v $(RAM_MODELS)
+
+$(LIBERTY_CELL_MODELS): $(TYPICAL_CELL_LIB)
+	@mkdir -p $(@D)
+	yosys -q -p 'read_liberty -ignore_miss_func $<; write_verilog -noattr $@' \
+	  > $(@D)/yosys.log 2>&1 || { cat $(@D)/yosys.log; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Gating share
+# -----------------------------------------------------------------------------
+# $(call gating-share,DESIGN,FOLDER)
+define gating-share
+@mkdir -p $(2)
+DESIGN=$(1) PLATFORM_DIR=$(PLATFORM_DIR) REPORT=$(2)/gating_share.rpt $(call pnr,scripts/gating_share.tcl)
+@cat $(2)/gating_share.rpt
+endef
+
+gating-share: PNR_LOG = $(CHECKS_DIR)/gating-final/gating_share.log
+gating-share: $(FINAL_DEF)
+	$(call gating-share,$<,$(CHECKS_DIR)/gating-final)
+
+gating-share-synth: PNR_LOG = $(CHECKS_DIR)/gating-synth/gating_share.log
+gating-share-synth: $(SYNTH_DIR)/$(TOP).v
+	$(call gating-share,$<,$(CHECKS_DIR)/gating-synth)
+
+# -----------------------------------------------------------------------------
+# Power ratios
+# -----------------------------------------------------------------------------
+POWER_RUNS        := idle one_stream workload
+POWER_FROM_FIGURE ?= power_from_ns
+POWER_TO_FIGURE   ?= power_to_ns
+POWER_INPUTS       = $(LIBERTY_CELL_MODELS) tb/cells/sg13g2_slgcp_1.v $(BENCH_FILES) design.json
+
+$(CHECKS_DIR)/power-synth/%.saif: $(SYNTH_DIR)/$(TOP).v $(POWER_INPUTS)
+	@mkdir -p $(@D)
+	$(call bench-activity,$(LIBERTY_MODELS) $< $(BENCH_FILES),+test=$*,$(@D)/$*)
+
+$(CHECKS_DIR)/power-final/%.saif: $(FINAL_NETLIST) $(POWER_INPUTS)
+	@mkdir -p $(@D)
+	$(call bench-activity,$(LIBERTY_MODELS) $< $(BENCH_FILES),+test=$*,$(@D)/$*)
+
+# $(call power-ratios,NETLIST,SPEF,FOLDER)
+define power-ratios
+NETLIST=$(1) SPEF=$(2) SAIF_DIR=$(3) SDC=$(POWER_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+  REPORT=$(3)/power_ratios.rpt $(call pnr,scripts/power_ratios.tcl)
+@cat $(3)/power_ratios.rpt
+endef
+
+power-ratios: PNR_LOG = $(CHECKS_DIR)/power-final/power_ratios.log
+power-ratios: $(POWER_RUNS:%=$(CHECKS_DIR)/power-final/%.saif) $(FINAL_SPEF)
+	$(call power-ratios,$(FINAL_NETLIST),$(FINAL_SPEF),$(CHECKS_DIR)/power-final)
+
+power-ratios-synth: PNR_LOG = $(CHECKS_DIR)/power-synth/power_ratios.log
+power-ratios-synth: $(POWER_RUNS:%=$(CHECKS_DIR)/power-synth/%.saif)
+	$(call power-ratios,$(SYNTH_DIR)/$(TOP).v,,$(CHECKS_DIR)/power-synth)
+
+# -----------------------------------------------------------------------------
+# Scan flush
+# -----------------------------------------------------------------------------
+# $(call scan-flush,NETLIST,CHAINS,FOLDER)
+define scan-flush
+@mkdir -p $(3)
+tclsh scripts/scan_flush.tcl $(2) > $(3)/lengths.f
+$(call check-sim,scan_flush_tb,$(LIBERTY_MODELS) $(1) tests/scan_flush_tb.sv -f $(3)/lengths.f,$(3)/scan_flush.log)
+@grep -E '^chain |^FIGURE |^SCAN FLUSH' $(3)/scan_flush.log
+endef
+
+scan-flush: $(FINAL_NETLIST) $(SCAN_CHAINS) $(LIBERTY_CELL_MODELS)
+	$(call scan-flush,$(FINAL_NETLIST),$(SCAN_CHAINS),$(CHECKS_DIR)/scan-final)
+
+scan-flush-stitched: $(SCAN_NETLIST) $(SCAN_CHAINS) $(LIBERTY_CELL_MODELS)
+	$(call scan-flush,$(SCAN_NETLIST),$(SCAN_CHAINS),$(CHECKS_DIR)/scan-stitched)
+
+# -----------------------------------------------------------------------------
+# Four-state reset
+# -----------------------------------------------------------------------------
+# $(call reset-four-state,NETLIST,FOLDER)
+define reset-four-state
+@mkdir -p $(2)
+$(call check-sim,reset_four_state_tb,$(KIT_MODELS) $(1) tests/reset_four_state_tb.sv,$(2)/reset_four_state.log)
+@grep -E 'unknown in|^in reset|^FIGURE |^RESET CHECK' $(2)/reset_four_state.log
+endef
+
+reset-four-state: $(FINAL_NETLIST)
+	$(call reset-four-state,$<,$(CHECKS_DIR)/reset-final)
+
+reset-four-state-synth: $(SYNTH_DIR)/$(TOP).v
+	$(call reset-four-state,$<,$(CHECKS_DIR)/reset-synth)
+
+# -----------------------------------------------------------------------------
+# TopMetal2
+# -----------------------------------------------------------------------------
+topmetal2-spacing: $(FINAL_GDS)
+	$(PYTHON_EXE) scripts/topmetal2_spacing.py $<
+
+# -----------------------------------------------------------------------------
+# Failing cases
+# -----------------------------------------------------------------------------
+# Each check runs on a small bad input from tests/cases and must fail there
+# with its own verdict, not with a crash.
+TESTS_DIR := $(CHECKS_DIR)/tests
+
+test-gating-share: PNR_LOG = $(TESTS_DIR)/gating_share.log
+test-gating-share:
+	@mkdir -p $(TESTS_DIR)
+	! DESIGN=tests/cases/gating_share_ungated.v PLATFORM_DIR=$(PLATFORM_DIR) \
+	  REPORT=$(TESTS_DIR)/gating_share.rpt $(PNR) scripts/gating_share.tcl > /dev/null
+	grep -x 'FAIL  gating share 25.0% is below 90%' $(TESTS_DIR)/gating_share.rpt
+
+test-power-ratios: PNR_LOG = $(TESTS_DIR)/power_ratios.log
+test-power-ratios:
+	@mkdir -p $(TESTS_DIR)/power
+	for run in $(POWER_RUNS); do cp tests/cases/power_ratios_busy_idle.saif $(TESTS_DIR)/power/$$run.saif; done
+	! NETLIST=tests/cases/power_ratios_busy_idle.v SPEF= SAIF_DIR=$(TESTS_DIR)/power SDC=$(POWER_SDC) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) REPORT=$(TESTS_DIR)/power_ratios.rpt \
+	  $(PNR) scripts/power_ratios.tcl > /dev/null
+	grep -x 'FAIL  idle power is 100.0% of full load, over 15%' $(TESTS_DIR)/power_ratios.rpt
+
+test-scan-flush: $(LIBERTY_CELL_MODELS)
+	@mkdir -p $(TESTS_DIR)
+	tclsh scripts/scan_flush.tcl tests/cases/scan_flush_broken_chain.txt > $(TESTS_DIR)/lengths.f
+	! $(call check-sim,scan_flush_tb,$(LIBERTY_MODELS) tests/cases/scan_flush_broken_chain.v \
+	  tests/scan_flush_tb.sv -f $(TESTS_DIR)/lengths.f,$(TESTS_DIR)/scan_flush.log)
+	grep -E '^chain 5 .* mismatches +[1-9]' $(TESTS_DIR)/scan_flush.log
+	grep -x 'FIGURE scan_chains_flushed 7' $(TESTS_DIR)/scan_flush.log
+
+test-reset-four-state:
+	@mkdir -p $(TESTS_DIR)
+	! $(call check-sim,reset_four_state_tb,$(KIT_MODELS) tests/cases/reset_unknown_valid.v \
+	  tests/reset_four_state_tb.sv,$(TESTS_DIR)/reset_four_state.log)
+	grep -x 'm_luma_tvalid unknown in 64 of 64 cycles after reset' $(TESTS_DIR)/reset_four_state.log
+	grep -x 'FIGURE reset_control_faults 2' $(TESTS_DIR)/reset_four_state.log
+
+test-topmetal2-spacing:
+	@mkdir -p $(TESTS_DIR)
+	$(PYTHON_EXE) tests/cases/topmetal2_close_lines.py $(TESTS_DIR)/topmetal2_close_lines.gds
+	! $(PYTHON_EXE) scripts/topmetal2_spacing.py $(TESTS_DIR)/topmetal2_close_lines.gds \
+	  > $(TESTS_DIR)/topmetal2_spacing.out
+	grep -x 'FIGURE topmetal2_spacing_violations 1' $(TESTS_DIR)/topmetal2_spacing.out
+
+# -----------------------------------------------------------------------------
+# Targets
+# -----------------------------------------------------------------------------
+OWN_CHECKS      := gating-share power-ratios scan-flush reset-four-state topmetal2-spacing
+OWN_CHECK_TESTS := $(OWN_CHECKS:%=test-%)
+
+.PHONY: own-checks own-checks-tests $(OWN_CHECKS) $(OWN_CHECK_TESTS) \
+        gating-share-synth power-ratios-synth scan-flush-stitched reset-four-state-synth
+
+own-checks: $(OWN_CHECKS)
+
+own-checks-tests: $(OWN_CHECK_TESTS)
