@@ -103,7 +103,7 @@ $(eval $(call stage,final,build/eco/$(TOP).odb,IN_DB))
 build/scan/$(TOP).v build/scan/chains.txt: build/scan/$(TOP).odb
 	test -s $@
 
-build/final/$(TOP).gds: build/final/$(TOP).odb
+build/final/$(TOP).gds build/final/$(TOP).v build/final/$(TOP)_typ.spef: build/final/$(TOP).odb
 	test -s $@
 
 # -----------------------------------------------------------------------------
@@ -140,15 +140,11 @@ build/check/done: build/pdn/$(TOP).def build/scan/$(TOP).def build/scan/chains.t
 # -----------------------------------------------------------------------------
 # Targets
 # -----------------------------------------------------------------------------
-BENCH_CHECKS ?= lock,design,bench
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
+PYTHON_EXE   ?= python3
 
-# Targets of the specification that the sign-off command does not measure and
-# that no script of the project covers yet. make signoff fails while any is
-# listed here.
-UNCHECKED := power_ratios gating_share port_register_skew clock_pin_slew \
-             topmetal2_spacing scan_flush reset_four_state
-
-.PHONY: all synth eqcheck eqcheck-synth early early-synth bench check ci signoff clean
+.PHONY: all synth eqcheck eqcheck-synth early early-synth bench check check-faults \
+        keepout-gds test-keepout-gds ci signoff clean
 
 all: build/final/$(TOP).gds
 
@@ -158,7 +154,8 @@ eqcheck: build/eqcheck/scan.pass
 
 eqcheck-synth: build/eqcheck/synth.pass
 
-early: build/place/$(TOP).def
+# The stitched placement, so that the scan ports' delays are judged too
+early: build/scan/$(TOP).def
 	$(SIGNOFF) --early $< --out build/signoff-early
 
 early-synth: $(SYNTH_DIR)/$(TOP).v
@@ -170,17 +167,48 @@ bench:
 
 check: build/check/done
 
+# The floorplan check must fail on a placement with one fault per rule
+check-faults: build/scan/$(TOP).def build/pdn/$(TOP).def build/scan/chains.txt
+	rm -rf build/check-faults && mkdir -p build/check-faults
+	OUT_DIR=build/check-faults PLACED_DEF=build/scan/$(TOP).def START_DEF=build/pdn/$(TOP).def \
+	  $(call pnr,tests/cases/floorplan_faults.tcl)
+	! START_DEF=build/check-faults/start.def PLACED_DEF=build/check-faults/$(TOP).def \
+	  CHAINS=build/check-faults/chains.txt SETTINGS=build/check-faults/settings.tcl \
+	  $(PNR) scripts/check_floorplan.tcl > build/check-faults/check.log 2>&1
+	while read -r item; do grep -q "^FAIL  $$item" build/check-faults/check.log \
+	  || { echo "floorplan check missed: $$item" >&2; exit 1; }; done < build/check-faults/expected.txt
+
+check-faults: PNR_LOG = build/check-faults/faults.log
+
+# Nothing of the block below TopMetal1 in the keep-out of the final GDS
+keepout-gds: build/final/$(TOP).gds
+	$(PYTHON_EXE) scripts/check_keepout_gds.py $<
+
+# The same check on a small drawn layout, clean and with one Metal2 shape added
+test-keepout-gds:
+	$(PYTHON_EXE) tests/cases/keepout_gds_fault.py
+
 ci:
 	$(MAKE) bench
 	$(MAKE) scan
 	$(MAKE) eqcheck
 	$(MAKE) early
 	$(MAKE) check
+	$(MAKE) check-faults
+	$(MAKE) own-checks-tests
+	$(MAKE) test-keepout-gds
 
+# Every level from the netlist to GDS, the sign-off command, then the
+# project's own checks. The sign-off run does not stop the own checks: each
+# result is kept, and the target fails if either failed.
 signoff: build/final/$(TOP).gds build/final/$(TOP).def check
-	$(SIGNOFF) --out build/signoff
-	@test -z "$(UNCHECKED)" || { echo "No script yet for: $(UNCHECKED)" >&2; exit 1; }
+	status=0; \
+	$(SIGNOFF) --out build/signoff || status=1; \
+	$(MAKE) own-checks keepout-gds || status=1; \
+	exit $$status
 
 # Only the flow's own folders: build/ may hold other work beside them.
 clean:
 	rm -rf $(SYNTH_DIR) $(STAGES:%=build/%) build/eqcheck build/check build/signoff-*
+
+include scripts/checks.mk

@@ -114,7 +114,7 @@ set core_y1    $margin_y
 set core_x2    [expr {$die_width - $margin_x}]
 set core_y2    [expr {$die_height - $margin_y}]
 set north_y    [expr {$core_y2 - $ram_height}]
-set east_x     [expr {$core_x1 + $ram_width}]
+set east_x     [expr {$core_x1 + $ram_width + $ram_gap}]
 
 # The north-east RAM drops below the keep-out where the row cannot clear it
 if {$east_x + $ram_width + $keepout_clearance <= $keepout_x1} {

@@ -72,6 +72,10 @@ set core_margin          10.0
 set keepout_size         160.0
 set keepout_clearance    20.0
 set ram_halo             5.0
+# The kit's RAM puts Metal1 and NWell too close to its edge for two RAMs to
+# abut (M1.b and NW.b1 fire along the shared edge), so the RAMs of a row stand
+# 21 sites apart
+set ram_gap              10.08
 set blocked_layers       {Metal1 Metal2 Metal3 Metal4 Metal5}
 set pin_layer_vertical   Metal4
 set pin_layer_horizontal Metal3

@@ -12,6 +12,7 @@ set aspect_tolerance      0.01
 set core_margin           10.0
 set keepout_size          160.0
 set keepout_clearance     20.0
+set ram_gap               10.08
 set capture_distance      30.0
 set chain_count           8
 set ram_count             4
@@ -103,6 +104,7 @@ set expected [dict create \
   core_margin        $core_margin \
   keepout_size       $keepout_size \
   keepout_clearance  $keepout_clearance \
+  ram_gap            $ram_gap \
   scan_chain_count   $chain_count \
   max_signal_layer   $top_layer \
   top_supply_layer   $top_supply_layer \
@@ -309,7 +311,7 @@ if {[llength $rams] == $ram_count} {
   lassign [rect_microns [$south_west getBBox]] sw_x1 sw_y1 sw_x2 sw_y2
   lassign [rect_microns [$south_east getBBox]] se_x1 se_y1 se_x2 se_y2
   set near 0.001
-  set row_fits [expr {$nw_x2 + ($ne_x2 - $ne_x1) + $keepout_clearance <= $keepout_x1 + $near}]
+  set row_fits [expr {$nw_x2 + $ram_gap + ($ne_x2 - $ne_x1) + $keepout_clearance <= $keepout_x1 + $near}]
   if {$row_fits} {
     set north_east_height [expr {abs($ne_y2 - $core_y2) < $near}]
   } else {
@@ -320,14 +322,14 @@ if {[llength $rams] == $ram_count} {
       [expr {abs($nw_x1 - $core_x1) < $near && abs($nw_y2 - $core_y2) < $near}] \
       "flush with the core's north and west edges" \
     $north_east R0 \
-      [expr {abs($ne_x1 - $nw_x2) < $near && $north_east_height}] \
-      "beside the north-west RAM, under the keep-out only in a narrow die" \
+      [expr {abs($ne_x1 - $nw_x2 - $ram_gap) < $near && $north_east_height}] \
+      "one gap east of the north-west RAM, under the keep-out only in a narrow die" \
     $south_west R180 \
       [expr {abs($sw_x1 - $core_x1) < $near && abs($sw_y1 - $core_y1) < $near}] \
       "flush with the core's south and west edges" \
     $south_east MX \
-      [expr {abs($se_x1 - $sw_x2) < $near && abs($se_y1 - $core_y1) < $near}] \
-      "beside the south-west RAM"]
+      [expr {abs($se_x1 - $sw_x2 - $ram_gap) < $near && abs($se_y1 - $core_y1) < $near}] \
+      "one gap east of the south-west RAM"]
   foreach {inst orient placed_ok where} $placements {
     set detail [format "%s %s at %.2f %.2f" [$inst getName] [$inst getOrient] \
       {*}[lrange [rect_microns [$inst getBBox]] 0 1]]
