@@ -3,6 +3,7 @@
 # =============================================================================
 
 -include tools/sim.mk
+-include tools/checks.mk
 
 # -----------------------------------------------------------------------------
 # Versions, part of every stage's stamp
@@ -32,8 +33,15 @@ endef
 # -----------------------------------------------------------------------------
 # Place and route
 # -----------------------------------------------------------------------------
-# One session per stage, logged to build/STAGE/STAGE.log
-PNR     = laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(PNR_LOG)
+# One session per stage, logged to build/STAGE/STAGE.log. The stages that
+# repair apply PNR_SETTINGS, which turns off buffering against crosstalk that
+# no limit of the design asks for. The clock tree stage adds PNR_CTS_ARGS to
+# its tree options: with -max_skew 0 the tree builder spends no skew on
+# timing, which doubled the tree and its spread.
+PNR_SETTINGS = set_signoff_parts -noise_cures 0
+PNR_CTS_ARGS = -max_skew 0
+PNR     = FLOW_TOOL_SETTINGS='$(PNR_SETTINGS)' CTS_ARGS='$(PNR_CTS_ARGS)' \
+          laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(PNR_LOG)
 PNR_LOG = $(@D)/$(notdir $(@D)).log
 
 # $(call pnr,SCRIPT), quiet but for the end of the log on a failure
