@@ -142,6 +142,7 @@ build/check/done: build/pdn/$(TOP).def build/scan/$(TOP).def build/scan/chains.t
 # -----------------------------------------------------------------------------
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 PYTHON_EXE   ?= python3
+SIGNOFF_FLAGS ?=
 
 .PHONY: all synth eqcheck eqcheck-synth early early-synth bench check check-faults \
         keepout-gds test-keepout-gds ci signoff clean
@@ -203,7 +204,7 @@ ci:
 # result is kept, and the target fails if either failed.
 signoff: build/final/$(TOP).gds build/final/$(TOP).def check
 	status=0; \
-	$(SIGNOFF) --out build/signoff || status=1; \
+	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff || status=1; \
 	$(MAKE) own-checks keepout-gds || status=1; \
 	exit $$status
 
