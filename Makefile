@@ -31,7 +31,8 @@ SDC_HELPERS := /opt/signoff
 SDC_FILES   := $(sort $(wildcard constraints/*.sdc))
 SYNTH_SDC   := constraints/$(TOP)_func.sdc
 
-SIGNOFF = signoff run signoff/$(TOP).toml -j $(THREADS)
+SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF = signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS)
 
 include tools/tools.mk
 
