@@ -41,6 +41,14 @@ set core_sites      [expr {int(ceil([dbu [expr {$die_estimate_x - 2.0 * $margin_
                       / double($site_dbu)))}]
 set core_rows       [expr {int(ceil([dbu [expr {$die_estimate_y - 2.0 * $margin_y}]] \
                       / double($row_dbu)))}]
+# The outline is frozen with the RTL: the netlist's own figures are still
+# derived and reported, and the placement check holds utilization to them
+if {[info exists frozen_core_sites]} {
+  puts "outline frozen at $frozen_core_sites sites x $frozen_core_rows rows,\
+    derived $core_sites x $core_rows"
+  set core_sites $frozen_core_sites
+  set core_rows  $frozen_core_rows
+}
 set core_width      [microns [expr {$core_sites * $site_dbu}]]
 set core_height     [microns [expr {$core_rows * $row_dbu}]]
 set die_width       [expr {$core_width + 2.0 * $margin_x}]

@@ -72,6 +72,10 @@ set core_margin          10.0
 set keepout_size         160.0
 set keepout_clearance    20.0
 set ram_halo             5.0
+# Outline frozen with the RTL: core 1,803.36 x 1,118.88 um, die 1,823.52 x
+# 1,141.56 um, from 27,941 cells at 54% net of the keep-out
+set frozen_core_sites    3757
+set frozen_core_rows     296
 # The kit's RAM puts Metal1 and NWell too close to its edge for two RAMs to
 # abut (M1.b and NW.b1 fire along the shared edge), so the RAMs of a row stand
 # 21 sites apart

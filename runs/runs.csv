@@ -7,3 +7,11 @@ trial-taps9,2026-12-25,40d27fc,place,1.338,0.000,-0.570,,,378894,die 1743.4 x 10
 trial-taps13,2026-12-25,40d27fc,place,1.254,0.000,-0.519,,,476950,die 1823.0 x 1141.6
 trial-taps13,2026-12-25,40d27fc,scan,1.242,0.000,-0.470,,,,8 chains; stitched netlist proved equal to the RTL
 002,2026-12-25,de08d77,detail,1.314,0.000,-0.593,,,,clean checkout; 8 chains; stitched netlist equivalent
+003,2026-12-25,de08d77,cts,0.663,0.000,0.100,,,510786,region gates at the root; 795 tree buffers 10-11 levels; RAM clock lead 0.51-0.59 ns; first settings 1588 buffers 21-28 levels
+005,2026-12-25,de08d77,groute,0.761,0.000,0.104,0,,511962,Metal2-Metal5 adjustments 0.65/0.50/0.15/0.15
+005,2026-12-25,de08d77,droute,0.708,0.000,-0.102,,0,512032,hold missed on extracted wires
+005,2026-12-25,de08d77,eco,0.706,0.000,0.110,,0,513257,hold ECO; 1502 nets routed again
+005,2026-12-25,de08d77,final,0.705,0.000,0.111,0,0,513257,sign-off slack and clocks pass; electrical fails port_buffers
+006,2026-12-25,de08d77,final,0.699,0.000,0.085,0,0,511871,ports buffered in the tree stage; ten sign-off groups pass
+007,2026-12-25,cc203fc,final,1.189,0.000,0.102,0,0,515520,tree skew bound 0.3: 1544 tree buffers; drc and lvs pass
+007,2026-12-25,cc203fc,final,1.151,0.000,0.075,0,0,510053,tree skew bound 0: 677 tree buffers; twelve sign-off groups pass
