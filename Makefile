@@ -175,7 +175,7 @@ check-faults: build/scan/$(TOP).def build/pdn/$(TOP).def build/scan/chains.txt
 	OUT_DIR=build/check-faults PLACED_DEF=build/scan/$(TOP).def START_DEF=build/pdn/$(TOP).def \
 	  $(call pnr,tests/cases/floorplan_faults.tcl)
 	! START_DEF=build/check-faults/start.def PLACED_DEF=build/check-faults/$(TOP).def \
-	  CHAINS=build/check-faults/chains.txt SETTINGS=build/check-faults/settings.tcl \
+	  CHAINS=build/scan/chains.txt SETTINGS=build/check-faults/settings.tcl \
 	  $(PNR) scripts/check_floorplan.tcl > build/check-faults/check.log 2>&1
 	while read -r item; do grep -q "^FAIL  $$item" build/check-faults/check.log \
 	  || { echo "floorplan check missed: $$item" >&2; exit 1; }; done < build/check-faults/expected.txt

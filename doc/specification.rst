@@ -19,7 +19,7 @@ Ossipee-DMS Interface, sections 1 to 6.
 The block is one flat hard macro on IHP SG13G2. It has one level, named
 ``ossipee`` after its top module. There is one clock, ``core_clk``, and there
 are two modes, ``func`` and ``shift``. Four single-port SRAMs of 512 x 64 bits
-hold the raw lines.
+hold the raw lines. The RTL is frozen with 13 luma taps (section 15).
 
 The targets are listed in the table below. Setup is judged at the slow corner
 (1.08 V, 125 C) with 5% OCV, and hold at the slow and fast corners.
@@ -42,40 +42,41 @@ Flops behind clock gates                    90% at least
 2 Units
 =======
 
-The units and their planned size at nine taps are listed below. Each unit is
-one module in a file of the same name.
+The units and the plan's size for each at nine taps are listed below. Each
+unit is one module in a file of the same name.
 
 =============================== ================================================ ==========
-Module                          Function                                         Est. cells
+Module                          Function                                         Plan cells
 =============================== ================================================ ==========
-``ossipee_input``               Skid register, beat decode, padding, packet          800
-                                parser
-``ossipee_config``              Shadow and active registers, load at start of      1,600
-                                frame
-``ossipee_line_buffer``         Slot schedule, addresses, line rotation, flush,    2,000
-                                read capture
+``ossipee_input``               Beat register, framing state machine, padding,       800
+                                held start of frame
+``ossipee_config``              Shadow and active registers, derived limits        1,600
+``ossipee_line_buffer``         Slot schedule, read masks, row select, capture,    2,000
+                                assembly and tail registers
 ``ossipee_line_ram`` (x4)       Wrapper of ``RM_IHPSG13_1P_512x64_c2_bm_bist``     macro
-``ossipee_window``              5 rows x 6 columns x 12 bits, row select,          2,500
-                                border reflection
+``ossipee_window``              5 rows x 6 columns x 12 bits, column               2,500
+                                reflection, end step
 ``ossipee_direction``           Horizontal and vertical gradients per lane, set    2,500
                                 selection
-``ossipee_luma_filter``         TAPS taps on two lanes, coefficient select,       15,500
-                                operand registers, rounding
+``ossipee_luma_filter``         TAPS taps on two lanes, operand registers,        15,500
+                                rounding, saturation
 ``ossipee_chroma``              Colour differences over the quad, 2x2 matrix,      3,500
                                 operand registers, rounding
-``ossipee_output``              Two output FIFOs, formatter, registered stall      1,200
+``ossipee_output``              Two four-entry FIFOs with port registers, stall    1,200
+                                register
 ``ossipee_clock_gate``          Integrated clock gate wrapper                        150
-``ossipee``                     Reset register, glue                                 700
+``ossipee``                     Reset register, region clock gates                   700
 =============================== ================================================ ==========
 
-The units come to about 30,500 cells before buffering, with about 3,350 flops.
-The luma filter sets the size. One tap costs about 1,300 cells (two
-multipliers, their selection and a share of the sum), so seven taps give about
-28,000 cells and thirteen about 36,000. TAPS is set after trial synthesis to
-the value that lands nearest 32,000 cells, and the run table records the count
-for each value tried. Throughput and latency do not depend on TAPS. The line
-buffer's figure does not include the write queue of section 4.2 (two words
-with their addresses, about 120 flops).
+The plan put the units at about 30,500 cells before buffering, with about
+3,350 flops, and one tap at about 1,300 cells (two multipliers, their
+selection and a share of the sum). TAPS was to be set after trial synthesis to
+the value from 7 to 13 that lands nearest 32,000 cells. Trial synthesis
+(run 001) found about 1,430 cells and 180 registers per tap over both lanes,
+and the rest of the block well below the plan, with 20,998 logic cells in all
+at TAPS = 9. Every value from 7 to 13 stays under the estimate, so TAPS = 13
+is the nearest, and the RTL is frozen with it (section 15). Throughput and
+latency do not depend on TAPS.
 
 3 Pipeline
 ==========
@@ -83,81 +84,82 @@ with their addresses, about 120 flops).
 3.1 Stages and latency
 ----------------------
 
-Latency counts from the input beat that carries pixels (r+2, c) and
-(r+2, c+1) to the luma beat that carries (r, c) and (r, c+1), with no stall.
-The window also needs the next beat (c+2, c+3), and the cycle that accepts it
-is part of the count, as the reference edge of Ossipee-DMS Interface, section
-3.1 defines. The stages are given in the table below.
+Latency counts rising edges from the reference edge ``a`` of a luma beat to
+the first edge ``b`` at which that beat is offered, as defined in Ossipee-DMS
+Interface, section 3.1. With lines back to back, edge ``a`` transfers input
+beat ``j`` of line ``r+2`` and the next edge transfers beat ``j+1``. The luma
+beat of pair ``j`` of output line ``r`` then moves as given below, with both
+sinks ready and both output FIFOs empty.
 
-====== ===================================================================
-Cycle  Stage
-====== ===================================================================
-0      Beat (r+2, c) accepted at ``s_raw``
-1      Input register, beat (r+2, c+2) accepted
-2      Column c enters the window, stored rows from the RAM capture
+====== ======================================================================
+Edge   Stage
+====== ======================================================================
+a      Beat ``j`` loaded into the beat register at its transfer
+a+1    Step of beat ``j`` (RAM operation, window shift), beat ``j+1`` loaded
+a+2    Window holds pair ``j``, columns ``2j-2`` to ``2j+3``
+a+3    Gradients, pixel copy for the taps, quad copy for chroma
+a+4    Set selection, selected coefficients and pixels in the operand
        registers
-3      Window complete for the pair
-4      Gradients, column reflection at line ends, pixel copy for the taps
-5      Set selection, selected coefficients and pixels into the operand
-       registers
-6, 7   Multiply, two stages
-8, 9   Sum, two stages
-10     Round half up, saturate
-11     Output FIFO register drives ``m_luma``
-====== ===================================================================
+a+5    Partial products, each pixel multiplied in two 6-bit halves
+a+6    Sums of three taps
+a+7    Total, rounded half up
+a+8    Saturation to 10 bits
+a+9    Datapath output register
+a+10   Output FIFO port register loaded
+a+11   First edge at which TVALID is high (``b``)
+====== ======================================================================
 
-The design uses 11 of the 14 cycles that the bound allows, which leaves three
-cycles for stages that timing closure may add.
+The last pair of a line, whose reference edge is that of the beat that ends
+the line, takes the same 11 edges through the window's end step (section 3.2).
+The chroma path has its own stages on the same window and two plain register
+stages at its end, so its beat is offered in the same cycle as the luma beat.
+Chroma is formed on even lines only, one quad per cycle, and the chroma
+multipliers are idle on odd lines.
 
-The window also steps once on its own in the cycle after every TLAST, from the
-input or from the flush, when no beat is accepted in that cycle. Without this
-step the last pair of a line (columns W-2 and W-1) would wait for the first
-beat of the next line, and the last pair of a frame would never leave. The
-latency of the last pair counts from its TLAST beat. With lines back to back
-the first beat of the next line serves as the step, so throughput stays at two
-pixels a cycle.
+``b - a`` is therefore 11 against the bound of 14. Backpressure before edge
+``a`` can still show after it, even with both sinks ready from ``a`` on. A
+beat can find one earlier beat in its FIFO, which gives 12. The last pair of a
+line can also meet two stalled edges, because the stall follows the FIFO
+levels two edges late and the beat that ends the line is accepted on a ready
+that was set before the levels rose. That gives 13, the largest value.
 
-The chroma path runs beside the luma path on the same window, and its beat
-leaves in the same cycle as the luma beat. Chroma is formed on even lines only,
-one quad per cycle, so the chroma multipliers are idle on odd lines.
+3.2 Window
+----------
 
-3.2 Frame handling
-------------------
+The window register holds rows ``y-2`` to ``y+2`` and columns ``x-2`` to
+``x+3`` for the pair ``(x, x+1)``, with ``x = 2j``. It changes only at the
+steps of output lines (input lines 2 and later, and the flush lines), as given
+below. A step is defined in section 5.2.
 
-The input unit counts pixel beats against W/2 and lines against H, with the
-active register values. It pads a short line and drops extra beats as
-Ossipee-DMS Interface, section 2.2 describes. A padding beat is a copy of the
-last pixel beat, inserted by the input unit while it holds ``s_raw_tready``
-low, so the units behind it always see lines of W/2 beats.
+=================== ===========================================================
+Step                Window register
+=================== ===========================================================
+Beat 0              Unchanged
+Beat 1              Loaded whole from pairs 0 and 1, with column -2 taken from
+                    column 2 and column -1 from column 1. Output pair 0.
+Beat k >= 2         Shifted by one pair, the new pair in columns 4 and 5.
+                    Output pair k-1.
+End step            Shifted by one pair, with column W taken from column W-2
+                    and column W+1 from column W-3. Output pair W/2-1.
+=================== ===========================================================
 
-Borders use reflection without repeating the edge pixel (row -1 is row 1, row
+The end step follows the step of the last beat of a line, at the next edge at
+which the stall is low, whether a beat is waiting or not. Without it the last
+pair of a line would wait for the next line, and the last pair of a frame
+would never leave. With lines back to back the end step falls on the step of
+beat 0 of the next line, which leaves the window unchanged, so the window
+gives one pair a cycle across line ends. Beat 1 takes pair 0 of the incoming
+line from the assembly register and its stored rows from the capture
+registers, so pair 0 need not have been shifted in.
+
+Borders are reflected without repeating the edge pixel (row -1 is row 1, row
 -2 is row 2, and likewise at the right and bottom edges), which keeps the
-Bayer phase of the reflected pixels. The window reflects columns at the line
-ends. The line buffer reflects rows by its row select, so a reflected row is a
-second use of a stored row and costs no extra read.
+Bayer phase. The window reflects columns at the line ends. The line buffer
+reflects rows by its row select (section 5.4), so a reflected row is a second
+use of a stored row and costs no extra read.
 
-Output line r is produced while input line r+2 arrives. After the last line of
-a frame the line buffer produces lines n-2 and n-1 from the RAMs alone, at one
-beat a cycle, while the input unit holds ``s_raw_tready`` low (the flush). A
-frame ends after line H-1, or at a start of frame that arrives after n lines
-with n below H (Ossipee-DMS Interface, section 2.3). A short frame of three or
-more lines is flushed like any other. With three lines, output line 0 leaves
-while line 2 arrives, before the frame is known to be short, and the flush of
-lines 1 and 2 needs only rows 0 to 2, which the buffer holds. A frame of one or
-two lines produces no output, because none of it can have left, and its stored
-lines are dropped.
-
-A start of frame is held at the input until the flush has ended and both
-output FIFOs are empty (the drain). The active registers then load from the
-shadows, and the beat is accepted in a later cycle. Lines beyond H are
-accepted and dropped. The input runs without a stall when frames are at least
-two line times plus the drain apart. Closer frames are held off and lose no
-beat. Note that 1,920-pixel frames sent back to back spend about 1,930 cycles
-in the flush and drain, which brings the long-run rate to 1.996 pixels a
-cycle, so throughput is measured inside a frame.
-
-No output uses a RAM word that the current frame has not written, so the RAMs
-need no clearing after reset or between frames.
+``window_first`` is set on pair 0 of output line 0, ``window_last`` on every
+end step, and ``window_even_line`` on every pair of an even output line.
 
 3.3 Events in one cycle
 -----------------------
@@ -169,91 +171,304 @@ sections 2, 3 and 6.
 =============================================== ==================================================
 Events                                          Outcome
 =============================================== ==================================================
-Accepted beat and the window's own step         The beat serves as the step, and no extra step is
-                                                taken
-Stall and the window's own step                 The step waits until the stall falls
-Stall and a padding or flush beat               The beat waits until the stall falls
-Queued write and a read of the same RAM         The read goes first, and the write waits for a
-                                                cycle with no read of that RAM
-Queued word and a read of that word             Cannot occur, because a queued word is written
-                                                before its first read (section 4.2)
-Flush and a start of frame at the input         The start of frame waits for the flush and the
-                                                drain
-Configuration beat and the active load          The load takes the shadows as they stand before
-                                                the start-of-frame beat
+Accepted beat and the window's end step         The step of beat 0 serves as the end step
+Stall and a step                                No step is taken. The beat register, the RAMs,
+                                                the capture registers and the window hold.
+Stall and an input beat                         Cannot meet, because ready takes the next value
+                                                of the stall (section 4.1)
+Read and write of one RAM                       Cannot meet, because a step makes one RAM
+                                                operation, chosen by the parity of the beat
+Last pair of a 4k+2 line and the next line's    The pair goes to the RAM's tail register, so the
+read of word 0                                  RAM has no write to make (section 5.3)
+Write of a word and its read as a stored row    The write comes first (section 5.2)
+Flush and a start of frame at the input         The start of frame is held until the flush and
+                                                the drain end
+Configuration beat and the active load          The load takes every configuration beat that
+                                                came before the start of frame (section 4.5)
 Reset and any other event                       Reset wins, and the other event is dropped
 =============================================== ==================================================
 
-4 Line buffer
-=============
+4 Input and framing
+===================
 
-4.1 Line RAMs
--------------
+4.1 Beat register and ready
+---------------------------
 
-Each ``ossipee_line_ram`` holds one raw line, four pixels per word in bits
-[47:0], so a 2,048-pixel line fills 512 words. Bits [63:48] are written as 0
-with their mask bits low. ``A_DLY`` is tied to 1 and the BIST inputs are tied
-off. The wrapper drives the read enable as the inverse of the write enable, so
-the RAM output keeps the last word read through writes and idle cycles.
+``s_raw_tready`` is the output of the ready register, masked low by the reset
+register. Ready is computed from the next framing state and from the next
+value of the stall, the value that the stall register loads. A beat
+transferred at an edge therefore always finds the pipeline moving at that
+edge, and it goes straight into the beat register. No skid register is
+needed.
 
-The window needs five rows. Four come from the stored lines, and the fifth is
-the incoming line, which is written into the RAM of the oldest line while that
-line is read for the last time. The RAMs rotate by one at each line.
+The port inputs arrive 3.9 ns into the cycle. The next framing state is
+worked out from the registers alone for each beat that the port can bring
+(none, pixel, pixel with TLAST, start of frame, start of frame with TLAST), and
+the port bits only pick one of the five. The fields of the beat register other
+than its valid bit follow the state at every step, so only the valid bit
+depends on the port.
 
-Read data is captured in registers placed at the RAM pins, with no logic in
-front of them (section 12.3). The RAM enables and the capture registers follow
-the stall like the other stages. Because the RAM output holds while the RAM
-is idle, a read issued just before a stall is captured once, after it.
+4.2 Framing
+-----------
 
-4.2 Slot schedule
+The framing state machine applies the line and frame rules of Ossipee-DMS
+Interface, section 2, with the active width ``W`` and height ``H``. Its phases
+are given in the table below.
+
+============== ============= ==================================================
+Phase          s_raw_tready  Action at each edge
+============== ============= ==================================================
+IDLE           high          Configuration beats are written, pixel beats are
+                             dropped, and a start of frame opens a frame.
+OPEN           high          Pixel beats are loaded. The beat with index W/2-1
+                             ends the line, and later beats are dropped up to
+                             TLAST. An early TLAST leads to PAD. A start of
+                             frame starts the next frame or is held
+                             (section 4.3).
+PAD            low           One copy of the last pixel beat is loaded per
+                             step, up to index W/2-1.
+FLUSH_FIRST    low           One flush beat of output line n-2 per step.
+FLUSH_SECOND   low           One flush beat of output line n-1 per step.
+DRAIN          low           Waits until no beat is left in the pipeline or in
+                             an output FIFO, then starts the held frame or
+                             returns to IDLE.
+============== ============= ==================================================
+
+A line therefore always reaches the line buffer with ``W/2`` beats. The frame
+ends when line ``H-1`` ends, by its ``W/2``-th beat or by padding, and
+FLUSH_FIRST follows. Lines beyond ``H`` are accepted and dropped.
+
+4.3 Start of frame
+------------------
+
+A start of frame that arrives in IDLE is loaded at once as line 0, beat 0. So
+is one that ends a frame which cannot reach three lines (inside line 0 or 1,
+or right after line 1). Such a frame gives no output, because none of it can
+have left, so it needs no padding, flush or drain, and its stored lines are
+dropped.
+
+A start of frame that ends a longer frame has already been transferred at the
+port when the block sees its kind, because ready was set a cycle earlier and
+lines may follow each other without an idle cycle. The beat is kept in the
+held register (24 bits and its TLAST), and ready stays low. The block then
+pads the line in progress, flushes the frame and drains it, and at the end of
+the drain loads the held beat as line 0, beat 0.
+
+After line ``H-1`` of a full frame, ready stays low through the flush and the
+drain, so the next start of frame is transferred only after every output beat
+of the previous frame. With both sinks ready, the first beat after the end of
+line ``H-1`` is transferred ``W + 13`` edges after it (1,933 at a width of
+1,920). The input runs without a stall when frames are at least two line times
+plus the drain apart, and closer frames are held off and lose no beat. Note
+that 1,920-pixel frames sent back to back bring the long-run rate to 1.996
+pixels a cycle, so throughput is measured inside a frame.
+
+4.4 End of frame
+----------------
+
+The sequences at the end of a frame are given in the table below. Every phase
+moves only at edges at which the stall is low.
+
+============================= ==================================================
+Frame ends by                 Sequence
+============================= ==================================================
+End of line H-1               FLUSH_FIRST, FLUSH_SECOND, DRAIN, IDLE
+Start of frame, n >= 3        PAD (inside a line), FLUSH_FIRST, FLUSH_SECOND,
+                              DRAIN, held start of frame loaded
+Start of frame, n = 1 or 2    Start of frame loaded at once
+============================= ==================================================
+
+Here ``n`` counts the line that the start of frame ends, so a start of frame
+inside line 2 gives ``n = 3``. A short frame of three lines is flushed like
+any other. Its output line 0 leaves while line 2 arrives, before the frame is
+known to be short, and the flush of lines 1 and 2 needs only rows 0 to 2,
+which the buffer holds.
+
+The flush lines read the RAMs alone, ``W/2`` beats each, with rows reflected
+at line ``n-1``. Each word of the last input line is written before a flush
+line reads it. Word 0 is written at the step of beat 1, well before it is
+read near the end of the line, and the other words are written before the
+first flush beat is loaded.
+
+The drain ends when the beat register, the window, the datapath and both
+output FIFOs hold no valid beat. Every output beat of the frame has then been
+transferred, and only then do the active registers take the shadows for the
+next frame. With both sinks ready, the next start of frame is transferred 13
+edges after the last flush beat is loaded.
+
+No output uses a RAM word that the current frame has not written, so the RAMs
+need no clearing after reset or between frames.
+
+4.5 Configuration
 -----------------
 
-The slot schedule decides in which cycle each RAM is read or written. It must
-keep the following rules:
+A configuration beat is registered at the edge that transfers it, and the
+addressed shadow register is written at the next edge. A frame start is
+registered in the same way, and the active registers take the shadows at the
+edge after it. A configuration beat just ahead of a start of frame therefore
+always reaches the active copy. The framing compares beat 1 of the new frame
+against the old active limits, which is harmless because beat 1 is never the
+last or a near-end beat of a line at any legal width.
 
-- Each RAM has one port and makes at most one access per cycle. No RAM is read
-  and written in the same cycle.
+The width and height are held in the form that the framing compares against.
+These derived registers are given in the table below, with their reset values
+for 1920 x 1080.
+
+================= ====== ======================================== =====
+Register          Bits   Value                                    Reset
+================= ====== ======================================== =====
+last beat         10     W/2 - 1, index of the last beat            959
+near beat         10     W/2 - 3, first beat that reads for the     957
+                         next line
+final line        12     H - 1, index of the last line             1079
+================= ====== ======================================== =====
+
+5 Line buffer
+=============
+
+5.1 Line RAMs and rotation
+--------------------------
+
+Each ``ossipee_line_ram`` holds one raw line, four pixels per word in bits
+[47:0], with pixel ``4w+i`` in bits ``[12i+11:12i]`` of word ``w``, so a
+2,048-pixel line fills 512 words. Bits [63:48] are written as 0 with their
+mask bits low. ``A_DLY`` is tied to 1 and the BIST inputs are tied off. The
+wrapper drives the read enable as the inverse of the write enable, so the RAM
+output keeps the last word read through writes and idle cycles.
+
+Input line ``L`` of a frame is written to RAM ``L mod 4``. That RAM still
+holds line ``L-4``, which is row ``y-2`` of the output line ``y = L-2`` being
+formed, so each of its words is read before it is overwritten. The window's
+fifth row is the incoming line itself. Rows of earlier frames are never read,
+because the row select reflects rows above line 0 into the frame.
+
+Read data is captured in registers placed at the RAM pins, with no logic in
+front of them (section 13.3).
+
+5.2 Slot schedule
+-----------------
+
+The slot schedule must keep the following rules:
+
+- Each RAM makes at most one access per cycle, and no RAM is read and written
+  in the same cycle.
 - Each word of the oldest line is read for the window before the incoming
   line's word overwrites it.
 - A word of the incoming line is written before it is read back as a stored
   row, in the next line or in the flush.
-- The schedule serves all even widths from 16 to 2,048 pixels, the widths of
-  4k+2 pixels included, with any number of idle cycles between and within
-  lines, zero included. It does not lower ``s_raw_tready`` (Ossipee-DMS
+- All even widths from 16 to 2,048 pixels are served, the widths of 4k+2
+  pixels included, with any number of idle cycles between and within lines,
+  zero included, and without lowering ``s_raw_tready`` (Ossipee-DMS
   Interface, section 3.1).
 
-A fixed pattern of one read slot per RAM and one write slot for the written RAM
-in each pair of beats serves widths of 4k pixels, where a line of 2k beats
-fills k words and the written RAM makes 2k accesses in 2k cycles. A width of
-4k+2 gives 2k+1 beats and k+1 words, the last one half full. The written RAM
-then needs 2k+2 accesses in 2k+1 cycles, and the slots change phase from one
-line to the next. At a width of 18 with lines back to back, for example, word 4
-is read in cycle 7 and word 3 is due to be written in cycle 8, the cycle in
-which the next line reads its word 0 from the same RAM.
+A step is an edge at which the stall is low and the beat register holds a
+beat. Each step makes at most one RAM operation, chosen by the parity of the
+beat index ``k``, as the table below shows.
 
-Assembled words therefore wait in a write queue, and each is written in a
-cycle with no read of that RAM. In the next line that RAM is read only in
-alternate cycles, so by this count the queue carries at most two words across a
-line end. The schedule is tested at widths 18, 22 and 30 with 0, 1 and 2 idle
-cycles between lines, and at 16, 2,046 and 2,048.
+=========================== ========================================= ================================
+Step of beat k              RAM operation                             Registers loaded
+=========================== ========================================= ================================
+k even, k < W/2-3           Read word k/2+1 of every RAM that the     Assembly register takes the
+                            line uses                                 beat
+k even,                     Read word 0 of every RAM that the next    Assembly register takes the
+W/2-3 <= k < W/2-1          line uses                                 beat
+k odd                       Input lines write word (k-1)/2, made of   Capture registers take the RAM
+                            the assembly register and the beat, into  outputs
+                            RAM L mod 4. Flush lines make none.
+k = W/2-1, k even           None                                      Tail register of RAM L mod 4
+                                                                      takes the beat (input lines)
+=========================== ========================================= ================================
 
-5 Backpressure
+Two steps never fall on one edge, so no RAM is read and written in the same
+cycle. The RAM select is low at every edge without an operation, and each
+RAM clock is gated by its select.
+
+Word ``w`` is read at the step of beat ``2w-2``, or at the near-end step of
+the previous line for word 0. It is captured at the step of beat ``2w-1``, and
+the window uses it at the steps of beats ``2w`` and ``2w+1``. The target RAM
+writes word ``w`` at the step of beat ``2w+1``, after its read at step
+``2w-2``. While the stall is high there is no step, so no RAM is read or
+written and the capture registers hold. A RAM output changes only on a read,
+so the word read before a stall is still there at the next odd step.
+
+5.3 Widths of 4k+2 pixels
+-------------------------
+
+A line of width ``W = 4k+2`` has ``2k+1`` beats, and its last word holds one
+pair. Reading and writing that word would give the target RAM ``2k+2``
+operations in ``2k+1`` cycles. With lines back to back one operation would
+spill into the next line and meet its reads. At a width of 18, for example,
+the write of word 4 would meet the next line's read of word 0.
+
+The last pair of such a line is therefore never stored in the RAM. It goes to
+a 24-bit tail register of the target RAM, one per RAM, and the window takes
+the last pair of every stored row from the tails. The RAM then needs ``k``
+reads and ``k`` writes in ``2k+1`` cycles, and the parity rule of section 5.2
+holds at every line boundary. This covers every even width from 16 to 2,048,
+any idle cycles between lines, and any gaps and stalls, because the schedule
+depends only on the order of steps. The plan's write queue of two assembled
+words is not built, since the four tail registers replace it with no
+schedule of their own.
+
+5.4 Read masks and row select
+-----------------------------
+
+Only the RAMs whose rows a line uses are read. The masks are given in the
+table below.
+
+====================== ================================================
+Line                   RAMs read
+====================== ================================================
+Input line 0 or 1      None
+Input line 2           0 and 1
+Input line 3           0, 1 and 2
+Input line 4 and later All four
+First flush line       As input line n
+Second flush line      All but RAM n mod 4
+====================== ================================================
+
+The row select is a one-hot source for each window row (the incoming line or
+one of the four RAMs), loaded at the step of beat 0 of each line. The sources
+are given in the table below, where a RAM is named by the frame line that it
+holds and a reflected line is shown after the arrow.
+
+=============== ========= ========= ========= ========= =========
+Line            Row y-2   Row y-1   Row y     Row y+1   Row y+2
+=============== ========= ========= ========= ========= =========
+Input line 2    incoming  1         0         1         incoming
+Input line 3    1         0         1         2         incoming
+Input line L    L-4       L-3       L-2       L-1       incoming
+First flush     n-4       n-3       n-2       n-1       n -> n-2
+Second flush    n-3       n-2       n-1       n -> n-2  n+1 -> n-3
+=============== ========= ========= ========= ========= =========
+
+For ``n = 3`` the first flush line takes row -1 from line 1, as input line 3
+does.
+
+6 Backpressure
 ==============
 
-Each output stream has a small FIFO in ``ossipee_output`` whose fill level is
-registered. The stall is a register set from those levels, never from
-``m_luma_tready`` or ``m_chroma_tready`` directly, and it is buffered to all
-bank gate enables for the next cycle. The stall threshold leaves room in each
-FIFO for the beats still in flight while the level and the stall are
-registered. The block then sustains a beat per cycle with both sinks
-ready, and loses no beat when either sink stops. The two streams leave their
+Each output stream has a FIFO of four entries, the first of which is the port
+register that drives the pins. The level of each FIFO (0 to 4) is a register.
+The stall register is set when either level is 3 or more, and it freezes every
+pipeline register, the datapath's included, at the next edge. It never takes
+``m_luma_tready`` or ``m_chroma_tready`` directly. The two streams leave their
 FIFOs independently.
 
-``s_raw_tready`` comes from a register as well. A beat can therefore be
-accepted in the cycle in which the pipeline stalls, and the skid register of
-the input unit holds it.
+The depth follows from the two edges between a write and the freeze that it
+can cause. The level after a write at edge ``e`` is seen by the stall register
+at ``e+1``, and the stall stops the pipeline from ``e+2``, so one more beat
+can be written at ``e+1``. The write that brings a level to 3 is therefore
+followed by at most one more, and a depth of 4 loses no beat.
 
-6 Clocking
+With the sink ready, a push and a pop at every edge keep the level at 1, so
+the stall never rises and a beat leaves at every edge. The threshold is 3
+rather than 2 so that a sink restarting from a full FIFO never sees the port
+run empty. The stall falls while two entries remain, and the next beat
+arrives as the last of them leaves. ``s_raw_tready`` takes the next value of
+the stall, so the input stops at the same edge as the pipeline.
+
+7 Clocking
 ==========
 
 ``core_clk`` is the only clock, at 8.70 ns in ``func`` and 40 ns in
@@ -261,84 +476,163 @@ the input unit holds it.
 side, so the block has no clock-domain crossing and no synchronizer.
 ``core_rst_n`` is synchronous to ``core_clk``.
 
-The clock enters at the south edge. The tree is built with a fanout of 8 at
-most, the kit's limit, which holds on clock nets too. Region gates sit next to
-the root and bank gates inside the regions (section 8). The RAM clocks are
-gated as well, and each is tapped from the tree about 0.5 ns ahead of its
-capture registers (section 12.3). Registers on port paths at the west and east
-edges must receive the clock within 500 ps of the mean arrival, from which the
-port budgets count.
+The clock enters at the south edge. The five region gates (section 9) are
+placed in the first row above the clock pin and fixed, so that each region's
+branch starts at the root. The tree is then built with clusters of 8 and a
+skew bound of 0, which asks the tree builder for no skew on purpose (run 007).
+After the tree, each RAM's clock gate is moved up its branch through buffers
+until the RAM clock leads the mean arrival at its capture registers by about
+0.5 ns at the slow corner (section 13.3). Every input and output port is
+buffered before the tree is built, as the electrical sign-off check requires
+(run 006).
 
-7 Reset
+Registers on port paths must receive the clock within 500 ps of the mean
+arrival, from which the port budgets count. The clock tree stage fails when
+the register arrivals lie more than 0.3 ns apart at either corner, before the
+RAM taps. The tree of the routed layout of run 007 is described below.
+
+=================================== ==================
+Figure                              Run 007
+=================================== ==================
+Clock buffers                       677
+Tree depth                          9 to 11 levels
+Register spread, slow corner        0.309 ns
+Port registers from the mean        -0.035 to +0.175 ns
+RAM clock lead, slow corner         0.421 to 0.546 ns
+Clock latency (sign-off)            1.698 ns
+Port skew (sign-off)                0.179 ns
+Clock slew (sign-off)               62 ps
+=================================== ==================
+
+8 Reset
 =======
 
 The port view of reset, its minimum length and the first access after it are
 given in Ossipee-DMS Interface, section 6. Inside the block, ``core_rst_n`` is
-registered once near the south edge by the reset register, which has an
-ungated clock and no reset. Its output is buffered, with no further
-register, to three places:
+registered once by the reset register, which has an ungated clock and no
+reset. Its active-high output is buffered, with no further register, to three
+places:
 
-- the synchronous reset of all control registers (stream state, frame and
-  line counters, valid bits, state machines, write queue, FIFO pointers, the
-  stall and the configuration registers)
-- an OR into the enable of each clock gate on both levels, so that a gated
+- the synchronous reset of every control register (framing state, counters,
+  valid bits, the ready and stall registers, FIFO levels, port valid bits and
+  the configuration registers)
+- an OR into the enable of every clock gate on both levels, so that a gated
   control register sees the edge that resets it while its region is closed
 - the masks that hold ``s_raw_tready``, ``m_luma_tvalid`` and
   ``m_chroma_tvalid`` low at the pins
 
-Datapath registers (window, operands, products, sums, FIFO data and RAM
-capture) have no reset. The kit's flops all have a reset pin, so each of them
-takes a tie cell, which the area estimate counts.
+Data registers (beat pixels, held beat, assembly, capture and tail registers,
+window, operands, products, sums and FIFO entries) have no reset, and their
+reset pins are tied inactive. The output TUSER and TLAST bits come from FIFO
+entries, so each is ANDed with its stream's port valid bit and is known from
+the first cycle after reset.
 
-The minimum length follows from this structure. A reset sampled at edge k sets
-the reset register just after k, and its output reaches the reset inputs and
-gate enables within the cycle. The two gate levels are in series on the clock,
-not on the enable. A bank gate whose region gate holds its clock low stays
-transparent, so both levels open together at edge k+1. All control registers
-take their reset values at that edge. No control state is rebuilt through a
-pipeline, because the valid bits are reset directly, and no datapath register
-holds state that outlives its valid bit. One cycle of reset is therefore
-enough, and a longer reset has the same effect.
+The sequence for ``core_rst_n`` sampled low at edge ``k`` is given in the
+table below.
 
-8 Clock gating
+====== =====================================================================
+Edge   Effect
+====== =====================================================================
+k      The reset register is set. A beat transferred at this edge completes,
+       and an input beat taken here is discarded at edge k+1 with the rest
+       of the pipeline.
+k+1    Every clock gate is open, because each latch took its enable during
+       the low phase after edge k. Every control register takes its reset
+       value, the ready register included, which resets high. No port
+       transfers, because the masks are on. If ``core_rst_n`` is high here,
+       the reset register clears.
+k+2    The first edge at which a port can transfer. ``s_raw_tready`` is high
+       from the cycle before it.
+====== =====================================================================
+
+The minimum length is therefore one cycle, with ``core_rst_n`` low at one
+rising edge. The two gate levels are in series on the clock, not on the
+enable, and the region gate and the bank gate behind it latch the same reset
+during the same low phase, so both open together at edge ``k+1``. No control
+state is rebuilt through a pipeline, because every valid bit, counter, FIFO
+level and state register is reset directly, and no data register holds state
+that outlives its valid bit. The capture and window registers and the RAM
+contents never reach an output of a frame that starts after reset (section
+4.4). A longer reset has the same effect.
+
+9 Clock gating
 ==============
 
 Clock gates are ``sg13g2_slgcp_1`` cells behind ``ossipee_clock_gate``. Their
-test enable is ``scan_en``, so all gated branches clock in ``shift``. The two
-levels are listed below.
+test enable is ``scan_en``, so every gated branch clocks in ``shift``, and
+every enable includes the reset register. The two levels are listed below.
 
 ====== ================================================= =================================
 Level  Place                                             Closed while
 ====== ================================================= =================================
 Region Next to the clock root, one each for the line     No valid data is in flight in the
        buffer, window, luma, chroma and output regions   region
-Bank   Inside each region, one per register bank         The bank's stage has no valid
-                                                         beat, or the stall is set
+Bank   Inside each unit, one per register bank           The bank's stage does not move
 ====== ================================================= =================================
 
-The input and configuration registers sit behind bank gates only. Each enable
-is ORed with the registered reset. Only the reset register, the stall and the
-FIFO pointers are left ungated, a few dozen flops, so about 99% of the flops
-are gated by the estimate, against the target of section 1. The RAM clocks are
-gated too, and the RAM enables are low in cycles without a slot.
+The region enables are given in the table below. The input and configuration
+units sit behind bank gates only.
 
-9 Scan
-======
+=============== ============================================================
+Region          Enable
+=============== ============================================================
+Line buffer     Beat register valid
+Window          Beat register valid, window busy
+Luma            Window valid, direction busy, luma busy
+Chroma          Window valid, chroma busy
+Output          Luma valid, chroma valid, either port valid bit
+=============== ============================================================
 
-The block has full scan in 8 chains of about 420 flops each (3,350 flops by
-the estimate), balanced to within one flop. Flops are replaced by scan flops
-after the floorplan and before the power grid. The chains are stitched by
-location after global placement, chain i from ``scan_in[i]`` to
-``scan_out[i]``. The scan ports stand in the RTL with ``scan_out`` tied low
-until stitching. The chain definition, which lists each chain's flops in
-order, is written with the scan-inserted netlist.
+The bank gates are given in the table below. A step is as in section 5.2.
+
+======================== ========================== ==================================
+Unit                     Bank                       Enable
+======================== ========================== ==================================
+``ossipee_input``        Framing state, beat fields Beat transferred, beat register
+                                                    valid, or a phase other than IDLE
+                                                    and OPEN
+``ossipee_input``        Ready                      Next ready differs
+``ossipee_input``        Beat pixels                Pixel beat or start of frame
+                                                    loaded
+``ossipee_input``        Held start of frame        Start of frame held
+``ossipee_config``       Beat and request           Configuration beat, frame start
+``ossipee_config``       Shadow                     Configuration write
+``ossipee_config``       Active                     Frame start, one edge later
+``ossipee_line_buffer``  RAM clock (four)           RAM select
+``ossipee_line_buffer``  Capture                    Step of an odd beat
+``ossipee_line_buffer``  Assembly                   Step of an even beat
+``ossipee_line_buffer``  Tail                       Step of the last beat of an odd
+                                                    line
+``ossipee_line_buffer``  Row select                 Step of beat 0
+``ossipee_window``       Window pixels              Window load (section 3.2)
+``ossipee_window``       Flags                      Stall low and any beat or valid
+Datapath units           Each stage, and each lane  Valid beat entering the stage and
+                         of the luma filter         stall low
+``ossipee_output``       FIFO entries (two)         Push or pop
+======================== ========================== ==================================
+
+The reset register, the stall register, the FIFO levels and the two port valid
+bits stay on the free-running clock. They are 10 of 3,894 registers, so 3,884
+(99.7%) are behind a clock gate (run 004). With the clock running and no
+input, no gate opens and no register changes.
+
+10 Scan
+=======
+
+The block has full scan in 8 chains, chain ``i`` from ``scan_in[i]`` to
+``scan_out[i]``. The flops are replaced by their scan twins at the end of the
+floorplan stage, and the chains are stitched by location after global
+placement. The 3,894 flops give six chains of 487 and two of 486. The scan
+ports stand in the RTL with ``scan_out`` tied low until stitching. The scan
+stage writes the chain definition, which lists each chain's flops in order
+from its input.
 
 The RAMs are not on the chains, but their capture registers are. All chains
-run on ``core_clk``, so they need no lockup latches. The gated branches differ
-by 270 to 330 ps in ``shift``, and hold repair covers the links between them
-(section 12.1).
+run on ``core_clk``, so they need no lockup latches. Every clock gate is open
+in ``shift``, and the links between differently gated branches get hold
+repair from the flow SDC (section 13.1).
 
-10 Power
+11 Power
 ========
 
 Standard-cell power is measured in three runs of the testbench. The idle and
@@ -365,144 +659,177 @@ registers does not reach the multiplier. The selection is not forced to a
 fixed set while idle, because that would add two coefficient changes per
 isolated beat in the one-stream run.
 
-The sign-off power check measures each run on the final netlist with extracted
-parasitics, at 8.70 ns. A project script subtracts the macro power and reports
-both ratios.
+The ratios are measured by the power ratio check of Ossipee-DMS Verification,
+section 9. On the final layout of run 004, idle came to 1.4% and one stream
+to 34.8% of full load. Those runs took activity over the whole run, before the
+testbench marked the power windows, so the figures must be renewed on the
+frozen design.
 
-11 Floorplan
+12 Floorplan
 ============
 
-11.1 Outline
+12.1 Outline
 ------------
 
-Utilization is the standard-cell area at the start of placement (scan flops
+Utilization is the standard-cell area at the start of placement (scan twins
 swapped in, no tree or repair buffers) plus the four RAMs, over the core area
 less the keep-out. It starts at 54%, with a die aspect of 1.6:1 (width to
-height) and a core margin of 10 um. The estimate of the area is given below.
+height). The core margins of 10 um are rounded up to whole sites and rows,
+which gives 10.08 um (21 sites of 0.48 um) and 11.34 um (3 rows of 3.78 um).
+The plan's estimate and the frozen design's figures are compared below.
 
-========================================= ==============
-Item                                      Area (um2)
-========================================= ==============
-3,350 scan flops at 63.5 um2                   212,700
-28,000 other cells at 9.5 um2                  266,000
-Reset tie cells of the datapath flops           13,300
-Standard cells                                 492,000
-Four RAMs of 784.48 x 191.34 um                600,400
-Cells and RAMs                               1,092,400
-========================================= ==============
+======================================== ============ ============
+Item                                     Plan (um2)   Frozen (um2)
+======================================== ============ ============
+Standard cells as synthesized                             418,292
+Scan twins of the 3,894 flops                              56,522
+Standard cells at the start of placement      492,000     474,814
+Four RAMs of 784.48 x 191.34 um               600,400     600,410
+Cells and RAMs                              1,092,400   1,075,224
+Core less the keep-out at 54%               2,023,000   1,991,155
+Keep-out inside the core                       22,500      22,287
+Core needed                                 2,045,500   2,013,442
+======================================== ============ ============
 
-At 54% the core less the keep-out is 1,092,400 / 0.54 = 2,023,000 um2. The
-keep-out takes 150 x 150 um of the core (its 160 um less the margin), so the
-core is 2,045,500 um2. With a die width of 1.6 H, (1.6 H - 20)(H - 20) =
-2,045,500 gives a die of about 1,835 x 1,147 um and a core of 1,815 x 1,127
-um. This outline is the estimate. Trial synthesis gives the real cell area,
-and the outline is fixed from it at RTL freeze.
+The plan counted 3,350 scan flops at 63.5 um2, 28,000 other cells at 9.5 um2
+and a tie cell for each datapath flop, and it gave a die of about 1,835 x
+1,147 um. The frozen figures come from the synthesized netlist of section 15.
 
-A RAM row needs 2 x 784.48 = 1,569 um. With the core margin on the west and
-20 um of clearance to the keep-out on the east, the die must be at least
-10 + 1,569 + 20 + 160 = 1,759 um wide, which the estimated die exceeds by about
-75 um. If trial synthesis gives a narrower die, the north-east RAM moves below
-the keep-out and the channel narrows at its east end. Between the RAM rows the
-channel is 1,127 - 2 x 191.34 = 744 um high at the estimated outline.
+The keep-out takes (160 - 10.08) x (160 - 11.34) = 22,287 um2 of the core.
+With a die width of 1.6 h, (1.6 h - 20.16)(h - 22.68) = 2,013,442 um2 gives a
+die of 1,823.1 x 1,139.4 um. The core is rounded up to 3,757 sites and 296
+rows, which is 1,803.36 x 1,118.88 um, so the die is 1,823.52 x 1,141.56 um
+(1.597:1). The core less the keep-out is 1,995,456 um2, and utilization
+starts at 1,075,224 / 1,995,456 = 53.88%.
 
-11.2 RAM rows
+The RAMs of a row stand 10.08 um (21 sites) apart, because the kit's RAM
+puts Metal1 and NWell too close to its edge for two RAMs to abut. Abutted
+RAMs gave M1.b and NW.b1 markers along the shared edge (run 007). A RAM row
+is therefore 2 x 784.48 + 10.08 = 1,579.04 um wide. With the west margin and
+20 um of clearance to the keep-out, the die must be at least 10.08 + 1,579.04
++ 20 + 160 = 1,769.12 um wide. The frozen die leaves 54.40 um to spare, so
+both north RAMs stand in the top row. The channel between the RAM rows is
+1,118.88 - 2 x 191.34 = 736.20 um high. In a die narrower than 1,769.12 um the
+floorplan would move the north-east RAM below the keep-out, as it did at
+TAPS = 9 in run 001.
+
+12.2 RAM rows
 -------------
 
 The RAMs form two rows that face a central horizontal channel, which runs from
-the west pins to the east pins. Their places are given below.
+the west pins to the east pins. Their places are given below, as the lower
+left corner of each RAM in die coordinates.
 
-============= ================= =========== ==========
-RAM           Place             Orientation Pins face
-============= ================= =========== ==========
-``line_ram0`` North row, west   FN          South
-``line_ram1`` North row, east   N           South
-``line_ram2`` South row, west   S           North
-``line_ram3`` South row, east   FS          North
-============= ================= =========== ==========
+=============== ================= =========== ========= ===================
+RAM             Place             Orientation Pins face Corner (um)
+=============== ================= =========== ========= ===================
+``g_ram[0]``    North row, west   FN          South     10.08, 938.88
+``g_ram[1]``    North row, east   N           South     804.64, 938.88
+``g_ram[2]``    South row, west   S           North     10.08, 11.34
+``g_ram[3]``    South row, east   FS          North     804.64, 11.34
+=============== ================= =========== ========= ===================
 
 The north row sits flush with the core's north and west edges, and the south
 row mirrors it. The RAM's signal pins all lie on one long edge, on Metal2. In
 orientation N the used data bits [47:0] take the west 600 um of that edge and
-the control pins lie near its middle. The west RAM of each row is flipped in x,
-so the used data pins of both RAMs lie toward the middle of the row, where the
-window array sits. The units fill the channel in the order of the data flow, as
-sketched below.
+the control pins lie near its middle. The west RAM of each row is flipped in
+x, so the used data pins of both RAMs lie toward the middle of the row, where
+the window array sits. The read capture registers are placed within 30 um of
+their RAM pins. Rows of cells stop 5 um short of each RAM. The units fill the
+channel in the order of the data flow, as sketched below.
 
 ::
 
     +-------------------------------+-------------------------------+--------+
-    | line_ram0 (FN)                | line_ram1 (N)                 | keep-  |
+    | g_ram[0] (FN)                 | g_ram[1] (N)                  | keep-  |
     | pins face south               | pins face south               | out    |
     +---------+---------------------+--------+----------------------+--------+
     | input,  | line buffer         | window | direction, luma,     | output |
     | config  | write and read regs | array  | chroma lanes         | FIFOs  |
     +---------+---------------------+--------+----------------------+--------+
-    | line_ram2 (S)                 | line_ram3 (FS)                | clock, |
+    | g_ram[2] (S)                  | g_ram[3] (FS)                 | clock, |
     | pins face north               | pins face north               | scan   |
     +-------------------------------+-------------------------------+--------+
 
-11.3 Keep-out
+12.3 Keep-out
 -------------
 
-A keep-out of 160 x 160 um at the north-east corner of the die holds the SoC's
-process monitor and thermal sensor. It carries a placement blockage and
-routing blockages on Metal1 to Metal5, and the north-east RAM keeps 20 um clear
-of it. The block's TopMetal1 straps may cross it, and nothing of the block
-below TopMetal1 lies inside it.
+A keep-out of 160 x 160 um at the north-east corner of the die (x from
+1,663.52 to 1,823.52 um, y from 981.56 to 1,141.56 um) holds the SoC's process
+monitor and thermal sensor. It carries a placement blockage and routing
+blockages on Metal1 to Metal5, and rows that reach it end at its west side.
+The north-east RAM keeps at least 20 um clear of it. The block's TopMetal1
+straps cross it, and nothing of the block below TopMetal1 lies inside it.
 
-Placement and routing blockages do not stop the fill step, so layout fill
-excludes the keep-out on every layer below TopMetal1. The LEF leaves the
+Placement and routing blockages do not stop the fill step, so the final stage
+places fill only in rows, and the keep-out has none. The LEF leaves the
 keep-out free of obstruction below TopMetal1, so that the SoC can use it. A
-project check reads the final GDS and fails on any shape below TopMetal1 inside
-the keep-out.
+project check reads the final GDS and fails on any shape below TopMetal1
+inside the keep-out.
 
-11.4 Pins
+12.4 Pins
 ---------
 
-The 96 pins are placed as listed below.
+The 96 signal pins are placed as listed below. The supply pins are the
+TopMetal1 straps of section 12.5.
 
-================================== ====== ===== ==========================================
-Ports                              Edge   Pins  Place
-================================== ====== ===== ==========================================
-``s_raw_*``                        West   29    Spread over the channel's height
-``m_luma_*``, ``m_chroma_*``       East   48    Spread over the channel's height, below
-                                                the keep-out
-``core_clk``, ``core_rst_n``,      South  19    Free span east of ``line_ram3``, about
-``scan_*``                                      250 um at the estimated outline
-================================== ====== ===== ==========================================
+================================== ====== ===== ====== =====================================
+Ports                              Edge   Pins  Layer  Span
+================================== ====== ===== ====== =====================================
+``s_raw_*``                        West   29    Metal3 y from 207.68 to 933.88 um, over the
+                                                       channel
+``m_luma_*``, ``m_chroma_*``       East   48    Metal3 y from 207.68 to 933.88 um, below
+                                                       the keep-out
+``core_clk``, ``core_rst_n``,      South  19    Metal4 x from 1,594.12 to 1,813.44 um,
+``scan_*``                                             east of ``g_ram[3]``
+================================== ====== ===== ====== =====================================
 
-11.5 Power grid
+12.5 Power grid
 ---------------
 
-Signals route on Metal1 to Metal5. The grid has Metal1 rails along the rows,
-Metal5 straps over the RAMs that cross their Metal4 supply pins, and TopMetal1
-straps over the whole block. The TopMetal1 straps are the block's supply pins,
-and they cross the keep-out. The RAM pins ``VDD!`` and ``VDDARRAY!`` join
-VDD, and ``VSS!`` joins VSS. Nothing is drawn on TopMetal2, which belongs to
-the SoC.
+Signals route on Metal2 to Metal5, and Metal1 holds the cell pins and rails.
+The grid layers are listed below.
+
+=========== ============= ============ ===============================================
+Layer       Width (um)    Pitch (um)   Use
+=========== ============= ============ ===============================================
+Metal1      0.44          row          Rails along the rows
+Metal5      2.50          16.0         Straps over each RAM, across its Metal4
+                                       supply bars
+TopMetal1   2.20          75.6         North to south over the core, VDD and VSS
+                                       alternating 37.8 um apart
+=========== ============= ============ ===============================================
+
+The 24 TopMetal1 straps of each net run from y = 11.12 to 1,130.44 um, the
+first VSS strap at x = 23.68 um and the first VDD strap at x = 61.48 um. They
+are the block's supply pins, and they cross the keep-out. The RAM pins
+``VDD!`` and ``VDDARRAY!`` join VDD, and ``VSS!`` joins VSS. The Metal5
+pitch puts two VDD straps on the RAM's VDD! bars, which lie only in the 39 um
+periphery band at its pin edge, whichever way the RAM is turned. Nothing is
+drawn on TopMetal2, which belongs to the SoC.
 
 Static IR drop must stay within 3% on each rail. It is judged with feed points
-where the SoC's TopMetal2 straps would cross the TopMetal1 straps, assumed as
-one VDD and VSS pair every 150 um (Ossipee-DMS Integration Notes, section 5).
-TopMetal2 runs horizontally in this kit and TopMetal1 vertically, so each
-TopMetal1 strap meets each SoC strap. The strap width and pitch are set in the
-grid script and keep the estimated drop well within the limit. The sign-off IR
-check measures it.
+where the SoC's TopMetal2 straps cross the TopMetal1 straps of the same net.
+The SoC straps are assumed to run east to west, one VDD and VSS pair every
+150 um, with VDD at y = 37.5 + 150k um and VSS at y = 112.5 + 150k um
+(Ossipee-DMS Integration Notes, section 5). That gives 192 VDD and 168 VSS
+feed points, which the sign-off configuration lists. The sign-off IR check
+measures the drop, and no run recorded so far has measured it.
 
-12 Timing budgets
+13 Timing budgets
 =================
 
-12.1 Modes
+13.1 Modes
 ----------
 
 Each mode has its own SDC. The ``func`` SDC runs ``core_clk`` at 8.70 ns and
-holds ``scan_en`` at 0 by case analysis. The ``shift`` SDC runs it at 40 ns and
-holds ``scan_en`` at 1. Both apply the uncertainties and derates of section 1.
-The flow repairs with a separate SDC at 8.70 ns that leaves ``scan_en`` free,
-so that the stitched scan links get hold repair as well. Each exception carries
-a written reason.
+holds ``scan_en`` at 0 by case analysis. The ``shift`` SDC runs it at 40 ns
+and holds ``scan_en`` at 1. Both apply the uncertainties and derates of
+section 1. The flow repairs with a separate SDC at 8.70 ns that leaves
+``scan_en`` free, so that the stitched scan links get hold repair as well.
+Each exception carries a written reason.
 
-12.2 Ports
+13.2 Ports
 ----------
 
 The port budgets are the specification's limits, counted from the mean clock
@@ -519,148 +846,132 @@ shift  Every port                          4.35 ns    35.39 ns
 ====== =================================== ========== ==========
 
 Each stream port is registered at its edge, so the inside share holds one
-wire, a buffer and the register. The driver and load are the limits'
+wire, the port buffer and the register. The driver and load are the limits'
 (``sg13g2_buf_4`` and 20 fF).
 
-12.3 Internal paths
+13.3 Internal paths
 -------------------
 
-The budgets of the internal paths that bind are listed below.
+The budgets of the internal paths that bind are listed below, with the
+figures of the runs that measured them.
 
-=============================== ================================================================
-Path                            Budget
-=============================== ================================================================
-RAM read                        About 1.2 ns after the RAM's 6.6 ns, about 1.7 ns with the early
-                                RAM clock, capture register at the pins
-RAM inputs                      Hold of up to 1.05 ns at the slow corner, repaired by delay
-                                cells at the RAM pins
-Stall to gate enables           One full cycle from the stall register, over 5 ns of slack by the
-                                estimate
-Reset register to enables       One full cycle, as for the stall
-Window to multiplier operands   One cycle, with the set selection registered first (cycle 5)
-Placed timing                   Worst slack at the slow corner, with scan flops, clock gates, OCV
-                                and uncertainty, no worse than -0.44 ns (5% of the period)
-                                before routing
-=============================== ================================================================
+=============================== ================================== ===============================
+Path                            Budget                             Measured
+=============================== ================================== ===============================
+RAM read                        About 1.2 ns after the RAM's       1.353 ns of slack after global
+                                6.6 ns, about 1.7 ns with the      placement, ideal clocks
+                                early RAM clock                    (run 001)
+RAM inputs                      Hold of about 1 ns at the slow     0.98 ns asked by the RAM, -0.52
+                                corner, repaired after the tree    ns before the tree (run 001)
+Stall to gate enables           One full cycle from the stall      Not among the worst paths
+                                register, over 5 ns of slack by    (run 002)
+                                the estimate
+Reset register to enables       One full cycle, as for the stall   Not among the worst paths
+                                                                   (run 002)
+Window to direction             One cycle into the gradient sums   The worst setup paths, 1.254 ns
+                                                                   after global placement (run
+                                                                   001)
+Placed timing                   Worst slack at the slow corner no  +1.314 ns after detailed
+                                worse than -0.44 ns (5% of the     placement (run 002)
+                                period) before routing
+Routed timing                   Setup and hold met in both modes   Setup +1.154 ns, hold +0.074 ns
+                                at both corners                    in sign-off (run 007)
+=============================== ================================== ===============================
 
 The RAM's clock-to-output is 6.4 to 6.6 ns at the slow corner. From 8.70 ns,
 the setup uncertainty of 0.26 ns and 6.6 ns derated by 5% (6.93 ns) leave
 1.51 ns, and the capture scan flop's setup of about 0.3 ns leaves about 1.2 ns.
 Read data is therefore captured at the RAM pins with no logic in front, and
-each RAM clock is tapped about 0.5 ns ahead of its capture registers. The early
-clock takes 0.5 ns from the setup of the RAM input paths and gives it to their
-hold.
+each RAM clock is tapped about 0.5 ns ahead of its capture registers. The
+early clock takes 0.5 ns from the setup of the RAM input paths and gives it to
+their hold.
 
-A region gate sits near the root, so its clock pin rises earlier than the
+A region gate sits at the root, so its clock pin rises earlier than the
 registers that drive its enable by most of the insertion delay. The stall and
 reset paths to the gate enables must meet the period less that difference.
 
-13 Flow
+14 Flow
 =======
 
-The flow stages are listed below. Each saves a database and restarts from the
-last one whose inputs changed.
+The flow stages are listed below. Each saves a database and reruns only when
+the content of one of its inputs changes.
 
 ====================== =========================================================
 Stage                  Work
 ====================== =========================================================
 Synthesis              Maps to the slow Liberty with the RAMs as macros, keeps
                        every register
-Floorplan              Outline, RAMs, keep-out, pins, scan flop swap
+Floorplan              Outline, RAM rows, keep-out, tracks, pins, scan twins
 Power grid             Metal1 rails, Metal5 straps over the RAMs, TopMetal1
-                       straps and pins
+                       straps and supply pins
 Global placement       Cells placed around the RAM rows
 Scan stitching         Eight chains by location, chain definition
 Detailed placement     Legal placement
-Clock tree             Tree with early RAM taps, then timing repair
-Global routing         Routing on Metal1 to Metal5
-Detailed routing       Final wires and vias
-ECO                    Scripted changes on the routed database
-Final                  Fill outside the keep-out, GDS, hand-off views
+Clock tree             Port buffers, region gates at the root, tree, RAM taps,
+                       setup then hold repair
+Global routing         Routing on Metal2 to Metal5, repair on global routes
+Detailed routing       Final wires and vias, antenna repair
+ECO                    Hold repair on the routed database, changed nets routed
+                       again
+Final                  Fill in the rows, GDS, LEF, netlist, Liberty and SPEF
+                       for each corner
 ====================== =========================================================
 
 Repair uses the slow and fast corners together, with the flow SDC of section
-12.1. ``make`` also builds the hand-off views (GDS, LEF, Liberty for each
-corner, netlist, SPEF and SDC), which Ossipee-DMS Integration Notes, section 2
-describes.
+13.1. ``make`` also builds the hand-off views, which Ossipee-DMS Integration
+Notes, section 2 describes.
 
-14 Verification and sign-off
+15 RTL freeze
+=============
+
+The RTL is frozen at the commit that declares RTL freeze in the README. From
+then on the RTL and the outline stay as they are, and a change is made as an
+ECO on the frozen database. TAPS = 13 is the default of the top's parameter,
+because sign-off reads the RTL without overrides.
+
+The frozen design's figures are given in the table below. They come from the
+synthesis and floorplan of the frozen RTL. Run 002, on the RTL before the last
+change to the output stage, had 27,869 cells and 53.89%.
+
+======================================= ======================================
+Figure                                  Frozen value
+======================================= ======================================
+TAPS                                    13
+Cells after synthesis                   27,941 (26,963 logic, 976 buffers,
+                                        2 ties)
+Registers and clock gates               3,894 and 49
+Standard-cell area as synthesized       418,292 um2
+Scan twins                              56,522 um2 more
+RAMs                                    600,410 um2
+Die                                     1,823.52 x 1,141.56 um (1.597:1)
+Core                                    1,803.36 x 1,118.88 um (3,757 sites x
+                                        296 rows)
+Core margins                            10.08 x 11.34 um
+Keep-out inside the core                22,287 um2
+Utilization at the start of placement   53.88%, net of the keep-out
+======================================= ======================================
+
+The outline is fixed in the flow settings as 3,757 sites by 296 rows. The
+floorplan stage still derives the outline of the netlist that it reads and
+reports it beside the frozen one, and the floorplan check holds utilization
+to 54 +- 1% in the frozen outline.
+
+16 Verification and sign-off
 ============================
 
-14.1 Testbench
---------------
-
-A bit-exact reference model of Ossipee-DMS Interface, section 5 comes before
-the RTL. The self-checking top-level testbench is written from the interface
-by another author than the RTL's, checks each output beat against the model,
-and checks the latency bound on each luma beat that it covers. It has at most
-twelve runs, which together take at most 40 seconds in the sign-off
-simulator. The runs cover the cases below.
-
-======================= ==========================================================
-Run                     Cases
-======================= ==========================================================
-``+test=workload``      Full-width lines back to back, prints
-                        ``FIGURE pixels_per_cycle`` and ``FIGURE latency_cycles``
-``+test=one_stream``    1080p30 timing with line and frame blanking, gaps after
-                        TLAST, a frame end followed by a start of frame
-``+test=idle``          Clock running, no input
-Frame handling          Frames back to back, short frames of 1, 2 and 3 lines,
-                        lines beyond H, smallest and largest W and H
-Line length             Early TLAST, late TLAST, start of frame inside a line
-Line buffer widths      Widths 18, 22 and 30 with 0, 1 and 2 idle cycles
-                        between lines, and 16, 2,046 and 2,048
-Backpressure            Random TREADY on each sink, one sink held low
-Registers               Packets between and inside lines, repeated, unlisted and
-                        out-of-range writes
-Reset                   Reset in mid-traffic with beats at edges k and k+1,
-                        a beat in the first cycle after release, one-cycle reset
-                        from a random state, reset during the flush
-======================= ==========================================================
-
-``FIGURE pixels_per_cycle`` is the luma pixels over the cycles of the steady
-part of a frame, and ``FIGURE latency_cycles`` the largest latency seen. Both
-are held to the targets of section 1.
-
-14.2 Sign-off
--------------
+The testbench, the reference model and the project's own checks are described
+in Ossipee-DMS Verification. The workload run prints ``FIGURE
+pixels_per_cycle`` and ``FIGURE latency_cycles``, which are held to the
+targets of section 1.
 
 ``make signoff`` rebuilds the block from a clean checkout to GDS and runs
-``signoff run signoff/ossipee.toml`` together with the project checks of
-section 14.3. The block is signed off when one such run gives SIGNOFF PASS and
-all project checks pass. Until then each miss stands in ``signoff/pending``
-with its figure.
+``signoff run signoff/ossipee.toml`` together with the project's own checks
+and the keep-out check of the final GDS. The block is signed off when one such
+run gives SIGNOFF PASS and all project checks pass. Until then each miss
+stands in ``signoff/pending`` with its figure.
 
 Each landing runs ``signoff run --only lock,design,bench`` (with mutants once
-the testbench passes, and coverage from RTL freeze on), the flow through global
-placement, an equivalence proof of that netlist against the RTL,
-``signoff run --early`` on the placed layout, and the floorplan and scan rule
-check.
-
-14.3 Project checks
--------------------
-
-The project checks cover what the sign-off command does not measure.
-They are listed below, and each is seen to fail once on a bad input.
-
-=========================== ===================================================
-Check                       Passes when
-=========================== ===================================================
-Power ratios                Idle and one-stream shares within their targets
-Gating share                Share of flops behind clock gates within its target
-Utilization                 At the start value of section 11.1, net of the
-                            keep-out
-Port register skew          Port registers within the spread of section 6
-Clock slew                  Each clock-tree pin within the SDC's clock-path
-                            limit, at each corner and mode
-TopMetal2                   No shape on TopMetal2
-Keep-out                    No shape below TopMetal1 inside the keep-out in the
-                            final GDS
-Scan shift                  A pattern shifts through all 8 chains
-Reset                       No control output is unknown after one cycle of
-                            reset from an unknown state, in four-state
-                            simulation
-Floorplan rules             Utilization, keep-out, pin sides, RAM orientation,
-                            chains and routing layers as in sections 9 and
-                            11
-=========================== ===================================================
+the testbench passes, and coverage from RTL freeze on), the flow through scan
+stitching after global placement, an equivalence proof of that netlist against
+the RTL, ``signoff run --early`` on the stitched placement, the floorplan and
+scan rule check, and the failing cases of the project's own checks.
