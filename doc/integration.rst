@@ -12,64 +12,85 @@ Ossipee-DMS Integration Notes
 Ossipee-DMS is a flat hard macro on IHP SG13G2. It takes the raw stream of
 the CSI-2 receiver bridge and sends luma and 4:2:0 chroma to the frame writer,
 at two pixels per cycle of ``core_clk`` (115 MHz). It contains four
-single-port SRAMs. The outline is a rectangle of 1.6:1, estimated at about
-1,835 x 1,147 um and fixed at RTL freeze. The delivered LEF gives the final
-figure. The ports and their behaviour are given in Ossipee-DMS Interface, and
-the design in Ossipee-DMS Specification.
+single-port SRAMs. The die is 1,823.52 x 1,141.56 um (1.597:1), fixed at RTL
+freeze, with a core of 1,803.36 x 1,118.88 um. The ports and their behaviour
+are given in Ossipee-DMS Interface, and the design in Ossipee-DMS
+Specification.
 
 2 Views
 =======
 
-The block is handed over in the views listed below.
+``make`` builds the views listed below from a clean checkout. All but the
+chain definition, the SDC and the power reports are written by the final
+stage.
 
-================== ============================================================
-View               Content
-================== ============================================================
-GDS                Final layout with fill. Nothing below TopMetal1 inside the
-                   keep-out, nothing on TopMetal2.
-LEF                Outline, signal pins, TopMetal1 supply pins and
-                   obstructions. No obstruction below TopMetal1 inside the
-                   keep-out.
-Liberty            One model for each corner (``slow_1p08V_125C``,
-                   ``typ_1p20V_25C``, ``fast_1p32V_m40C``), with the timing
-                   at the pins and the clock's insertion delay
-Netlist            Scan-inserted netlist of the final layout, with the chain
-                   definition
-SPEF               Parasitics of the final layout, maximum RC for the slow
-                   corner and minimum RC for the fast corner
-SDC                One file for each mode, ``func`` and ``shift``
-Power reports      Standard-cell power of the idle, one-stream and full-load
-                   runs
-================== ============================================================
+================== ======================================== ===================================
+View               File                                     Content
+================== ======================================== ===================================
+GDS                ``build/final/ossipee.gds``              Final layout with fill cells.
+                                                            Nothing below TopMetal1 inside the
+                                                            keep-out, nothing on TopMetal2.
+LEF                ``build/final/ossipee.lef``              Outline, signal pins, TopMetal1
+                                                            supply pins and obstructions. No
+                                                            obstruction below TopMetal1 inside
+                                                            the keep-out.
+DEF                ``build/final/ossipee.def``              Placed and routed layout
+Netlist            ``build/final/ossipee.v``                Scan-inserted netlist of the final
+                                                            layout, without fill cells
+Chain definition   ``build/scan/chains.txt``                Flops of each scan chain in order,
+                                                            written by the scan stage
+Liberty            ``build/final/ossipee_slow.lib``,        One model for each corner
+                   ``ossipee_typ.lib``,                     (``slow_1p08V_125C``,
+                   ``ossipee_fast.lib``                     ``typ_1p20V_25C``,
+                                                            ``fast_1p32V_m40C``), with the
+                                                            timing at the pins and the clock's
+                                                            insertion delay
+SPEF               ``build/final/ossipee_slow.spef``,       Parasitics of the final layout for
+                   ``ossipee_typ.spef``,                    each corner
+                   ``ossipee_fast.spef``
+SDC                ``constraints/ossipee_func.sdc``,        One file for each mode, with the
+                   ``constraints/ossipee_shift.sdc``        budgets of section 6
+Power reports      ``build/checks/power-final/``            Standard-cell power of the idle,
+                   ``power_ratios.rpt``                     one-stream and full-load runs,
+                                                            from ``make power-ratios``
+================== ======================================== ===================================
+
+The kit's extraction rules are nominal, so the three SPEF files carry the same
+wires. Sign-off takes maximum and minimum RC as 1.12 and 0.88 times the
+nominal capacitance (run 006).
 
 3 Pins
 ======
 
-The pins lie on three edges, as listed below. Their exact places and layers
-are those of the LEF.
+The signal pins lie on three edges, as listed below. Their exact places are
+those of the LEF, and the coordinates count from the die's south-west corner.
 
-================================== ====== ===== ==========================================
-Ports                              Edge   Pins  Place
-================================== ====== ===== ==========================================
-``s_raw_*``                        West   29    Over the channel between the RAM rows
-``m_luma_*``, ``m_chroma_*``       East   48    Over the channel, below the keep-out
-``core_clk``, ``core_rst_n``,      South  19    East end of the south edge
+================================== ====== ===== ====== =====================================
+Ports                              Edge   Pins  Layer  Span
+================================== ====== ===== ====== =====================================
+``s_raw_*``                        West   29    Metal3 y from 207.68 to 933.88 um, over the
+                                                       channel between the RAM rows
+``m_luma_*``, ``m_chroma_*``       East   48    Metal3 y from 207.68 to 933.88 um, below
+                                                       the keep-out
+``core_clk``, ``core_rst_n``,      South  19    Metal4 x from 1,594.12 to 1,813.44 um
 ``scan_*``
-================================== ====== ===== ==========================================
+================================== ====== ===== ====== =====================================
 
-Each input is timed with an ``sg13g2_buf_4`` driver and each output with a
-20 fF load. A weaker driver or a heavier load at the SoC's side needs the
-budgets of section 6 to be checked again.
+Each port is buffered inside the block. Each input is timed with an
+``sg13g2_buf_4`` driver and each output with a 20 fF load. A weaker driver or
+a heavier load at the SoC's side needs the budgets of section 6 to be checked
+again.
 
 4 Keep-out corner
 =================
 
 A corner of 160 x 160 um at the north-east of the block, measured from the
-corner of the die, is kept for the SoC's process monitor and thermal sensor.
-The SoC may place cells and route on all layers below TopMetal1 there, and
-can reach the corner from the block's north and east edges. The block's
-TopMetal1 supply straps cross the corner, and the SoC's TopMetal2 straps pass
-over it as over the rest of the block.
+corner of the die (x from 1,663.52 to 1,823.52 um, y from 981.56 to 1,141.56
+um), is kept for the SoC's process monitor and thermal sensor. The SoC may
+place cells and route on all layers below TopMetal1 there, and can reach the
+corner from the block's north and east edges. The block's TopMetal1 supply
+straps cross the corner, and the SoC's TopMetal2 straps pass over it as over
+the rest of the block.
 
 The block has no shape below TopMetal1 inside the corner, with no cells,
 wires, vias or fill. The chip's fill step must therefore fill it to the
@@ -79,17 +100,24 @@ kit's density rules.
 ========
 
 The block has one supply pair, VDD and VSS. Its supply pins are the TopMetal1
-straps, which run north to south over the whole block. The SoC joins them from
-its TopMetal2 straps, which run east to west, by vias at the crossings. The
-RAM array supply is joined to VDD inside the block and has no separate pin.
+straps, 2.2 um wide, which run north to south over the core from y = 11.12 to
+1,130.44 um. VDD and VSS alternate 37.8 um apart, so each net has a strap
+every 75.6 um, 24 of each, the first VSS strap at x = 23.68 um and the first
+VDD strap at x = 61.48 um. The SoC joins them from its TopMetal2 straps, which
+run east to west, by vias at the crossings. The RAM array supply is joined to
+VDD inside the block and has no separate pin.
 
-The block's static IR drop is at most 3% on each rail. It is computed with
-feed points at the crossings of SoC straps assumed as one VDD and VSS pair
-every 150 um. A sparser grid over the block voids that figure. The drop of the
-SoC's grid up to these feed points adds to the block's and must fit in the
-chip's share. The SoC's TopMetal2 lines over the block must keep the kit's
-TM2.bR spacing, which asks for 5 um between lines that run side by side for
-over 50 um where one of them is wider than 5 um.
+The block's static IR drop must stay within 3% on each rail. It is computed
+with feed points where the SoC's straps cross the block's straps of the same
+net, for SoC straps assumed as one VDD and VSS pair every 150 um, with VDD at
+y = 37.5 + 150k um and VSS at y = 112.5 + 150k um. That gives 192 VDD and 168
+VSS feed points. A sparser grid over the block, or other strap positions,
+voids the figure. No recorded run has measured the drop yet.
+
+The drop of the SoC's grid up to these feed points adds to the block's and
+must fit in the chip's share. The SoC's TopMetal2 lines over the block must
+keep the kit's TM2.bR spacing, which asks for 5 um between lines that run side
+by side for over 50 um where one of them is wider than 5 um.
 
 6 Timing
 ========
@@ -98,7 +126,8 @@ over 50 um where one of them is wider than 5 um.
 budgets outside the block are listed below, counted from the mean arrival of
 ``core_clk`` at the block's port registers. The Liberty models carry that
 arrival as the clock's insertion delay, and the SoC's tree must balance the
-``core_clk`` pin against it.
+``core_clk`` pin against it. Sign-off measured a clock latency of 1.698 ns on
+the layout of run 007.
 
 ====== =================================== ==================== ==================
 Mode   Ports                               Outside, maximum     Outside, minimum
@@ -134,19 +163,21 @@ The block starts up in this order:
 5. The first start-of-frame beat opens a frame. Pixel beats before it are
    dropped.
 
-After reset ``s_raw_tready``, ``m_luma_tvalid`` and ``m_chroma_tvalid`` are
-known. The datapath has no reset, so the other stream outputs can be unknown
-until the first beat with TVALID high.
+After reset ``s_raw_tready``, both TVALIDs, both TUSERs and both TLASTs are
+known, and TUSER and TLAST are low while TVALID is low. The datapath has no
+reset, so ``m_luma_tdata`` and ``m_chroma_tdata`` can be unknown until the
+first beat with TVALID high.
 
 8 Scan
 ======
 
-The block has 8 scan chains of about 420 flops each, balanced to within one
-flop, from ``scan_in[i]`` to ``scan_out[i]``. The chain definition comes with
-the netlist. ``scan_en`` selects shift and is also the test enable of each
-clock gate, so all gated branches clock while it is high. It must be held low
-in functional operation. Shift runs at 40 ns (25 MHz) with the ``shift``
-budgets of section 6.
+The block has 8 scan chains from ``scan_in[i]`` to ``scan_out[i]``, six of
+487 flops and two of 486. The chain definition lists each chain with its
+ports and length, then its flops in order from ``scan_in[i]``, under their
+instance names in the netlist. ``scan_en`` selects shift and is also the test
+enable of each clock gate, so all gated branches clock while it is high. It
+must be held low in functional operation. Shift runs at 40 ns (25 MHz) with
+the ``shift`` budgets of section 6.
 
 The SRAMs are not on the chains. Their BIST inputs are tied off inside the
 block, so a memory test from the SoC cannot reach them.
@@ -156,10 +187,10 @@ block, so a memory test from the SoC cannot reach them.
 
 The frame writer matches the block's line sync with a fixed delay. Its delay
 must allow the latency bound of Ossipee-DMS Interface, section 3.1, which is
-14 cycles from the reference edge of a luma beat. The design uses 11 cycles,
-and the testbench reports the largest latency it sees. The frame writer
-should still be set from the bound, because later timing closure may add up
-to three stages.
+14 cycles from the reference edge of a luma beat. The block takes 11 cycles
+with empty output buffers, and up to 13 when backpressure ahead of the
+reference edge left beats in them (Ossipee-DMS Specification, section 3.1).
+The frame writer should be set from the bound.
 
 The bound holds under the conditions of that section. It covers lines 0 to
 n-3 of a frame of n lines, with unpadded input and with both sinks ready.
@@ -175,8 +206,20 @@ times of vertical blanking. Frames that come closer are held off by
 10 Power
 ========
 
-The three power reports give standard-cell power for the idle run (clock
-running, no input), one 1080p30 stream (pixels on 27% of cycles) and full load
-(two pixels per cycle). Idle is at most 15% and one stream at most 42% of full
-load. RAM power is left out of all three, and the SoC's budget must add it from
-the RAM's Liberty models.
+The three power reports give standard-cell power at the typical corner for the
+idle run (clock running, no input), one 1080p30 stream (pixels on 27% of
+cycles) and full load (two pixels per cycle). Idle must be at most 15% and one
+stream at most 42% of full load. The figures of the final layout of run 004
+are given below. They took the activity of each whole run, before the
+testbench marked its power windows, and will be renewed on the frozen design.
+
+=============== ============== ============== ==============
+Run             Cells (mW)     RAMs (mW)      Share
+=============== ============== ============== ==============
+Idle            0.311          0.002          1.4%
+One stream      7.767          0.983          34.8%
+Full load       22.310         7.190          100%
+=============== ============== ============== ==============
+
+The shares count standard cells only. RAM power is listed beside them and
+must be added to the SoC's budget.

@@ -178,8 +178,8 @@ from the flush and have no latency bound.
 
 Every register has a shadow copy, written by configuration beats, and an
 active copy that the pipeline uses. The active copies load from the shadows
-once the previous frame has drained and before the start-of-frame beat enters
-the pipeline (section 2.3). A reset sets both copies to the reset
+once the previous frame has drained, as the start-of-frame beat enters the
+pipeline and before any of its pixels reach the datapath (section 2.3). A reset sets both copies to the reset
 values. A write to an address not listed is ignored. When a packet writes one
 register twice, the later write wins. A write whose value is out of range is
 ignored and leaves the shadow unchanged.

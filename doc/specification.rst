@@ -432,15 +432,15 @@ one of the four RAMs), loaded at the step of beat 0 of each line. The sources
 are given in the table below, where a RAM is named by the frame line that it
 holds and a reflected line is shown after the arrow.
 
-=============== ========= ========= ========= ========= =========
+=============== ========= ========= ========= ========= ==========
 Line            Row y-2   Row y-1   Row y     Row y+1   Row y+2
-=============== ========= ========= ========= ========= =========
+=============== ========= ========= ========= ========= ==========
 Input line 2    incoming  1         0         1         incoming
 Input line 3    1         0         1         2         incoming
 Input line L    L-4       L-3       L-2       L-1       incoming
 First flush     n-4       n-3       n-2       n-1       n -> n-2
 Second flush    n-3       n-2       n-1       n -> n-2  n+1 -> n-3
-=============== ========= ========= ========= ========= =========
+=============== ========= ========= ========= ========= ==========
 
 For ``n = 3`` the first flush line takes row -1 from line 1, as input line 3
 does.
@@ -491,9 +491,9 @@ arrival, from which the port budgets count. The clock tree stage fails when
 the register arrivals lie more than 0.3 ns apart at either corner, before the
 RAM taps. The tree of the routed layout of run 007 is described below.
 
-=================================== ==================
+=================================== ====================
 Figure                              Run 007
-=================================== ==================
+=================================== ====================
 Clock buffers                       677
 Tree depth                          9 to 11 levels
 Register spread, slow corner        0.309 ns
@@ -502,7 +502,7 @@ RAM clock lead, slow corner         0.421 to 0.546 ns
 Clock latency (sign-off)            1.698 ns
 Port skew (sign-off)                0.179 ns
 Clock slew (sign-off)               62 ps
-=================================== ==================
+=================================== ====================
 
 8 Reset
 =======
@@ -660,7 +660,7 @@ fixed set while idle, because that would add two coefficient changes per
 isolated beat in the one-stream run.
 
 The ratios are measured by the power ratio check of Ossipee-DMS Verification,
-section 9. On the final layout of run 004, idle came to 1.4% and one stream
+section 9.2. On the final layout of run 004, idle came to 1.4% and one stream
 to 34.8% of full load. Those runs took activity over the whole run, before the
 testbench marked the power windows, so the figures must be renewed on the
 frozen design.

@@ -1,10 +1,10 @@
 .. ============================================================================
-.. verification_notes.rst    Testbench runs, checks and limits
+.. verification.rst    Testbench, reference model and project checks
 .. ============================================================================
 
-===============================
-Ossipee-DMS Verification Notes
-===============================
+========================
+Ossipee-DMS Verification
+========================
 
 The top-level testbench ``ossipee_tb`` checks Ossipee-DMS at its ports only,
 against a bit-exact reference model written from the Ossipee-DMS Interface
@@ -54,7 +54,7 @@ No loss, no extra beat                  A beat that is not expected, or that com
 AXI4-Stream on the outputs              TVALID, TDATA, TUSER and TLAST hold while a beat waits
 Known handshake                         TVALID and TREADY are never unknown once reset has acted
 Latency                                 ``b - a`` is at most 14 on every eligible luma beat, as
-                                        section 3.1 of the interface defines it
+                                        Ossipee-DMS Interface, section 3.1 defines it
 Chroma with luma                        With both sinks ready since the start of frame entered the
                                         pipeline, each chroma beat leaves in the same cycle as its
                                         luma beat
@@ -92,9 +92,9 @@ closes a frame at the end of line H-1 or when a start of frame is offered.
 A start of frame offered inside a line pads that line when it is line 2 or
 later, and otherwise drops the partial line. Output beats are computed on
 request from the frame's stored pixels, with the borders, direction, luma and
-chroma rules of section 5 of the interface and TAPS = 13. The model also keeps
-the edge of every input beat, from which it gives each luma beat's reference
-edge.
+chroma rules of Ossipee-DMS Interface, section 5 and TAPS = 13. The model also
+keeps the edge of every input beat, from which it gives each luma beat's
+reference edge.
 
 A start of frame accepted while the frame that it ends still owes output
 beats opens the new frame at once, since no configuration beat can pass it.
@@ -103,12 +103,12 @@ the testbench holds the input check of section 1.2 until the new frame
 enters the pipeline.
 
 Every run starts with a self-check of the model against the values below,
-computed by hand from section 5 of the interface. The reset coefficients are
-used unless a case says otherwise.
+computed by hand from Ossipee-DMS Interface, section 5. The reset
+coefficients are used unless a case says otherwise.
 
-=================================================== =========================================
+=================================================== ===========================================
 Case                                                Expected
-=================================================== =========================================
+=================================================== ===========================================
 Flat field of 1000                                  Y 250, Cb 512, Cr 512
 Field of 4095                                       Y 1023 (clamped from 1024)
 Ramp P = 100x, W = 16, pixel (1, 4)                 set 2, Y 100
@@ -128,16 +128,17 @@ Three-line frame                                    24 luma and 16 chroma beats,
 Start of frame with output still owed               held, older frame served first
 Start of frame after 3 beats of line 1              frame of one line, no padding, 3 beats
                                                     dropped, nothing owed
-=================================================== =========================================
+=================================================== ===========================================
 
 3 Runs
 ======
 
 The runs listed in ``design.json`` are given below, with the cycles that each
-takes, rounded since the count depends on the design's hold-off. R1 to R7
-refer to the findings of the design review. R5 and R7 concern the
+takes, rounded since the count depends on the design's hold-off. R1 to R13
+refer to the findings of Ossipee-DMS Design Review. R5 and R7 concern the
 constraints and are covered by sign-off timing and the early check in both
-modes, not by the testbench.
+modes, and R8 to R10 and R14 by the flow and the project checks, not by the
+testbench.
 
 ============================== ====== ==================================================== ======================
 Plusargs                       Cycles Content                                              Covers
@@ -152,7 +153,7 @@ Plusargs                       Cycles Content                                   
 ``+test=phases +seed=1``       2,000  Twelve frames: each Bayer phase with random, near-   Function, all three
                                       reset and extreme coefficients, random thresholds,   sets, both clamps
                                       widths 16 to 40
-``+test=sizes``                39,000 16 x 4, 2048 x 4 and 16 x 4094                       R6, size limits
+``+test=sizes``                39,000 16 x 4, 2048 x 4 and 16 x 4094                       R6, R11, size limits
 ``+test=backpressure +seed=2`` 5,000  Random ready on luma alone, chroma alone and both,   Stalls, no loss
                                       bursts of stalls, both sinks stopped in the flush
                                       and while a start of frame is held
@@ -160,13 +161,13 @@ Plusargs                       Cycles Content                                   
                                       written twice, out-of-range values, unlisted
                                       addresses, ignored value bits, beats with ``tuser``
                                       11, a packet left open before a start of frame
-``+test=line_rules``           1,700  Beats before any frame, widths 18, 22 and 30 with 0, Line rules
+``+test=line_rules``           1,700  Beats before any frame, widths 18, 22 and 30 with 0, Line rules, R11, R13
                                       1 and 2 idle cycles between lines, early and late
                                       TLAST, a line without TLAST, lines past the height,
                                       start of frame inside a line and with TLAST
-``+test=frames``               5,000  Gaps of 0 to 300 cycles after TLAST, frames back to  R1, R2, R6, short
-                                      back with and without blanking (hold-off printed),   frames, held start
-                                      start of frame after 1, 2, 3 and 4 lines and inside  of frame
+``+test=frames``               5,000  Gaps of 0 to 300 cycles after TLAST, frames back to  R1, R2, R6, R12,
+                                      back with and without blanking (hold-off printed),   short frames, held
+                                      start of frame after 1, 2, 3 and 4 lines and inside  start of frame
                                       lines 2, 1 and 0, start of frame offered while the
                                       last line of a short frame is padded
 ``+test=reset +seed=3``        4,000  One-cycle reset from the start and alone, resets of  R3, R4
@@ -235,9 +236,9 @@ every port at each edge in that range.
 
 Where the interface leaves room, the testbench takes the readings below.
 
-=========================================== =================================================
+=========================================== ==================================================
 Point                                       Reading
-=========================================== =================================================
+=========================================== ==================================================
 When a start of frame arrives               The first edge at which it is offered with
                                             TVALID high
 Entry of a held start of frame              The first edge after the drain at which
@@ -254,7 +255,7 @@ Late TLAST                                  The W/2-th beat ends the line and is
 Configuration beat taken at edge k          Discarded with the pipeline
 ``tuser`` of 11                             A configuration beat
 Release                                     The two-cycle rule holds for every beat kind
-=========================================== =================================================
+=========================================== ==================================================
 
 7 What is not checked
 =====================
@@ -272,6 +273,9 @@ The testbench does not check the following:
 - the throughput after backpressure or with gaps in the input;
 - TDATA, TUSER and TLAST while TVALID is low;
 - TAPS other than 13;
+- the width of 2,046 pixels, the largest of the form 4k+2, which no run
+  sends. The widths of 18, 22 and 30, and the random sizes of 16 to 96
+  pixels, exercise the same tail registers;
 - a random start state in the make targets above, which start from zero
   under Verilator and from unknown values under the four-state simulator.
   Sign-off builds its RTL runs with random initial values and makes the
@@ -282,7 +286,7 @@ The testbench does not check the following:
 
 Sign-off measures line and branch coverage of the RTL over the twelve runs
 and draws mutants of the RTL (30 over all modules and 20 in control logic).
-With TAPS = 13 the runs reach 401 of 401 lines and 164 of 165 branch arms,
+In its coverage and mutant checks at TAPS = 13, the runs reach 401 of 401 lines and 164 of 165 branch arms,
 and catch 27 of 30 mutants and 18 of 20 control mutants.
 
 The branch arm that no run reaches is given in the table below, with the
@@ -321,3 +325,132 @@ at 0 in ``pipeline_busy``            flush beats without gaps, which moves only
 ``ossipee_clock_gate`` of a luma     Shows only with ``scan_en`` high, which must be
 lane, test enable stuck at 0         held low in functional operation
 ==================================== ===============================================
+
+9 Project checks
+================
+
+Five targets of Ossipee-DMS lie outside the sign-off command: the share of
+gated flops, the two power ratios, the scan chains, the reset from an unknown
+state and the kit's TopMetal2 rule. Short scripts of the project check them on
+the final layout, and ``make own-checks`` runs all five. Each prints its
+figures as ``FIGURE name value`` lines and exits non-zero on a miss or when it
+cannot measure. Port-register skew is judged by the sign-off command's clock
+check at every corner and has no script of its own.
+
+The checks and their results on the final layout of run 004 are listed in the
+table below.
+
+================= ============================================ =============================== ====================== =============
+Check             Measures                                     Passes when                     Make target            Run 004
+================= ============================================ =============================== ====================== =============
+Gating share      Flops whose clock pin ``core_clk`` reaches   At least 90% of all flops       ``gating-share``       99.7%, pass
+                  through at least one ``sg13g2_slgcp_1``
+Power ratios      Standard-cell power of the idle and          Idle at most 15%, one stream at ``power-ratios``       1.4% and
+                  one-stream runs against the workload run     most 42% of the workload                               34.8%, pass
+Scan flush        A random pattern shifted through every       No wrong bit in any of the 8    ``scan-flush``         8 of 8, pass
+                  chain with ``scan_en`` high                  chains
+Four-state reset  Control outputs after one cycle of reset     Handshake outputs low in reset, ``reset-four-state``   4 unknown,
+                  from an unknown state                        no control output unknown after                        fail
+TopMetal2         Shapes on TopMetal2 and TM2.bR spacing       No shape and no violation       ``topmetal2-spacing``  0 shapes,
+                                                                                                                      pass
+================= ============================================ =============================== ====================== =============
+
+Run 004 took each power run's activity over the whole run, before the
+testbench printed its power windows, so both ratios must be measured again on
+the frozen design. The four-state reset check failed on ``m_luma_tuser``,
+``m_luma_tlast``, ``m_chroma_tuser`` and ``m_chroma_tlast``, which came
+straight from FIFO entries without reset. These outputs are now ANDed with
+their port valid bits (Ossipee-DMS Specification, section 8), and the check
+must pass on the next final layout.
+
+Two layout checks also belong to the project. The floorplan and scan rule
+check (``make check``) holds the stitched placement and the flow settings to
+the targets of utilization, keep-out, pin sides, RAM orientation, chains and
+routing layers, and every item passed in run 002. The keep-out check
+(``make keepout-gds``) reads the final GDS and fails on any shape below
+TopMetal1 inside the keep-out. The final stage runs it on every GDS that it
+writes, and ``make test-keepout-gds`` runs it on a small drawn layout, clean
+and with one Metal2 shape planted in the keep-out.
+
+9.1 Gating share
+----------------
+
+Each flop's clock pin is traced back through buffers and inverters. A clock
+gate on the way counts when its own clock pin traces back to ``core_clk``. A
+flop is any standard cell with a ``CLK`` pin other than the clock gate, so
+scan flops count and the RAMs do not.
+
+9.2 Power ratios
+----------------
+
+The testbench's ``idle``, ``one_stream`` and ``workload`` runs are simulated
+on the netlist in four states, and each must end with ``BENCH PASS``. The
+simulator writes the activity of every net and cell pin as SAIF. It records
+nothing inside cells marked as cell definitions, as the kit's models are, so
+these runs use cell models that Yosys writes from the typical Liberty, with
+the testbench's model of ``sg13g2_slgcp_1``, which Liberty leaves out. Where a
+run prints ``FIGURE power_from_ns`` and ``FIGURE power_to_ns``, the activity
+is kept between those times only (section 4).
+
+Power is computed at the typical corner (1.20 V, 25 C) with the functional
+constraints and the extracted parasitics. Standard-cell power is the total
+less the macro and pad groups. A run in which fewer than 95% of the standard
+cells' pins have activity of their own is refused, because the others would
+take a default toggle rate.
+
+9.3 Scan flush
+--------------
+
+The chain lengths come from the chain definition written at scan stitching.
+With ``scan_en`` and ``core_rst_n`` high and the clock at 40 ns, a random bit
+enters every ``scan_in[i]`` before each rising edge. A bit that enters before
+edge k must leave at ``scan_out[i]`` before edge k + L, where L is the
+chain's length. Each chain is compared for L + 16 cycles after it is full, so
+a chain that is broken, crossed with another or of another length fails on
+about half its bits.
+
+9.4 Four-state reset
+--------------------
+
+The netlist starts with every register unknown, runs three cycles, and then
+samples ``core_rst_n`` low at exactly one rising edge (k), the minimum length
+of Ossipee-DMS Interface, section 6. The inputs are idle and both sinks are
+ready. The kit's cell models are used without timing. ``s_raw_tready``,
+``m_luma_tvalid`` and ``m_chroma_tvalid`` must be low between edges k and
+k + 1. These three and ``m_luma_tuser``, ``m_luma_tlast``, ``m_chroma_tuser``
+and ``m_chroma_tlast`` must be known at every falling edge of the 64 cycles
+after edge k + 1.
+
+9.5 TopMetal2
+-------------
+
+Every shape on layer 134 is counted, texts included. The metal datatypes
+(drawing, pin and fill) are merged, and the parts wider than 5 um are found by
+shrinking and regrowing by 2.5 um. A gap under 5 um that borders such a part
+over a parallel run of more than 50 um breaks TM2.bR. TopMetal2 belongs to
+the SoC, so any shape fails the check as well.
+
+9.6 Earlier netlists and failing cases
+--------------------------------------
+
+``gating-share-synth``, ``power-ratios-synth`` and ``reset-four-state-synth``
+run on the synthesized netlist, and ``scan-flush-stitched`` on the netlist
+after scan stitching. Power figures from the synthesized netlist have no clock
+tree and no parasitics, and are estimates.
+
+Each check was seen to fail on a small bad input in ``tests/cases``, and
+``make own-checks-tests`` passes only when every check fails there with its
+own verdict. The cases are listed in the table below.
+
+================= ========================================== ============================================
+Check             Bad input                                  Verdict
+================= ========================================== ============================================
+Gating share      Four flops, one behind a clock gate        25.0%, below 90%
+Power ratios      Idle activity equal to full load           Idle at 100.0% of full load
+Scan flush        Chain 5 skips one of its two flops         Chain 5 wrong, 7 of 8 chains flushed
+Four-state reset  ``m_luma_tvalid`` from a flop that holds   ``m_luma_tvalid`` unknown in and after reset
+                  its own value
+TopMetal2         Two 6 um lines 4 um apart over 80 um       One TM2.bR violation
+Keep-out          One Metal2 shape inside the keep-out of a  Keep-out check fails, the clean layout
+                  small drawn layout                         passes
+================= ========================================== ============================================
