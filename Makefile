@@ -112,20 +112,20 @@ build/final/$(TOP).gds build/final/$(TOP).v build/final/$(TOP)_typ.spef: build/f
 # -----------------------------------------------------------------------------
 EQUIV_SECONDS ?= 1800
 
-build/eqcheck/synth.sha: $(SYNTH_DIR)/$(TOP).v FORCE
+build/equiv/synth.sha: $(SYNTH_DIR)/$(TOP).v FORCE
 	$(call update-stamp,design.json $(RTL_FILES) $(SYNTH_DIR)/$(TOP).v $(EQUIV_INPUTS),TAPS=$(TAPS) $(EQUIV_VERSION))
 
-build/eqcheck/synth.pass: build/eqcheck/synth.sha
+build/equiv/synth.pass: build/equiv/synth.sha
 	rm -f $@
-	$(call prove,build/eqcheck/synth,$(SYNTH_DIR)/$(TOP).v,)
+	$(call prove,build/equiv/synth,$(SYNTH_DIR)/$(TOP).v,)
 	touch $@
 
-build/eqcheck/scan.sha: build/scan/$(TOP).v FORCE
+build/equiv/scan.sha: build/scan/$(TOP).v FORCE
 	$(call update-stamp,design.json $(RTL_FILES) build/scan/$(TOP).v $(EQUIV_INPUTS),TAPS=$(TAPS) $(EQUIV_VERSION))
 
-build/eqcheck/scan.pass: build/eqcheck/scan.sha
+build/equiv/scan.pass: build/equiv/scan.sha
 	rm -f $@
-	$(call prove,build/eqcheck/scan,build/scan/$(TOP).v,held)
+	$(call prove,build/equiv/scan,build/scan/$(TOP).v,held)
 	touch $@
 
 # -----------------------------------------------------------------------------
@@ -145,16 +145,16 @@ BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 PYTHON_EXE   ?= python3
 SIGNOFF_FLAGS ?=
 
-.PHONY: all synth eqcheck eqcheck-synth early early-synth bench check check-faults \
+.PHONY: all synth equiv equiv-synth early early-synth bench check check-faults \
         keepout-gds test-keepout-gds ci signoff clean
 
 all: build/final/$(TOP).gds
 
 synth: $(SYNTH_DIR)/$(TOP).v
 
-eqcheck: build/eqcheck/scan.pass
+equiv: build/equiv/scan.pass
 
-eqcheck-synth: build/eqcheck/synth.pass
+equiv-synth: build/equiv/synth.pass
 
 # The stitched placement, so that the scan ports' delays are judged too
 early: build/scan/$(TOP).def
@@ -190,7 +190,7 @@ keepout-gds: build/final/$(TOP).gds
 test-keepout-gds:
 	$(PYTHON_EXE) tests/cases/keepout_gds_fault.py
 
-CI_STEPS := bench scan eqcheck early check check-faults own-checks-tests test-keepout-gds
+CI_STEPS := bench scan equiv early check check-faults own-checks-tests test-keepout-gds
 
 # Each step stops the run on a failure, so reaching the end means all passed
 ci:
@@ -208,6 +208,6 @@ signoff: build/final/$(TOP).gds build/final/$(TOP).def check
 
 # Only the flow's own folders: build/ may hold other work beside them.
 clean:
-	rm -rf $(SYNTH_DIR) $(STAGES:%=build/%) build/eqcheck build/check build/signoff-*
+	rm -rf $(SYNTH_DIR) $(STAGES:%=build/%) build/equiv build/check build/signoff-*
 
 include scripts/checks.mk

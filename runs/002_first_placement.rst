@@ -11,7 +11,7 @@ Ossipee-DMS Run 002: First Placement
 
 Commit de08d77 was taken from a clean checkout through synthesis,
 floorplan, power grid, global placement, scan stitching and detailed
-placement with ``make detail THREADS=4``, followed by ``make eqcheck early
+placement with ``make detail THREADS=4``, followed by ``make equiv early
 check``. Synthesis to detailed placement took about 15 seconds, and the
 equivalence proof, the early sign-off run and the floorplan check about 40.
 
