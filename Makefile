@@ -69,7 +69,7 @@ $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha
 # Layout stages
 # -----------------------------------------------------------------------------
 STAGES      := floorplan pdn place scan detail cts groute droute eco final
-FLOW_SHARED  = $(filter-out $(STAGES:%=flow/%.tcl),$(shell find flow -type f 2>/dev/null | sort))
+FLOW_SHARED  = $(filter-out $(STAGES:%=flow/%.tcl) flow/handoff_sdc.tcl,$(shell find flow -type f 2>/dev/null | sort))
 
 # $(call stage,NAME,INPUT,VARIABLE)
 # Runs flow/NAME.tcl on INPUT, handed over in the environment as VARIABLE.
@@ -106,6 +106,25 @@ build/scan/$(TOP).v build/scan/chains.txt: build/scan/$(TOP).odb
 
 build/final/$(TOP).gds build/final/$(TOP).v build/final/$(TOP)_typ.spef: build/final/$(TOP).odb
 	test -s $@
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+# The final stage writes GDS, LEF, netlist, DEF, Liberty and SPEF per corner.
+# Each mode's constraints are written out again here, resolved on the built
+# tree, so that integration needs none of the sign-off helpers.
+MODES := func shift
+
+build/handoff/$(TOP)_%.sdc: build/final/$(TOP).odb constraints/$(TOP)_%.sdc $(SDC_FILES)
+	@mkdir -p $(@D)
+	THREADS=$(THREADS) IN_DB=$< MODE_SDC=constraints/$(TOP)_$*.sdc OUT_SDC=$@ \
+	  $(call pnr,flow/handoff_sdc.tcl)
+	test -s $@
+
+build/handoff/$(TOP)_%.sdc: PNR_LOG = build/handoff/$*.log
+
+.PHONY: views
+views: build/final/$(TOP).gds $(MODES:%=build/handoff/$(TOP)_%.sdc)
 
 # -----------------------------------------------------------------------------
 # Equivalence with the RTL
@@ -148,7 +167,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: all synth equiv equiv-synth early early-synth bench check check-faults \
         keepout-gds test-keepout-gds ci signoff clean
 
-all: build/final/$(TOP).gds
+all: views
 
 synth: $(SYNTH_DIR)/$(TOP).v
 
@@ -200,7 +219,7 @@ ci:
 # Every level from the netlist to GDS, the sign-off command, then the
 # project's own checks. The sign-off run does not stop the own checks: each
 # result is kept, and the target fails if either failed.
-signoff: build/final/$(TOP).gds build/final/$(TOP).def check
+signoff: views build/final/$(TOP).def check
 	status=0; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff || status=1; \
 	$(MAKE) own-checks keepout-gds || status=1; \

@@ -22,7 +22,9 @@ Specification.
 
 ``make`` builds the views listed below from a clean checkout. All but the
 chain definition, the SDC and the power reports are written by the final
-stage.
+stage. The source constraints in ``constraints/`` call a helper of the
+sign-off command to count port delays from the mean clock arrival, so the
+hand-off SDC files are written out again with that arrival resolved.
 
 ================== ======================================== ===================================
 View               File                                     Content
@@ -48,8 +50,10 @@ Liberty            ``build/final/ossipee_slow.lib``,        One model for each c
 SPEF               ``build/final/ossipee_slow.spef``,       Parasitics of the final layout for
                    ``ossipee_typ.spef``,                    each corner
                    ``ossipee_fast.spef``
-SDC                ``constraints/ossipee_func.sdc``,        One file for each mode, with the
-                   ``constraints/ossipee_shift.sdc``        budgets of section 6
+SDC                ``build/handoff/ossipee_func.sdc``,      One file for each mode, with the
+                   ``build/handoff/ossipee_shift.sdc``      budgets of section 6, resolved on
+                                                            the built tree against the mean
+                                                            clock arrival (``make views``)
 Power reports      ``build/checks/power-final/``            Standard-cell power of the idle,
                    ``power_ratios.rpt``                     one-stream and full-load runs,
                                                             from ``make power-ratios``

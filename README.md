@@ -14,7 +14,9 @@ hard macro on IHP SG13G2: 27,941 cells after synthesis and four
 The block is signed off. `make signoff` on the RTL freeze (commit a6595df)
 gave `SIGNOFF PASS ossipee` with every check passed or not applicable, and
 every project check passed (run 008, `runs/008_full_signoff.rst`). The
-figures below come from that run.
+figures below come from that run. A second `make signoff` at commit a9f0297
+(run 009) gave the same layout and `SIGNOFF PASS` again, with the record
+check holding every main figure to `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -57,8 +59,9 @@ the project's own checks.
 
 `make signoff` builds every result from a clean checkout: synthesis, the
 layout stages to GDS with the hand-off views (`build/final/ossipee.gds`,
-`.lef`, `.v`, `.def`, a Liberty file and a SPEF file per corner, and
-`ossipee_views.sdc`), the scan chain definition (`build/scan/chains.txt`),
+`.lef`, `.v`, `.def`, a Liberty file and a SPEF file per corner, and an SDC
+per mode in `build/handoff/`, which `make views` alone also builds), the scan
+chain definition (`build/scan/chains.txt`),
 then the full sign-off and the project's own checks. `THREADS` (default 4)
 pins the layout's thread count, and `SIGNOFF_JOBS` the sign-off command's.
 `build/` may be a link to a cache folder.
