@@ -120,9 +120,9 @@ records of the run table.
        coefficient changes per isolated beat at 27% load.
      - Forcing is dropped. Each multiplier takes both inputs from gated
        operand registers (Ossipee-DMS Specification, section 11).
-     - Passes, to be renewed
-     - Power ratio check, run 004 (idle 1.4%, one stream 34.8%, before the
-       power windows)
+     - Fixed, passes
+     - Power ratio check, run 008 (idle 1.1%, one stream 28.7% of full
+       load, over the power windows)
    * - R11
      - S
      - A width of 4k+2 with lines back to back. At a width of 18 the write of

@@ -213,16 +213,15 @@ times of vertical blanking. Frames that come closer are held off by
 The three power reports give standard-cell power at the typical corner for the
 idle run (clock running, no input), one 1080p30 stream (pixels on 27% of
 cycles) and full load (two pixels per cycle). Idle must be at most 15% and one
-stream at most 42% of full load. The figures of the final layout of run 004
-are given below. They took the activity of each whole run, before the
-testbench marked its power windows, and will be renewed on the frozen design.
+stream at most 42% of full load. The figures of the final layout of run 008,
+over the power window that each run marks, are given below.
 
 =============== ============== ============== ==============
 Run             Cells (mW)     RAMs (mW)      Share
 =============== ============== ============== ==============
-Idle            0.311          0.002          1.4%
-One stream      7.767          0.983          34.8%
-Full load       22.310         7.190          100%
+Idle            0.309          0.002          1.1%
+One stream      7.774          0.986          28.7%
+Full load       27.130         9.570          100%
 =============== ============== ============== ==============
 
 The shares count standard cells only. RAM power is listed beside them and

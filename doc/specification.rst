@@ -660,10 +660,9 @@ fixed set while idle, because that would add two coefficient changes per
 isolated beat in the one-stream run.
 
 The ratios are measured by the power ratio check of Ossipee-DMS Verification,
-section 9.2. On the final layout of run 004, idle came to 1.4% and one stream
-to 34.8% of full load. Those runs took activity over the whole run, before the
-testbench marked the power windows, so the figures must be renewed on the
-frozen design.
+section 9.2. On the frozen design's final layout (run 008), over the power
+windows that the testbench marks, idle came to 1.1% and one stream to 28.7%
+of full load.
 
 12 Floorplan
 ============

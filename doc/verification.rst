@@ -337,31 +337,31 @@ figures as ``FIGURE name value`` lines and exits non-zero on a miss or when it
 cannot measure. Port-register skew is judged by the sign-off command's clock
 check at every corner and has no script of its own.
 
-The checks and their results on the final layout of run 004 are listed in the
+The checks and their results on the final layout of run 008 are listed in the
 table below.
 
 ================= ============================================ =============================== ====================== =============
-Check             Measures                                     Passes when                     Make target            Run 004
+Check             Measures                                     Passes when                     Make target            Run 008
 ================= ============================================ =============================== ====================== =============
 Gating share      Flops whose clock pin ``core_clk`` reaches   At least 90% of all flops       ``gating-share``       99.7%, pass
                   through at least one ``sg13g2_slgcp_1``
-Power ratios      Standard-cell power of the idle and          Idle at most 15%, one stream at ``power-ratios``       1.4% and
-                  one-stream runs against the workload run     most 42% of the workload                               34.8%, pass
+Power ratios      Standard-cell power of the idle and          Idle at most 15%, one stream at ``power-ratios``       1.1% and
+                  one-stream runs against the workload run     most 42% of the workload                               28.7%, pass
 Scan flush        A random pattern shifted through every       No wrong bit in any of the 8    ``scan-flush``         8 of 8, pass
                   chain with ``scan_en`` high                  chains
-Four-state reset  Control outputs after one cycle of reset     Handshake outputs low in reset, ``reset-four-state``   4 unknown,
-                  from an unknown state                        no control output unknown after                        fail
+Four-state reset  Control outputs after one cycle of reset     Handshake outputs low in reset, ``reset-four-state``   0 unknown,
+                  from an unknown state                        no control output unknown after                        pass
 TopMetal2         Shapes on TopMetal2 and TM2.bR spacing       No shape and no violation       ``topmetal2-spacing``  0 shapes,
                                                                                                                       pass
 ================= ============================================ =============================== ====================== =============
 
-Run 004 took each power run's activity over the whole run, before the
-testbench printed its power windows, so both ratios must be measured again on
-the frozen design. The four-state reset check failed on ``m_luma_tuser``,
-``m_luma_tlast``, ``m_chroma_tuser`` and ``m_chroma_tlast``, which came
-straight from FIFO entries without reset. These outputs are now ANDed with
-their port valid bits (Ossipee-DMS Specification, section 8), and the check
-must pass on the next final layout.
+In run 004, before the RTL freeze, the four-state reset check failed on
+``m_luma_tuser``, ``m_luma_tlast``, ``m_chroma_tuser`` and
+``m_chroma_tlast``, which came straight from FIFO entries without reset.
+These outputs are now ANDed with their port valid bits (Ossipee-DMS
+Specification, section 8), and the check passes on the final layout of run
+008. Run 004 also took each power run's activity over the whole run; run 008
+uses the power windows.
 
 Two layout checks also belong to the project. The floorplan and scan rule
 check (``make check``) holds the stitched placement and the flow settings to
