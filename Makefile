@@ -20,8 +20,10 @@ ifeq ($(RTL_FILES),)
 $(error design.json lists no RTL files)
 endif
 
+PDK_ROOT     ?= /opt/pdk
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+export PDK_ROOT FLOW_HOME PLATFORM_DIR
 CELL_LIB     := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 RAM_LIB      := $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 TECH_LEF     := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
