@@ -13,7 +13,7 @@ hard macro on IHP SG13G2: 27,941 cells after synthesis and four
 
 The block is signed off. `make signoff` on the RTL freeze (commit a6595df)
 gave `SIGNOFF PASS ossipee` with every check passed or not applicable, and
-every project check passed (run 008, `runs/008_full_signoff.rst`). The
+every project check passed (run 008, recorded in `runs/`). The
 figures below come from that run. A second `make signoff` at commit a9f0297
 (run 009) gave the same layout and `SIGNOFF PASS` again, with the record
 check holding every main figure to `runs/signoff.csv`.
@@ -31,18 +31,19 @@ check holding every main figure to `runs/signoff.csv`.
 | Flops behind clock gates | at least 90% | 99.7% | 008 |
 | Port register skew | within 500 ps of the mean | 142 ps | 008 |
 | DRC, LVS | no marker, no waiver | 0 markers, LVS clean | 008 |
-| Utilization at placement start | 54% net of the keep-out | 53.88% | 002, 008 |
+| Utilization at placement start | 54% net of the keep-out | 53.88% | 008 |
 
 Open points: the kit's density rules were not run and the macro carries no
 metal fill, the slow and fast SPEF files share one nominal extraction, and
-three mutants survive for reasons given in `doc/verification.rst`.
+three mutants survive for reasons given in Ossipee-DMS Verification,
+section 8.
 
 ## RTL freeze
 
 The RTL is frozen at commit a6595df: TAPS = 13 (every value from 7 to 13
 stays below the 32,000-cell estimate, and 13 is nearest), 27,941 cells, die
 1,823.52 x 1,141.56 um, core 1,803.36 x 1,118.88 um at 53.88% utilization net
-of the keep-out. The derivation is in `doc/specification.rst`, section 15.
+of the keep-out. The derivation is in Ossipee-DMS Specification, section 15.
 Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Building
@@ -72,7 +73,7 @@ The project needs the machine's `signoff` command, which is its sign-off
 (only `SIGNOFF PASS` is signed off), the IHP SG13G2 kit in `$PDK_ROOT`, and
 the open tools OpenROAD, Yosys, KLayout, Verilator and Python 3. Synthesis,
 the router, the simulator and the equivalence checker, with their versions and
-the steps each runs, are described in `tools/README.rst`.
+the steps each runs, are described in the tool notes in `tools/`.
 
 ## Contents
 
