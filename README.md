@@ -14,7 +14,7 @@ hard macro on IHP SG13G2: 27,941 cells after synthesis and four
 The block is signed off. `make signoff` on the RTL freeze (commit a6595df)
 gave `SIGNOFF PASS ossipee` with every check passed or not applicable, and
 every project check passed (run 008, recorded in `runs/`). The
-figures below come from that run. A second `make signoff` at commit a9f0297
+figures below come from that run. A second `make signoff` at commit d4c0623
 (run 009) gave the same layout and `SIGNOFF PASS` again, with the record
 check holding every main figure to `runs/signoff.csv`.
 
