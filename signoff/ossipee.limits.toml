@@ -82,3 +82,12 @@ min    = 2.0
 [[goal]]
 figure = "bench_latency_cycles"       # FIGURE latency_cycles
 max    = 14
+
+# ------------------------------------------------------------------------------
+# Outline fixed at RTL freeze: 1,823.52 x 1,141.56 um, 1.6:1 at 54% net of
+# the keep-out
+# ------------------------------------------------------------------------------
+[[goal]]
+figure = "die_area_um2"               # 2,081,657 um2
+min    = 2081000
+max    = 2082300
