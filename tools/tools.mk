@@ -95,3 +95,22 @@ cp -r $(SYNTH_DIR)/stages $(1)/in/stages
 cd "$$(cd $(1) && pwd -P)" && $(EQUIV) --config job.yaml > eqcheck.log 2>&1 || { tail -n 20 eqcheck.log; exit 1; }
 grep 'Verdict:' $(1)/eqcheck.log
 endef
+
+# -----------------------------------------------------------------------------
+# Cells of each unit
+# -----------------------------------------------------------------------------
+# A second synthesis that keeps the modules, beside the flat netlist of the
+# flow, whose registers it counts by name. It writes only to UNITS_DIR.
+UNITS_DIR = build/units
+
+.PHONY: unit-cells
+unit-cells:
+	test -s $(SYNTH_DIR)/$(TOP).v
+	mkdir -p $(UNITS_DIR)
+	OUT_DIR=$(UNITS_DIR) TOP=$(TOP) TAPS=$(TAPS) THREADS=$(THREADS) \
+	RTL_FILES="$(RTL_FILES)" SDC=$(SYNTH_SDC) SDC_HELPERS=$(SDC_HELPERS) \
+	CELL_LIB=$(CELL_LIB) RAM_LIB=$(RAM_LIB) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+	FLAT_NETLIST=$(SYNTH_DIR)/$(TOP).v \
+	gatesyn tools/unit_cells.tcl > $(UNITS_DIR)/unit_cells.log 2>&1 \
+	  || { tail -n 40 $(UNITS_DIR)/unit_cells.log; exit 1; }
+	cat $(UNITS_DIR)/units.rpt
