@@ -70,20 +70,25 @@ $(CHECKS_DIR)/power-final/%.saif: $(FINAL_NETLIST) $(POWER_INPUTS)
 	@mkdir -p $(@D)
 	$(call bench-activity,$(LIBERTY_MODELS) $< $(BENCH_FILES),+test=$*,$(@D)/$*)
 
-# $(call power-ratios,NETLIST,SPEF,FOLDER)
+# $(call power-ratios,NETLIST,TYPICAL_SPEF,SLOW_SPEF,FOLDER)
+# Both corners take the same activity. The report of each run and corner
+# goes beside the summary, as RUN_CORNER.rpt.
 define power-ratios
-NETLIST=$(1) SPEF=$(2) SAIF_DIR=$(3) SDC=$(POWER_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
-  REPORT=$(3)/power_ratios.rpt $(call pnr,scripts/power_ratios.tcl)
-@cat $(3)/power_ratios.rpt
+NETLIST=$(1) SPEF_TYP=$(2) SPEF_SLOW=$(3) SAIF_DIR=$(4) SDC=$(POWER_SDC) \
+  PLATFORM_DIR=$(PLATFORM_DIR) MAKE_TARGET=$@ REPORT=$(4)/power_ratios.rpt \
+  $(call pnr,scripts/power_ratios.tcl)
+@cat $(4)/power_ratios.rpt
 endef
 
+FINAL_SLOW_SPEF := build/final/$(TOP)_slow.spef
+
 power-ratios: PNR_LOG = $(CHECKS_DIR)/power-final/power_ratios.log
-power-ratios: $(POWER_RUNS:%=$(CHECKS_DIR)/power-final/%.saif) $(FINAL_SPEF)
-	$(call power-ratios,$(FINAL_NETLIST),$(FINAL_SPEF),$(CHECKS_DIR)/power-final)
+power-ratios: $(POWER_RUNS:%=$(CHECKS_DIR)/power-final/%.saif) $(FINAL_SPEF) $(FINAL_SLOW_SPEF)
+	$(call power-ratios,$(FINAL_NETLIST),$(FINAL_SPEF),$(FINAL_SLOW_SPEF),$(CHECKS_DIR)/power-final)
 
 power-ratios-synth: PNR_LOG = $(CHECKS_DIR)/power-synth/power_ratios.log
 power-ratios-synth: $(POWER_RUNS:%=$(CHECKS_DIR)/power-synth/%.saif)
-	$(call power-ratios,$(SYNTH_DIR)/$(TOP).v,,$(CHECKS_DIR)/power-synth)
+	$(call power-ratios,$(SYNTH_DIR)/$(TOP).v,,,$(CHECKS_DIR)/power-synth)
 
 # -----------------------------------------------------------------------------
 # Scan flush
@@ -138,14 +143,34 @@ test-gating-share:
 	  REPORT=$(TESTS_DIR)/gating_share.rpt $(PNR) scripts/gating_share.tcl > /dev/null
 	grep -x 'FAIL  gating share 25.0% is below 90%' $(TESTS_DIR)/gating_share.rpt
 
+# Every run with the activity of full load misses at both corners
 test-power-ratios: PNR_LOG = $(TESTS_DIR)/power_ratios.log
-test-power-ratios:
+test-power-ratios: test-power-ratios-leaky
 	@mkdir -p $(TESTS_DIR)/power
 	for run in $(POWER_RUNS); do cp tests/cases/power_ratios_busy_idle.saif $(TESTS_DIR)/power/$$run.saif; done
-	! NETLIST=tests/cases/power_ratios_busy_idle.v SPEF= SAIF_DIR=$(TESTS_DIR)/power SDC=$(POWER_SDC) \
-	  PLATFORM_DIR=$(PLATFORM_DIR) REPORT=$(TESTS_DIR)/power_ratios.rpt \
+	! NETLIST=tests/cases/power_ratios_busy_idle.v SPEF_TYP= SPEF_SLOW= SAIF_DIR=$(TESTS_DIR)/power \
+	  SDC=$(POWER_SDC) PLATFORM_DIR=$(PLATFORM_DIR) MAKE_TARGET=$@ REPORT=$(TESTS_DIR)/power/power_ratios.rpt \
 	  $(PNR) scripts/power_ratios.tcl > /dev/null
-	grep -x 'FAIL  idle power is 100.0% of full load, over 15%' $(TESTS_DIR)/power_ratios.rpt
+	grep -x 'FAIL  idle power at the typical corner is 100.0% of full load, over 15%' $(TESTS_DIR)/power/power_ratios.rpt
+	grep -x 'FAIL  idle power at the slow corner is 100.0% of full load, over 15%' $(TESTS_DIR)/power/power_ratios.rpt
+
+# An idle run of leakage alone meets its limit at the typical corner and
+# misses it at the slow one, where leakage is about five times as high
+test-power-ratios-leaky: PNR_LOG = $(TESTS_DIR)/power_ratios_leaky.log
+test-power-ratios-leaky:
+	@mkdir -p $(TESTS_DIR)/power-leaky
+	cp tests/cases/power_ratios_leaky_idle.saif $(TESTS_DIR)/power-leaky/idle.saif
+	cp tests/cases/power_ratios_leaky_idle.saif $(TESTS_DIR)/power-leaky/one_stream.saif
+	cp tests/cases/power_ratios_leaky_load.saif $(TESTS_DIR)/power-leaky/workload.saif
+	! NETLIST=tests/cases/power_ratios_leaky_idle.v SPEF_TYP= SPEF_SLOW= SAIF_DIR=$(TESTS_DIR)/power-leaky \
+	  SDC=$(POWER_SDC) PLATFORM_DIR=$(PLATFORM_DIR) MAKE_TARGET=$@ REPORT=$(TESTS_DIR)/power-leaky/power_ratios.rpt \
+	  $(PNR) scripts/power_ratios.tcl > /dev/null
+	grep -x -E 'PASS  idle power at the typical corner is [0-9.]+% of full load, at most 15%' \
+	  $(TESTS_DIR)/power-leaky/power_ratios.rpt
+	grep -x -E 'FAIL  idle power at the slow corner is [0-9.]+% of full load, over 15%' \
+	  $(TESTS_DIR)/power-leaky/power_ratios.rpt
+
+.PHONY: test-power-ratios-leaky
 
 test-scan-flush: $(LIBERTY_CELL_MODELS)
 	@mkdir -p $(TESTS_DIR)
