@@ -78,8 +78,8 @@ records of the run table.
      - The flow repairs with its own SDC that leaves ``scan_en`` free
        (Ossipee-DMS Specification, section 13.1).
      - Fixed, passes
-     - Sign-off slack in ``shift`` on the routed layout of run 007 (setup
-       +1.15 ns, hold +0.074 ns)
+     - Sign-off slack in ``shift`` on the final layout of run 008 (setup
+       +31.99 ns, hold +0.061 ns)
    * - R6
      - M
      - A width of 2 or a height of 1 or 2. The flush reflects rows that do not
@@ -172,5 +172,5 @@ The following figures were recomputed and hold:
 - The paths from the stall to the gate enables keep over 5 ns.
 - The latency is 11 of the 14 cycles allowed, or 13 after backpressure
   ahead of the reference edge.
-- The estimated IR drop with the planned grid and feed points is well within
-  3%. No recorded run has measured it yet.
+- The static IR drop with the planned grid and feed points is well within
+  3%. Run 008 measured 0.10% on VSS and 0.09% on VDD.

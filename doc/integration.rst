@@ -11,210 +11,373 @@ Ossipee-DMS Integration Notes
 
 Ossipee-DMS is a flat hard macro on IHP SG13G2. It takes the raw stream of
 the CSI-2 receiver bridge and sends luma and 4:2:0 chroma to the frame writer,
-at two pixels per cycle of ``core_clk`` (115 MHz). It contains four
-single-port SRAMs. The die is 1,823.52 x 1,141.56 um (1.597:1), fixed at RTL
-freeze, with a core of 1,803.36 x 1,118.88 um. The ports and their behaviour
-are given in Ossipee-DMS Interface, and the design in Ossipee-DMS
+at two pixels per cycle of ``core_clk`` (115 MHz). It holds four single-port
+SRAMs of 512 x 64 bits and 27,941 standard cells after synthesis, 32,348
+once placed with its clock tree and repair buffers (run 008). The ports and their
+behaviour are given in Ossipee-DMS Interface, and the design in Ossipee-DMS
 Specification.
 
-2 Views
-=======
+The layout was signed off in run 008 (commit a6595df, RTL freeze) and again,
+unchanged, in run 009 (commit d4c0623). Every figure below names the run that
+gave it. Figures of run 009's sign-off report are those of run 008, which the
+record check of run 009 held to ``runs/signoff.csv``.
 
-``make`` builds the views listed below from a clean checkout. All but the
-chain definition, the SDC and the power reports are written by the final
-stage. The source constraints in ``constraints/`` call a helper of the
-sign-off command to count port delays from the mean clock arrival, so the
-hand-off SDC files are written out again with that arrival resolved.
+2 Hand-off views
+================
 
-================== ======================================== ===================================
-View               File                                     Content
-================== ======================================== ===================================
-GDS                ``build/final/ossipee.gds``              Final layout with fill cells.
-                                                            Nothing below TopMetal1 inside the
-                                                            keep-out, nothing on TopMetal2.
-LEF                ``build/final/ossipee.lef``              Outline, signal pins, TopMetal1
-                                                            supply pins and obstructions. No
-                                                            obstruction below TopMetal1 inside
-                                                            the keep-out.
-DEF                ``build/final/ossipee.def``              Placed and routed layout
-Netlist            ``build/final/ossipee.v``                Scan-inserted netlist of the final
-                                                            layout, without fill cells
-Chain definition   ``build/scan/chains.txt``                Flops of each scan chain in order,
-                                                            written by the scan stage
-Liberty            ``build/final/ossipee_slow.lib``,        One model for each corner
-                   ``ossipee_typ.lib``,                     (``slow_1p08V_125C``,
-                   ``ossipee_fast.lib``                     ``typ_1p20V_25C``,
-                                                            ``fast_1p32V_m40C``), with the
-                                                            timing at the pins and the clock's
-                                                            insertion delay
-SPEF               ``build/final/ossipee_slow.spef``,       Parasitics of the final layout for
-                   ``ossipee_typ.spef``,                    each corner
-                   ``ossipee_fast.spef``
-SDC                ``build/handoff/ossipee_func.sdc``,      One file for each mode, with the
-                   ``build/handoff/ossipee_shift.sdc``      budgets of section 6, resolved on
-                                                            the built tree against the mean
-                                                            clock arrival (``make views``)
-Power reports      ``build/checks/power-final/``            Standard-cell power of the idle,
-                   ``power_ratios.rpt``                     one-stream and full-load runs,
-                                                            from ``make power-ratios``
-================== ======================================== ===================================
+``make views`` collects the files listed below in ``build/handoff/``. The
+final stage writes the layout, the abstract, the netlist and one Liberty and
+SPEF file per corner, and the two chain files come from the chain text of the
+scan stage. The mode constraints are written again on the built tree, with
+every port delay resolved against the mean clock arrival at the registers, so
+that they need none of the sign-off command's SDC procedures.
 
-The kit's extraction rules are nominal, so the three SPEF files carry the same
-wires. Sign-off takes maximum and minimum RC as 1.12 and 0.88 times the
-nominal capacitance (run 006).
+========================= =====================================================
+File                      Content
+========================= =====================================================
+``ossipee.gds``           Final layout with fill cells and the kit's RAM
+                          layout. Nothing below TopMetal1 in the keep-out and
+                          nothing on TopMetal2.
+``ossipee.lef``           Abstract: outline, signal pins with antenna figures,
+                          TopMetal1 supply pins, obstructions (sections 3 to 6)
+``ossipee_slow.lib``,     Timing model of each corner (``slow_1p08V_125C``,
+``ossipee_typ.lib``,      ``typ_1p20V_25C``, ``fast_1p32V_m40C``), with the
+``ossipee_fast.lib``      clock tree path of ``core_clk``
+``ossipee_slow.spef``,    Parasitics of the final layout for each corner
+``ossipee_typ.spef``,
+``ossipee_fast.spef``
+``ossipee_func.sdc``,     Constraints of each mode (section 8)
+``ossipee_shift.sdc``
+``ossipee.v``             Scan-inserted netlist of the final layout, without
+                          fill cells
+``ossipee_chains.txt``    Flops of each scan chain in shift order (section 10)
+``ossipee_scan.def``      The chains as a DEF ``SCANCHAINS`` section
+``power/RUN_CORNER.rpt``  Standard-cell and RAM power of the ``idle``,
+                          ``one_stream`` and ``workload`` runs at the typical
+                          and slow corners (section 12)
+``SHA256SUMS``            Checksum of every file above
+``MANIFEST.txt``          Size, checksum and generator of every file above
+========================= =====================================================
 
-3 Pins
-======
+The parasitics come from one extraction with the kit's rules, which are
+nominal only. The slow and fast files carry that capacitance times 1.12 and
+0.88, as sign-off takes maximum and minimum RC. Each Liberty model is written
+in a session of its own with only its corner loaded, from the functional
+constraints less their ``set_driving_cell`` lines, so that no model takes the
+slow library's driver. The models therefore hold ``scan_en`` at 0 and carry no
+arc on it (section 10).
 
-The signal pins lie on three edges, as listed below. Their exact places are
-those of the LEF, and the coordinates count from the die's south-west corner.
+3 Outline and pins
+==================
 
-================================== ====== ===== ====== =====================================
-Ports                              Edge   Pins  Layer  Span
-================================== ====== ===== ====== =====================================
-``s_raw_*``                        West   29    Metal3 y from 207.68 to 933.88 um, over the
-                                                       channel between the RAM rows
-``m_luma_*``, ``m_chroma_*``       East   48    Metal3 y from 207.68 to 933.88 um, below
-                                                       the keep-out
-``core_clk``, ``core_rst_n``,      South  19    Metal4 x from 1,594.12 to 1,813.44 um
-``scan_*``
-================================== ====== ===== ====== =====================================
+The block is a ``CLASS BLOCK`` macro of 1,823.52 x 1,141.56 um with its
+origin at the south-west corner of the die. The core is 1,803.36 x 1,118.88
+um, inset by 10.08 um at the west and east and 11.34 um at the south and
+north. Signals inside the block use Metal1 to Metal5, and the supply grid
+ends on TopMetal1.
 
-Each port is buffered inside the block. Each input is timed with an
-``sg13g2_buf_4`` driver and each output with a 20 fF load. A weaker driver or
-a heavier load at the SoC's side needs the budgets of section 6 to be checked
+The 96 signal pins lie on three edges of the final LEF (run 009), as listed
+below. Each pin is a rectangle at the die edge, 1.0 x 0.3 um on Metal3 on the
+west and east edges and 0.3 x 1.0 um on Metal4 on the south edge. Positions
+are pin centres, and bit 0 of each bus is the one nearest the die's origin.
+
+====== ====== ========================================= ================== ========
+Edge   Layer  Ports, in order from the origin           Centres (um)       Pitch
+====== ====== ========================================= ================== ========
+West   Metal3 ``s_raw_tdata[0:23]``, ``s_raw_tlast``,   y = 220.08 to      25.2 um
+              ``s_raw_tready``, ``s_raw_tuser[0:1]``,   921.48
+              ``s_raw_tvalid``
+East   Metal3 ``m_luma_tdata[0:19]``, ``m_luma_tlast``, y = 215.04 to      15.12 um
+              ``m_luma_tready``, ``m_luma_tuser``,      926.52
+              ``m_luma_tvalid``, then the same for
+              ``m_chroma_*``
+South  Metal4 ``scan_in[0:7]``, ``scan_en``,            x = 1,599.84 to    11.52 um
+              ``core_clk``, ``core_rst_n``,             1,807.68
+              ``scan_out[0:7]``
+====== ====== ========================================= ================== ========
+
+The pitch is that of most neighbours, and some gaps differ from it by up to
+0.48 um. Every port is buffered inside the block (run 006). The block was
+timed with an ``sg13g2_buf_4`` driving each input and 20 fF on each output. A
+weaker driver or a heavier load needs the budgets of section 8 to be checked
 again.
+
+The LEF obstructs Metal1 to Metal5 over the whole die but the keep-out
+corner, and TopMetal1 over the whole die. TopMetal2 is free for the SoC.
 
 4 Keep-out corner
 =================
 
-A corner of 160 x 160 um at the north-east of the block, measured from the
-corner of the die (x from 1,663.52 to 1,823.52 um, y from 981.56 to 1,141.56
-um), is kept for the SoC's process monitor and thermal sensor. The SoC may
-place cells and route on all layers below TopMetal1 there, and can reach the
-corner from the block's north and east edges. The block's TopMetal1 supply
-straps cross the corner, and the SoC's TopMetal2 straps pass over it as over
-the rest of the block.
+A corner of 160 x 160 um at the north-east of the die (x from 1,663.52 to
+1,823.52 um, y from 981.56 to 1,141.56 um) belongs to the SoC's process
+monitor and thermal sensor. The block has nothing below TopMetal1 there (no
+cells, wires, vias or fill), which a project check confirms on every final
+GDS (run 008). The block's TopMetal1 straps cross the corner.
 
-The block has no shape below TopMetal1 inside the corner, with no cells,
-wires, vias or fill. The chip's fill step must therefore fill it to the
-kit's density rules.
+The SoC places the sensor and monitor in the corner and routes to them on
+Metal1 to Metal5 across the die's north and east edges. The SoC's fill step
+must keep its own fill out of the corner. Four feed points of section 5 lie
+inside the corner on the block's TopMetal1, so the SoC's TopMetal2 straps make
+their vias to the block there as well.
 
 5 Supply
 ========
 
-The block has one supply pair, VDD and VSS. Its supply pins are the TopMetal1
-straps, 2.2 um wide, which run north to south over the core from y = 11.12 to
-1,130.44 um. VDD and VSS alternate 37.8 um apart, so each net has a strap
-every 75.6 um, 24 of each, the first VSS strap at x = 23.68 um and the first
-VDD strap at x = 61.48 um. The SoC joins them from its TopMetal2 straps, which
-run east to west, by vias at the crossings. The RAM array supply is joined to
-VDD inside the block and has no separate pin.
+The block has one supply pair, VDD and VSS, and no separate RAM array supply
+(the RAM pins ``VDD!`` and ``VDDARRAY!`` join VDD inside the block). Its
+supply pins are the TopMetal1 straps listed below, which run north to south
+over the core from y = 11.12 to 1,130.44 um.
 
-The block's static IR drop must stay within 3% on each rail. It is computed
-with feed points where the SoC's straps cross the block's straps of the same
-net, for SoC straps assumed as one VDD and VSS pair every 150 um, with VDD at
-y = 37.5 + 150k um and VSS at y = 112.5 + 150k um. That gives 192 VDD and 168
-VSS feed points. A sparser grid over the block, or other strap positions,
-voids the figure. No recorded run has measured the drop yet.
+===== ======= ========== ============ ===============================
+Net   Straps  Width (um) Pitch (um)   Centres (um)
+===== ======= ========== ============ ===============================
+VSS   24      2.20       75.6         x = 23.68 + 75.6 k, to 1,762.48
+VDD   24      2.20       75.6         x = 61.48 + 75.6 k, to 1,800.28
+===== ======= ========== ============ ===============================
 
-The drop of the SoC's grid up to these feed points adds to the block's and
-must fit in the chip's share. The SoC's TopMetal2 lines over the block must
-keep the kit's TM2.bR spacing, which asks for 5 um between lines that run side
-by side for over 50 um where one of them is wider than 5 um.
+The static drop figure assumes SoC straps on TopMetal2 that run east to west,
+one VDD and VSS pair every 150 um, with VDD at y = 37.5 + 150 k um and VSS at
+y = 112.5 + 150 k um. Each crossing with a block strap of the same net is a
+feed point, which gives 192 VDD and 168 VSS points. ``scripts/feed_points.py``
+writes them from the final DEF into the ``[power]`` sources of the sign-off
+configuration. Other strap positions, or a wider pitch, void the figure, and
+the drop must then be computed again with the SoC's own feed points.
 
-6 Timing
-========
+With ideal supplies at these points and the power of the workload window at
+the typical corner, the static drop is given below (run 008, equal in run
+009).
 
-``core_clk`` runs at 8.70 ns in ``func`` and at 40 ns in ``shift``. The
-budgets outside the block are listed below, counted from the mean arrival of
-``core_clk`` at the block's port registers. The Liberty models carry that
-arrival as the clock's insertion delay, and the SoC's tree must balance the
-``core_clk`` pin against it. Sign-off measured a clock latency of 1.698 ns on
-the layout of run 007.
+===== ============ =========== =========================================
+Rail  Drop         Drop (mV)   Worst point (um)
+===== ============ =========== =========================================
+VDD   0.09%        1.09        1,693.68, 23.19 (root clock buffer)
+VSS   0.10%        1.19        1,671.12, 18.51 (root clock buffer)
+===== ============ =========== =========================================
 
-====== =================================== ==================== ==================
-Mode   Ports                               Outside, maximum     Outside, minimum
-====== =================================== ==================== ==================
-func   ``s_raw_*``                         3.9 ns               0 ns
-func   ``m_luma_*``, ``m_chroma_*``        3.5 ns               0 ns
-func   ``core_rst_n``, ``scan_*``          4.35 ns              0 ns
-shift  Every port                          4.35 ns              0 ns
-====== =================================== ==================== ==================
+The block's own drop takes 0.10% of the 3% allowed on each rail. The drop of
+the SoC's grid up to the feed points adds to it, and the two together must
+fit the chip's budget.
 
-The block is closed with 0.26 ns of setup and 0.05 ns of hold uncertainty and
-5% OCV at the slow and fast corners. The ``func`` SDC holds ``scan_en`` at 0
-and the ``shift`` SDC holds it at 1.
+The SoC's TopMetal2 lines over the block must keep the kit's TM2.bR spacing:
+5 um between two lines that run side by side for more than 50 um where one
+of them is wider than 5 um. The block has no shape on TopMetal2 (run 008).
 
-7 Reset and start-up
+The block carries no decoupling cells, because the kit's decap cells break
+rule M1.b, and no metal fill on any layer. The kit's density rules were not
+run on it. The chip's fill step must therefore fill the block's area to the
+density rules, the keep-out corner aside, and the chip's dynamic drop analysis
+must take in the block's own switching and its lack of decoupling.
+
+6 Antennas at the pins
+======================
+
+The LEF gives the antenna figures of every signal pin, computed by the layout
+tool from the final layout. Every input pin carries ``ANTENNAGATEAREA`` and
+every output pin ``ANTENNADIFFAREA``. Where the block's wire to the pin lies
+on the pin layer, ``ANTENNAPARTIALMETALAREA`` and
+``ANTENNAPARTIALMETALSIDEAREA`` give its share. The figures of one input and
+one output pin read:
+
+.. code-block:: text
+
+   PIN s_raw_tdata[0]
+     DIRECTION INPUT ;
+     ANTENNAPARTIALMETALAREA 2.229000 LAYER Metal3 ;
+     ANTENNAPARTIALMETALSIDEAREA 10.210500 LAYER Metal3 ;
+     ANTENNAMODEL OXIDE1 ;
+     ANTENNAGATEAREA 0.213200 LAYER Metal3 ;
+     ANTENNAMAXAREACAR 12.608819 LAYER Metal3 ;
+     ANTENNAMAXSIDEAREACAR 58.191839 LAYER Metal3 ;
+     ANTENNAMAXCUTCAR 0.338650 LAYER Via3 ;
+
+   PIN m_luma_tdata[0]
+     DIRECTION OUTPUT ;
+     ANTENNAPARTIALMETALAREA 1.941000 LAYER Metal3 ;
+     ANTENNAPARTIALMETALSIDEAREA 8.914500 LAYER Metal3 ;
+     ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
+
+The gate area of an input runs from 0.18 um2 (``core_rst_n``) to 1.45 um2
+(``core_clk`` and ``scan_en``), and every output pin has a diffusion area of
+0.7086 um2. The block has no antenna diode, on the inputs or elsewhere.
+Its own nets met the antenna rules in sign-off (run 008), but the net that the
+SoC routes to an input pin reaches a bare gate. The SoC's router must check
+its side of each net with these figures and repair it, by a diode or a hop to
+a higher layer.
+
+7 Clock
+=======
+
+``core_clk`` enters at the south pin (x = 1,704.00 um). The five region clock
+gates stand in the lowest rows next to the pin, and the tree below them has 821
+buffers in 9 to 12 levels to 3,898 clock pins (runs 008 and 009). The port
+budgets of section 8 count from the mean clock arrival at the registers. The
+Liberty models carry that arrival as the clock tree path of ``core_clk``, and
+the SoC's tree must balance the ``core_clk`` pin against it.
+
+The insertion delay and the spread of the 321 registers on port paths are
+given below for each corner (sign-off, run 009). The limit on the port
+registers is 0.5 ns from the mean in ``func`` and 1.2 ns in ``shift``.
+
+=============== ================ ============================
+Corner          Insertion delay  Port registers from the mean
+=============== ================ ============================
+slow_1p08V_125C 1.708 ns         0.142 ns at most
+typ_1p20V_25C   1.096 ns         0.082 ns at most
+fast_1p32V_m40C 0.743 ns         0.046 ns at most
+=============== ================ ============================
+
+The skew over all registers is 0.239 ns at the slow corner, and the slew at
+the clock pins is 54 ps at most at the typical corner (run 009).
+
+Each RAM's clock is tapped ahead of its capture registers, so that the RAM
+read path keeps its margin (Ossipee-DMS Specification, section 13.3). At the
+slow corner the RAM clocks lead by 0.528 to 0.554 ns, and ``g_ram[3]`` by
+0.756 ns, against a target of 0.5 ns (clock tree stage, runs 008 and 009).
+Earlier layouts gave 0.506 to 0.594 ns (run 003) and 0.421 to 0.546 ns
+(run 007). The lead is internal and asks nothing of the SoC.
+
+In ``shift`` the same pin and tree run at 40 ns (25 MHz) with the same
+uncertainty. ``scan_en`` is the test enable of every clock gate, so every
+branch clocks while it is high. Sign-off measured a setup slack of +31.99 ns
+and a hold slack of +0.061 ns in ``shift`` (run 008).
+
+8 Timing budgets
+================
+
+The budgets outside the block are listed below, counted from the mean arrival
+of ``core_clk`` at the block's port registers. The inside share is the period
+less the outside delay and the setup uncertainty, before OCV.
+
+====== =================================== ============ ============ ==========
+Mode   Ports                               Outside, max Outside, min Inside
+====== =================================== ============ ============ ==========
+func   ``s_raw_*``                         3.90 ns      0 ns         4.54 ns
+func   ``m_luma_*``, ``m_chroma_*``        3.50 ns      0 ns         4.94 ns
+func   ``core_rst_n``, ``scan_*``          4.35 ns      0 ns         4.09 ns
+shift  Every port                          4.35 ns      0 ns         35.39 ns
+====== =================================== ============ ============ ==========
+
+Both modes use 0.26 ns of setup and 0.05 ns of hold uncertainty, 5% OCV on
+cells and wires, an ``sg13g2_buf_4`` driver on each input and 20 fF on each
+output. ``ossipee_func.sdc`` runs ``core_clk`` at 8.70 ns with ``scan_en``
+held at 0, and ``ossipee_shift.sdc`` at 40 ns with ``scan_en`` held at 1. In
+the hand-off files each port delay refers to a register clock pin at the mean
+arrival, so a top-level timer reads them with the block's netlist and SPEF.
+With the Liberty models the same budgets apply from the clock tree path of
+section 7.
+
+The worst slacks of sign-off at each corner are listed below (run 009).
+
+=============== ============== ============= =============== ==============
+Corner          func setup     func hold     shift setup     shift hold
+=============== ============== ============= =============== ==============
+slow_1p08V_125C +0.686 ns      +0.196 ns     +31.99 ns       +0.196 ns
+typ_1p20V_25C   +2.822 ns      +0.115 ns     +33.45 ns       +0.115 ns
+fast_1p32V_m40C +3.410 ns      +0.061 ns     +34.12 ns       +0.061 ns
+=============== ============== ============= =============== ==============
+
+The worst setup path runs inside the block, from the window registers to the
+direction detector. The worst hold path at every corner runs from
+``scan_in[4]`` to a capture register of the line buffer, so it rests on the
+minimum outside delay of 0 ns.
+
+9 Reset and start-up
 ====================
 
-``core_rst_n`` is a synchronous, active-low input, timed like the other ports.
-The block has no reset synchronizer, so the SoC must deliver the reset
-synchronous to ``core_clk``. Its effect at the ports, its minimum length of one
-rising edge and the first transfer after it are given in Ossipee-DMS
-Interface, section 6.
+``core_rst_n`` is a synchronous, active-low input with the ``func`` budget of
+section 8. The block has no reset synchronizer, so the SoC must deliver the
+reset synchronous to ``core_clk``. The minimum reset is ``core_rst_n`` low at
+one rising edge, and a longer reset has the same effect.
 
-The block starts up in this order:
+The ports behave as follows (Ossipee-DMS Interface, section 6, and
+Ossipee-DMS Specification, section 8):
+
+- A beat transferred at the edge that samples the reset completes, and an
+  input beat taken there is discarded with the pipeline.
+- From the next edge until the first edge that samples ``core_rst_n`` high,
+  ``s_raw_tready``, ``m_luma_tvalid`` and ``m_chroma_tvalid`` are low, so no
+  port transfers.
+- After the release ``s_raw_tready`` rises within two cycles, and a beat
+  offered in the first cycle is held by the handshake until then.
+- TUSER and TLAST of both outputs are low while their TVALID is low and are
+  known from the first cycle after reset. ``m_luma_tdata`` and
+  ``m_chroma_tdata`` can be unknown until the first beat with TVALID high,
+  because the datapath has no reset.
+
+After reset the registers hold their reset values (1920 x 1080) and no frame
+is open. The SoC starts the block in this order:
 
 1. The supply is up and ``core_clk`` runs, with ``scan_en`` low.
-2. ``core_rst_n`` is held low for at least one rising edge of ``core_clk``. A
-   longer reset has the same effect.
-3. ``core_rst_n`` is released. The receiver bridge may offer a beat in the
-   first cycle after it, and ``s_raw_tready`` rises within two cycles.
-4. A configuration packet sets any register whose reset value does not suit
+2. ``core_rst_n`` is low for at least one rising edge, then released.
+3. A configuration packet sets any register whose reset value does not suit
    the first frame (Ossipee-DMS Interface, section 4).
-5. The first start-of-frame beat opens a frame. Pixel beats before it are
+4. The first start-of-frame beat opens a frame. Pixel beats before it are
    dropped.
 
-After reset ``s_raw_tready``, both TVALIDs, both TUSERs and both TLASTs are
-known, and TUSER and TLAST are low while TVALID is low. The datapath has no
-reset, so ``m_luma_tdata`` and ``m_chroma_tdata`` can be unknown until the
-first beat with TVALID high.
+10 Scan
+=======
 
-8 Scan
-======
+The block has full scan in 8 chains, chain ``i`` from ``scan_in[i]`` to
+``scan_out[i]``, with the lengths listed below (scan stage of runs 008 and
+009). All 3,894 flops are on the chains, the RAMs' capture registers
+included. The RAMs themselves are not, and their BIST inputs are tied off
+inside the block, so a memory test from the SoC cannot reach them.
 
-The block has 8 scan chains from ``scan_in[i]`` to ``scan_out[i]``, six of
-487 flops and two of 486. The chain definition lists each chain with its
-ports and length, then its flops in order from ``scan_in[i]``, under their
-instance names in the netlist. ``scan_en`` selects shift and is also the test
-enable of each clock gate, so all gated branches clock while it is high. It
-must be held low in functional operation. Shift runs at 40 ns (25 MHz) with
-the ``shift`` budgets of section 6.
+========= ======= ===================================
+Chains    Flops   Ports
+========= ======= ===================================
+0 to 5    487     ``scan_in[0:5]``, ``scan_out[0:5]``
+6 and 7   486     ``scan_in[6:7]``, ``scan_out[6:7]``
+========= ======= ===================================
 
-The SRAMs are not on the chains. Their BIST inputs are tied off inside the
-block, so a memory test from the SoC cannot reach them.
+``ossipee_chains.txt`` has one line ``chain INDEX IN OUT LENGTH`` per chain,
+followed by a line ``flop INDEX POSITION INSTANCE`` for each flop in order
+from the chain's input, under the instance names of ``ossipee.v``.
+``ossipee_scan.def`` gives the same order as a ``SCANCHAINS`` section with
+the common scan pins ``SCD`` and ``Q``.
 
-9 Line sync of the frame writer
-===============================
+Every chain runs on ``core_clk`` and needs no lockup latch. ``scan_en`` is
+active high. It selects the scan input of every flop and holds every clock
+gate open. It must be low in functional operation. Shift runs at 40 ns
+(25 MHz) under ``ossipee_shift.sdc``, and capture with ``scan_en`` low is
+timed by ``ossipee_func.sdc`` at 8.70 ns. A project check shifted a random
+pattern through all 8 chains of the final netlist without a wrong bit
+(run 008).
 
-The frame writer matches the block's line sync with a fixed delay. Its delay
-must allow the latency bound of Ossipee-DMS Interface, section 3.1, which is
-14 cycles from the reference edge of a luma beat. The block takes 11 cycles
-with empty output buffers, and up to 13 when backpressure ahead of the
+Both sign-off modes hold ``scan_en`` constant, so its switching is timed in
+neither, and the Liberty models have no arc on it. The layout stages timed it
+as a ``func`` input with 4.35 ns outside at 8.70 ns, and the final layout
+meets that (final stage, runs 008 and 009). The test program must therefore
+switch ``scan_en`` no earlier than a clock edge and within 4.35 ns after it,
+and leave at least one shift period of 40 ns to the next edge. Capture at
+speed is not covered.
+
+11 Line sync of the frame writer
+================================
+
+The frame writer matches the block's line sync with a fixed delay, which must
+allow the latency bound of 14 cycles from the reference edge of a luma beat
+(Ossipee-DMS Interface, section 3.1). The block takes 11 cycles with empty
+output buffers (run 008), and up to 13 when backpressure ahead of the
 reference edge left beats in them (Ossipee-DMS Specification, section 3.1).
-The frame writer should be set from the bound.
+The delay should be set from the bound.
 
-The bound holds under the conditions of that section. It covers lines 0 to
-n-3 of a frame of n lines, with unpadded input and with both sinks ready.
-Lines n-2 and n-1 come from the line buffer after the last input line, at one
-beat a cycle, and have no bound. A sink that holds TREADY low delays all beats
-behind it. With both sinks ready, each chroma beat is offered in the same
-cycle as the luma beat of the same columns on even lines.
+The bound covers lines 0 to n-3 of a frame of n lines, with unpadded input
+and both sinks ready. Lines n-2 and n-1 come from the line buffer after the
+last input line, at one beat a cycle, and have no bound. The input runs
+without a stall when frames are at least two line times of vertical blanking
+apart. Closer frames are held off by ``s_raw_tready``, and none of their
+beats is lost.
 
-The input runs without a stall when frames are separated by at least two line
-times of vertical blanking. Frames that come closer are held off by
-``s_raw_tready``, and none of their beats is lost.
-
-10 Power
+12 Power
 ========
 
-The three power reports give standard-cell power at the typical corner for the
-idle run (clock running, no input), one 1080p30 stream (pixels on 27% of
-cycles) and full load (two pixels per cycle). Idle must be at most 15% and one
-stream at most 42% of full load. The figures of the final layout of run 008,
-over the power window that each run marks, are given below.
+The power reports give standard-cell and RAM power for the ``idle`` run
+(clock running, no input), the ``one_stream`` run (one 1080p30 stream, pixels
+on 27% of cycles) and the ``workload`` run (two pixels per cycle), over the
+window that each run marks. The typical-corner figures of the final layout
+are listed below (run 008). Idle must be at most 15% and one stream at most
+42% of full load, counting standard cells only.
 
 =============== ============== ============== ==============
 Run             Cells (mW)     RAMs (mW)      Share
@@ -224,5 +387,29 @@ One stream      7.774          0.986          28.7%
 Full load       27.130         9.570          100%
 =============== ============== ============== ==============
 
-The shares count standard cells only. RAM power is listed beside them and
-must be added to the SoC's budget.
+Sign-off's own power check gave 42.43 mW for the workload window at the
+typical corner, 9.59 mW of it in the RAMs and 7.06 mW in the clock network
+(run 009, with the same total in run 008). Its activity comes from a different simulation of the same run
+than the reports above, and the SoC's budget should take the higher figure.
+
+13 Not checked or estimated
+===========================
+
+The following was not checked, or rests on an estimate:
+
+- The kit's density rules were not run, and the block has no metal fill
+  (section 5).
+- The slow and fast parasitics are the one nominal extraction scaled by 1.12
+  and 0.88, not extractions of their own.
+- The RAM views are the kit's as given. Their fast view is characterised at
+  -55 C, the cells' at -40 C, and sign-off checks the RAMs as black boxes.
+- Sign-off's check of the netlist against the RTL proves 12,094 of 12,876
+  compare points. The other 782 rest on 64 random runs of 20,000
+  cycles (run 008).
+- Equivalence and the search for clock-domain crossings ran with ``scan_en``
+  at 0 only, and the ``scan_out`` ports were not compared (run 008).
+- Power activity comes from simulations without cell delays, so glitch power
+  is left out.
+- The static drop assumes the SoC straps of section 5 and ideal supplies at
+  the feed points. No dynamic drop was computed.
+- The switching of ``scan_en`` is not signed off (section 10).

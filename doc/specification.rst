@@ -42,31 +42,53 @@ Flops behind clock gates                    90% at least
 2 Units
 =======
 
-The units and the plan's size for each at nine taps are listed below. Each
-unit is one module in a file of the same name.
+The units are listed below with the plan's size for each at nine taps and
+the size of each in the frozen design at TAPS = 13. Each unit is one module in
+a file of the same name. The clock gate and RAM wrapper instances are counted
+in rows of their own, not in the unit that holds them, and the top's own
+cells are its glue.
 
-=============================== ================================================ ==========
-Module                          Function                                         Plan cells
-=============================== ================================================ ==========
-``ossipee_input``               Beat register, framing state machine, padding,       800
-                                held start of frame
-``ossipee_config``              Shadow and active registers, derived limits        1,600
-``ossipee_line_buffer``         Slot schedule, read masks, row select, capture,    2,000
-                                assembly and tail registers
-``ossipee_line_ram`` (x4)       Wrapper of ``RM_IHPSG13_1P_512x64_c2_bm_bist``     macro
-``ossipee_window``              5 rows x 6 columns x 12 bits, column               2,500
-                                reflection, end step
-``ossipee_direction``           Horizontal and vertical gradients per lane, set    2,500
-                                selection
-``ossipee_luma_filter``         TAPS taps on two lanes, operand registers,        15,500
-                                rounding, saturation
-``ossipee_chroma``              Colour differences over the quad, 2x2 matrix,      3,500
-                                operand registers, rounding
-``ossipee_output``              Two four-entry FIFOs with port registers, stall    1,200
-                                register
-``ossipee_clock_gate``          Integrated clock gate wrapper                        150
-``ossipee``                     Reset register, region clock gates                   700
-=============================== ================================================ ==========
+============================= ============================================== ========== ======== ==========
+Module                        Function                                       Plan cells Cells at Registers
+                                                                             (TAPS 9)   TAPS 13  at TAPS 13
+============================= ============================================== ========== ======== ==========
+``ossipee_input``             Beat register, framing state machine,                 800      501        107
+                              padding, held start of frame
+``ossipee_config``            Shadow and active registers, derived limits         1,600    2,424        806
+``ossipee_line_buffer``       Slot schedule, read masks, row select,              2,000      735        337
+                              capture, assembly and tail registers
+``ossipee_line_ram`` (x4)     Wrapper of ``RM_IHPSG13_1P_512x64_c2_bm_bist``      macro      134          0
+``ossipee_window``            5 rows x 6 columns x 12 bits, column                2,500    2,371        293
+                              reflection, end step
+``ossipee_direction``         Horizontal and vertical gradients per lane,         2,500      882         53
+                              set selection
+``ossipee_luma_filter``       TAPS taps on two lanes, operand registers,         15,500   16,990      1,777
+                              rounding, saturation
+``ossipee_chroma``            Colour differences over the quad, 2x2               3,500    2,880        335
+                              matrix, operand registers, rounding
+``ossipee_output``            Two four-entry FIFOs with port registers,           1,200      843        185
+                              stall register
+``ossipee_clock_gate`` (x49)  Integrated clock gate wrapper                         150       83          0
+``ossipee``                   Reset register, glue                                  700      275          1
+Total                                                                            30,450   28,118      3,894
+============================= ============================================== ========== ======== ==========
+
+The sizes at TAPS = 13 come from the unit-cells run of 2026-12-25 (TAPS 13),
+a second synthesis of the frozen RTL that keeps every module. It optimises
+across the module borders as the flat synthesis does and then puts each cell
+into a module. Its units add up to 28,118 cells (26,975 without buffers and
+ties), 177 more than the 27,941 (26,963) of the flat netlist of section 15.
+Of the difference, 165 cells are buffers (1,141 against 976) and 12 are
+logic, so each unit's figure holds to about its share of buffers, and the
+flat count stays the size of the block. The registers are counted by name in
+the flat netlist and are exact. The RAM wrapper row holds the four RAMs and
+the 132 buffers on their pins, and the clock gate row holds the 49
+gate cells and 34 cells of their enables.
+
+The luma filter is one instance, and its two lanes are generate blocks
+(``g_lane``) inside it, so its cells are given for both lanes together. Each
+lane has 770 registers, and 237 registers of the unit are shared by the
+lanes.
 
 The plan put the units at about 30,500 cells before buffering, with about
 3,350 flops, and one tap at about 1,300 cells (two multipliers, their
@@ -75,8 +97,10 @@ the value from 7 to 13 that lands nearest 32,000 cells. Trial synthesis
 (run 001) found about 1,430 cells and 180 registers per tap over both lanes,
 and the rest of the block well below the plan, with 20,998 logic cells in all
 at TAPS = 9. Every value from 7 to 13 stays under the estimate, so TAPS = 13
-is the nearest, and the RTL is frozen with it (section 15). Throughput and
-latency do not depend on TAPS.
+is the nearest, and the RTL is frozen with it (section 15). The planned size
+is therefore corrected to that of the frozen design, 27,941 cells at TAPS =
+13 (26,963 without buffers and ties) against the estimate of 32,000.
+Throughput and latency do not depend on TAPS.
 
 3 Pipeline
 ==========
@@ -489,20 +513,29 @@ buffered before the tree is built, as the electrical sign-off check requires
 Registers on port paths must receive the clock within 500 ps of the mean
 arrival, from which the port budgets count. The clock tree stage fails when
 the register arrivals lie more than 0.3 ns apart at either corner, before the
-RAM taps. The tree of the routed layout of run 007 is described below.
+RAM taps. The tree of the signed-off layout is described below. The first
+five figures are those of the clock tree stage and the last four those of
+sign-off, in runs 008 and 009, which built the same layout.
 
 =================================== ====================
-Figure                              Run 007
+Figure                              Runs 008 and 009
 =================================== ====================
-Clock buffers                       677
-Tree depth                          9 to 11 levels
-Register spread, slow corner        0.309 ns
-Port registers from the mean        -0.035 to +0.175 ns
-RAM clock lead, slow corner         0.421 to 0.546 ns
-Clock latency (sign-off)            1.698 ns
-Port skew (sign-off)                0.179 ns
-Clock slew (sign-off)               62 ps
+Clock buffers                       821
+Tree depth                          9 to 12 levels
+Register spread, slow corner        0.218 ns
+Port registers from the mean        -0.039 to +0.099 ns
+RAM clock lead, slow corner         0.528 to 0.756 ns
+Clock latency (sign-off)            1.708 ns
+Clock skew (sign-off)               0.239 ns
+Port skew (sign-off)                0.142 ns
+Clock slew (sign-off)               54 ps
 =================================== ====================
+
+Three RAM clocks lead their capture registers by 0.528 to 0.554 ns. The tap
+of ``g_ram[3]`` ends 0.256 ns beyond the target of 0.5 ns, at 0.756 ns, and
+sign-off timing passes with it (run 008). The routed layout of run 007,
+before the outline was frozen, had 677 clock buffers and a lead of 0.421 to
+0.546 ns.
 
 8 Reset
 =======
@@ -613,8 +646,8 @@ Datapath units           Each stage, and each lane  Valid beat entering the stag
 
 The reset register, the stall register, the FIFO levels and the two port valid
 bits stay on the free-running clock. They are 10 of 3,894 registers, so 3,884
-(99.7%) are behind a clock gate (run 004). With the clock running and no
-input, no gate opens and no register changes.
+(99.7%) are behind a clock gate (runs 004 and 008). With the clock running and
+no input, no gate opens and no register changes.
 
 10 Scan
 =======
@@ -812,8 +845,9 @@ where the SoC's TopMetal2 straps cross the TopMetal1 straps of the same net.
 The SoC straps are assumed to run east to west, one VDD and VSS pair every
 150 um, with VDD at y = 37.5 + 150k um and VSS at y = 112.5 + 150k um
 (Ossipee-DMS Integration Notes, section 5). That gives 192 VDD and 168 VSS
-feed points, which the sign-off configuration lists. The sign-off IR check
-measures the drop, and no run recorded so far has measured it.
+feed points, which the sign-off configuration lists. With these feed points
+the sign-off IR check measured a static drop of 0.10% on VSS (1.19 mV) and
+0.09% on VDD (1.09 mV) on the final layout (run 008).
 
 13 Timing budgets
 =================
@@ -873,8 +907,9 @@ Window to direction             One cycle into the gradient sums   The worst set
 Placed timing                   Worst slack at the slow corner no  +1.314 ns after detailed
                                 worse than -0.44 ns (5% of the     placement (run 002)
                                 period) before routing
-Routed timing                   Setup and hold met in both modes   Setup +1.154 ns, hold +0.074 ns
-                                at both corners                    in sign-off (run 007)
+Routed timing                   Setup and hold met in both modes   Setup +0.686 ns (func, slow),
+                                at both corners                    hold +0.061 ns (fast) in
+                                                                   sign-off (run 008)
 =============================== ================================== ===============================
 
 The RAM's clock-to-output is 6.4 to 6.6 ns at the slow corner. From 8.70 ns,
@@ -949,6 +984,11 @@ Core margins                            10.08 x 11.34 um
 Keep-out inside the core                22,287 um2
 Utilization at the start of placement   53.88%, net of the keep-out
 ======================================= ======================================
+
+The planned size of the block is corrected to the frozen design's, 27,941
+cells at TAPS = 13 (26,963 without buffers and ties), against the estimate
+of 32,000 cells in section 1. The cells of each unit are given in section 2,
+from the unit-cells run of 2026-12-25 (TAPS 13).
 
 The outline is fixed in the flow settings as 3,757 sites by 296 rows. The
 floorplan stage still derives the outline of the netlist that it reads and

@@ -286,8 +286,9 @@ The testbench does not check the following:
 
 Sign-off measures line and branch coverage of the RTL over the twelve runs
 and draws mutants of the RTL (30 over all modules and 20 in control logic).
-In its coverage and mutant checks at TAPS = 13, the runs reach 401 of 401 lines and 164 of 165 branch arms,
-and catch 27 of 30 mutants and 18 of 20 control mutants.
+In its coverage and mutant checks at TAPS = 13 (runs 008 and 009), the runs
+reach 401 of 401 lines and 164 of 165 branch arms, and catch 28 of 30 mutants
+(93.3%) and 19 of 20 control mutants (95.0%).
 
 The branch arm that no run reaches is given in the table below, with the
 reason that no input can reach it.
@@ -301,29 +302,25 @@ Arm                                  Reason
                                      held low in functional operation
 ==================================== ===============================================
 
-The surviving mutants are given in the table below. Each was also run
-against 120 further seeds of the random, backpressure and reset runs, none
-of which caught it.
+The three mutants that survive in runs 008 and 009 are given in the table
+below, with the number that sign-off gives each. Each was also run against
+120 further seeds of the random, backpressure and reset runs, none of which
+caught it.
 
 ==================================== ===============================================
 Mutant                               Why no port-level run can catch it
 ==================================== ===============================================
-``ossipee_line_buffer``,             Adds a RAM read at odd steps. The next even
+1, ``ossipee_line_buffer``,          Adds a RAM read at odd steps. The next even
 ``~odd`` stuck at 1 in               step reads the same RAM again before the
 ``read_step``                        capture registers load, so no output uses the
                                      extra read
-``ossipee_input``, ``flush_phase``   The line count is at least 3 in both flush
-stuck at 0 in ``beat_output``        phases, so the other term already holds
-``ossipee_input``, reset value of    The first edge after reset rewrites the
-``beat_flush`` inverted              register while ``beat_valid`` is low, and
-                                     every use of ``beat_flush`` is qualified by
-                                     ``beat_valid``
-``ossipee``, luma filter busy stuck  In the drain the luma stages hold a run of
-at 0 in ``pipeline_busy``            flush beats without gaps, which moves only
-                                     with every other stage, so the output buffers
+14, ``ossipee_input``,               The line count is at least 3 in both flush
+``flush_phase`` stuck at 0 in        phases, so the other term already holds
+``beat_output``
+100 (control), ``ossipee``, luma     In the drain the luma stages hold a run of
+filter busy stuck at 0 in            flush beats without gaps, which moves only
+``pipeline_busy``                    with every other stage, so the output buffers
                                      are never empty while a luma beat is in flight
-``ossipee_clock_gate`` of a luma     Shows only with ``scan_en`` high, which must be
-lane, test enable stuck at 0         held low in functional operation
 ==================================== ===============================================
 
 9 Project checks
