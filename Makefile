@@ -229,7 +229,7 @@ test-keepout-gds:
 	$(PYTHON_EXE) tests/cases/keepout_gds_fault.py
 
 CI_STEPS := bench scan equiv early check check-faults own-checks-tests test-keepout-gds \
-            test-lef-antenna test-handoff
+            test-lef-antenna test-handoff ram-schedule
 
 # Each step stops the run on a failure, so reaching the end means all passed
 ci:

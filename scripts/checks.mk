@@ -124,6 +124,31 @@ reset-four-state-synth: $(SYNTH_DIR)/$(TOP).v
 	$(call reset-four-state,$<,$(CHECKS_DIR)/reset-synth)
 
 # -----------------------------------------------------------------------------
+# Line RAM schedule
+# -----------------------------------------------------------------------------
+# The testbench with probes bound to the RAM macros, which compare every RAM
+# operation with the slot schedule. Sign-off's bench must stay at the ports,
+# so this build of it is the project's own.
+RAM_SCHEDULE_BENCH = tb/ossipee_model.sv tb/ossipee_ram_probe.sv tb/ossipee_tb.sv
+RAM_SCHEDULE_RUNS  = +test=config|+test=line_rules|+test=frames|+test=random +seed=5
+
+# $(call ram-schedule,RTL,FOLDER)
+define ram-schedule
+@mkdir -p $(2)
+runs='$(RAM_SCHEDULE_RUNS)'; IFS='|'; for run in $$runs; do \
+  name=$$(echo "$$run" | sed 's/^+//; s/ +/,/g'); \
+  IFS=' '; $(call check-sim,$(BENCH_TOP),-DOSSIPEE_RAM_SCHEDULE $(SIM_MODELS) $(1) $(RAM_SCHEDULE_BENCH) \
+    $$run +period_ns=$(SIM_PERIOD_NS),$(2)/$$name.log); \
+  test "$$(grep -v -E '^- |^FIGURE |^$$' $(2)/$$name.log | tail -n 1)" = "BENCH PASS" \
+    || { grep -m 5 '^ERROR' $(2)/$$name.log; exit 1; }; \
+  grep -h '^line RAM schedule checked' $(2)/$$name.log | sed "s/^/$$name: /"; \
+done
+endef
+
+ram-schedule:
+	$(call ram-schedule,$(RTL_FILES),$(CHECKS_DIR)/ram-schedule)
+
+# -----------------------------------------------------------------------------
 # TopMetal2
 # -----------------------------------------------------------------------------
 topmetal2-spacing: $(FINAL_GDS)
@@ -194,10 +219,21 @@ test-topmetal2-spacing:
 	  > $(TESTS_DIR)/topmetal2_spacing.out
 	grep -x 'FIGURE topmetal2_spacing_violations 1' $(TESTS_DIR)/topmetal2_spacing.out
 
+# An extra read at odd steps, which changes no output
+RAM_SCHEDULE_CASE := $(TESTS_DIR)/ram-schedule
+
+test-ram-schedule:
+	rm -rf $(RAM_SCHEDULE_CASE) && mkdir -p $(RAM_SCHEDULE_CASE)
+	cp --parents $(RTL_FILES) $(RAM_SCHEDULE_CASE)/
+	patch -d $(RAM_SCHEDULE_CASE) -p1 < tests/cases/ram_schedule_extra_read.patch > /dev/null
+	! $(MAKE) --no-print-directory ram-schedule RTL_FILES="$(addprefix $(RAM_SCHEDULE_CASE)/,$(RTL_FILES))" \
+	  CHECKS_DIR=$(RAM_SCHEDULE_CASE) RAM_SCHEDULE_RUNS='+test=config' > $(RAM_SCHEDULE_CASE)/check.log 2>&1
+	grep -m 1 'ERROR .*line RAMs: RAM [0-3] read word' $(RAM_SCHEDULE_CASE)/ram-schedule/test=config.log
+
 # -----------------------------------------------------------------------------
 # Targets
 # -----------------------------------------------------------------------------
-OWN_CHECKS      := gating-share power-ratios scan-flush reset-four-state topmetal2-spacing
+OWN_CHECKS      := gating-share power-ratios scan-flush reset-four-state topmetal2-spacing ram-schedule
 OWN_CHECK_TESTS := $(OWN_CHECKS:%=test-%)
 
 .PHONY: own-checks own-checks-tests $(OWN_CHECKS) $(OWN_CHECK_TESTS) \

@@ -7,6 +7,9 @@
 module ossipee_tb;
 
   import ossipee_model_pkg::*;
+`ifdef OSSIPEE_RAM_SCHEDULE
+  import ossipee_ram_probe_pkg::*;
+`endif
 
   // ===========================================================================
   // Ports and design
@@ -562,6 +565,9 @@ module ossipee_tb;
         check_luma(chroma_row, chroma_beat);
         check_input();
         check_input_ready();
+`ifdef OSSIPEE_RAM_SCHEDULE
+        ram_follow_model();
+`endif
       end
     end
 
@@ -574,6 +580,9 @@ module ossipee_tb;
           resets_output++;
       end
       model.reset();
+`ifdef OSSIPEE_RAM_SCHEDULE
+      ram_schedule_reset();
+`endif
       armed             = 1'b1;
       luma_waiting      = 1'b0;
       chroma_waiting    = 1'b0;
@@ -605,6 +614,221 @@ module ossipee_tb;
       stop_run();
     end
   end
+
+`ifdef OSSIPEE_RAM_SCHEDULE
+  // ===========================================================================
+  // Line RAM schedule
+  // ===========================================================================
+  // Every beat that enters the line buffer makes one step, and each step at
+  // most one RAM operation. The model's beats, padding included, and the two
+  // flush lines of a frame of three lines or more give the operations in
+  // order. The probes on the RAM macros give the operations made, which are
+  // compared with them one edge at a time, whatever the stalls.
+  typedef struct {
+    bit       write;
+    bit [3:0] rams;
+    int       word;
+    int       frame;
+    int       line;
+    int       flush;
+    int       beat;
+  } ram_operation_t;
+
+  ram_operation_t ram_expected [$];
+  frame_record    ram_record         = null;
+  int             ram_record_beats   = 0;
+  bit             ram_record_flushed = 1'b0;
+  int             ram_quiet_until    = 0;
+  bit             ram_lost           = 1'b0;
+  int             ram_operations     = 0;
+  int             ram_reads          = 0;
+  int             ram_writes         = 0;
+
+  function automatic bit [3:0] input_read_mask(int line);
+    return (line >= 4) ? 4'b1111 : (line == 3) ? 4'b0111 : (line == 2) ? 4'b0011 : 4'b0000;
+  endfunction
+
+  // Flush 1 and 2 are the first and second flush lines of a frame of n rows
+  function automatic bit [3:0] read_mask(int line, int flush, int rows);
+    case (flush)
+      0:       return input_read_mask(line);
+      1:       return input_read_mask(rows);
+      default: return 4'b1111 & ~(4'b0001 << (rows % 4));
+    endcase
+  endfunction
+
+  // The line after input line n-1 is the first flush line, which reads as
+  // input line n, and the line after the second flush line reads no RAM
+  function automatic bit [3:0] next_read_mask(int line, int flush, int rows);
+    case (flush)
+      0:       return input_read_mask(line + 1);
+      1:       return read_mask(0, 2, rows);
+      default: return 4'b0000;
+    endcase
+  endfunction
+
+  function automatic void ram_step(frame_record record, int line, int flush, int beat);
+    ram_operation_t operation;
+    int             beats;
+    beats           = record.beats_per_line();
+    operation.frame = record.number;
+    operation.line  = line;
+    operation.flush = flush;
+    operation.beat  = beat;
+    if (beat % 2 == 1) begin
+      if (flush != 0)
+        return;
+      operation.write = 1'b1;
+      operation.rams  = 4'b0001 << (line % 4);
+      operation.word  = (beat - 1) / 2;
+    end else if (beat == beats - 1)
+      return;
+    else if (beat < beats - 3) begin
+      operation.write = 1'b0;
+      operation.rams  = read_mask(line, flush, record.rows);
+      operation.word  = beat / 2 + 1;
+    end else begin
+      operation.write = 1'b0;
+      operation.rams  = next_read_mask(line, flush, record.rows);
+      operation.word  = 0;
+    end
+    if (operation.rams != 4'b0000)
+      ram_expected.push_back(operation);
+  endfunction
+
+  // Beats of a partial line that a start of frame drops have already made
+  // their steps, so they stay in the expected order.
+  function automatic void ram_catch_up();
+    int beats;
+    beats = ram_record.beats_per_line();
+    while (ram_record_beats < ram_record.beat_edge.size()) begin
+      ram_step(ram_record, ram_record_beats / beats, 0, ram_record_beats % beats);
+      ram_record_beats++;
+    end
+    if (ram_record.closed && !ram_record_flushed) begin
+      ram_record_flushed = 1'b1;
+      if (ram_record.rows >= 3)
+        for (int flush = 1; flush <= 2; flush++)
+          for (int beat = 0; beat < beats; beat++)
+            ram_step(ram_record, ram_record.rows, flush, beat);
+    end
+  endfunction
+
+  function automatic void ram_follow_model();
+    if (ram_record != null && ram_record != model.frame) begin
+      ram_catch_up();
+      ram_record = null;
+    end
+    if (ram_record == null && model.frame != null) begin
+      ram_record         = model.frame;
+      ram_record_beats   = 0;
+      ram_record_flushed = 1'b0;
+    end
+    if (ram_record != null)
+      ram_catch_up();
+  endfunction
+
+  // A beat loaded at the edge that samples the reset low still makes its
+  // step at the next edge, so both edges go unchecked.
+  function automatic void ram_schedule_reset();
+    ram_expected.delete();
+    ram_record      = null;
+    ram_lost        = 1'b0;
+    ram_quiet_until = edge_count + 1;
+  endfunction
+
+  function automatic string ram_operation_text(ram_operation_t operation);
+    string text;
+    text = "";
+    for (int ram = 0; ram < LINE_RAMS; ram++)
+      if (operation.rams[ram])
+        text = {text, (text == "") ? "" : ", ", $sformatf("RAM %0d %s word %0d", ram,
+                                                          operation.write ? "write" : "read", operation.word)};
+    return text;
+  endfunction
+
+  function automatic string ram_step_text(ram_operation_t operation);
+    if (operation.flush != 0)
+      return $sformatf("frame %0d flush line %0d beat %0d", operation.frame, operation.flush, operation.beat);
+    return $sformatf("frame %0d line %0d beat %0d", operation.frame, operation.line, operation.beat);
+  endfunction
+
+  // After a mismatch the order is lost, so the check rests until the next
+  // reset empties the queue.
+  function automatic void ram_check_edge();
+    ram_operation_t expected;
+    bit [3:0]       rams;
+    bit [3:0]       writes;
+    bit [3:0]       reads;
+    bit             addressed;
+    string          seen;
+    rams      = '0;
+    writes    = '0;
+    reads     = '0;
+    addressed = 1'b1;
+    seen      = "";
+    for (int ram = 0; ram < LINE_RAMS; ram++)
+      if (ram_selected[ram]) begin
+        rams[ram] = 1'b1;
+        if (ram_select[ram] === 1'b1 && ram_write[ram] === 1'b1 && ram_read[ram] === 1'b0) begin
+          writes[ram] = 1'b1;
+          seen = {seen, (seen == "") ? "" : ", ", $sformatf("RAM %0d write word %0d", ram, ram_address[ram])};
+        end else if (ram_select[ram] === 1'b1 && ram_write[ram] === 1'b0 && ram_read[ram] === 1'b1) begin
+          reads[ram] = 1'b1;
+          seen = {seen, (seen == "") ? "" : ", ", $sformatf("RAM %0d read word %0d", ram, ram_address[ram])};
+        end else
+          seen = {seen, (seen == "") ? "" : ", ", $sformatf("RAM %0d select %b write %b read %b", ram,
+                                                            ram_select[ram], ram_write[ram], ram_read[ram])};
+      end
+
+    if (rams == 4'b0000 || edge_count <= ram_quiet_until || ram_lost) begin
+      clear_operations();
+      return;
+    end
+
+    if (ram_expected.size() == 0) begin
+      clear_operations();
+      ram_lost = 1'b1;
+      report_error($sformatf("line RAMs: %s with no step expected to make it", seen));
+      return;
+    end
+
+    expected = ram_expected.pop_front();
+    for (int ram = 0; ram < LINE_RAMS; ram++)
+      if (rams[ram] && ram_address[ram] !== 9'(expected.word))
+        addressed = 1'b0;
+    clear_operations();
+    if (!addressed || (expected.write ? {writes, reads} != {expected.rams, 4'b0000}
+                                      : {writes, reads} != {4'b0000, expected.rams})) begin
+      ram_lost = 1'b1;
+      report_error($sformatf("line RAMs: %s, expected %s at the step of %s", seen,
+                             ram_operation_text(expected), ram_step_text(expected)));
+      return;
+    end
+
+    ram_operations++;
+    ram_writes += $countones(writes);
+    ram_reads  += $countones(reads);
+  endfunction
+
+  always @(negedge core_clk) begin : ram_schedule
+    ram_check_edge();
+  end
+
+  function automatic void ram_check_finish();
+    for (int ram = 0; ram < LINE_RAMS; ram++)
+      if (ram_probes[ram] != 1)
+        report_error($sformatf("line RAM %0d has %0d probes, expected 1", ram, ram_probes[ram]));
+    if (ram_strays > 0)
+      report_error($sformatf("%0d RAM probes outside g_ram[0] to g_ram[3]", ram_strays));
+    if (!ram_lost && ram_expected.size() > 0)
+      report_error($sformatf("line RAMs: %0d operations never made, the first %s at the step of %s",
+                             ram_expected.size(), ram_operation_text(ram_expected[0]),
+                             ram_step_text(ram_expected[0])));
+    $display("line RAM schedule checked on %0d operations (%0d RAM reads, %0d writes)",
+             ram_operations, ram_reads, ram_writes);
+  endfunction
+`endif
 
   // ===========================================================================
   // Stimulus
@@ -1230,6 +1454,9 @@ module ossipee_tb;
              resets, resets_input_both, resets_output, discarded_beats);
     $display("latency checked on %0d luma beats, largest %0d cycles; flush rate checked on %0d frames",
              latency_checked, latency_max, flushes_checked);
+`ifdef OSSIPEE_RAM_SCHEDULE
+    ram_check_finish();
+`endif
 
     if (workload) begin
       if (throughput_frames == 0 || latency_checked == 0)
