@@ -19,7 +19,9 @@ or fails sign-off, and M a case of rate, margin or wording.
 The findings, their fixes and the tests that cover them are listed in the
 table below. Bench runs are the runs of the top-level testbench, described
 in Ossipee-DMS Verification, section 3. Runs with a number are the
-records of the run table.
+records of the run table. Each case of severity S that the RTL or the layout
+could lose again is also planted as a fault that sign-off must see caught
+(Ossipee-DMS Verification, section 10).
 
 .. list-table::
    :header-rows: 1
@@ -60,7 +62,10 @@ records of the run table.
        pins, and a beat taken at edge k is discarded (Ossipee-DMS Interface,
        section 6).
      - Fixed, passes
-     - ``+test=reset +seed=3``, ``+test=reset +seed=4``
+     - ``+test=random +seed=5`` for the stage gates and the four-state reset
+       check for the region gates, each seen to fail on its planted fault
+       (Ossipee-DMS Verification, section 10). The ``reset`` runs do not
+       catch either fault
    * - R4
      - S
      - Reset held through blanking with the region gates closed. Gated control
@@ -69,7 +74,10 @@ records of the run table.
        the minimum length is derived through both (Ossipee-DMS Specification,
        section 8).
      - Fixed, passes
-     - ``+test=reset +seed=3``, ``+test=reset +seed=4``
+     - ``+test=random +seed=5`` for the stage gates and the four-state reset
+       check for the region gates, each seen to fail on its planted fault
+       (Ossipee-DMS Verification, section 10). The ``reset`` runs do not
+       catch either fault
    * - R5
      - S
      - Each repair session reads one mode SDC. With ``scan_en`` held at 0,
@@ -121,8 +129,7 @@ records of the run table.
      - Forcing is dropped. Each multiplier takes both inputs from gated
        operand registers (Ossipee-DMS Specification, section 11).
      - Fixed, passes
-     - Power ratio check, run 008 (idle 1.1%, one stream 28.7% of full
-       load, over the power windows)
+     - Power ratio check at the typical and slow corners, run 010
    * - R11
      - S
      - A width of 4k+2 with lines back to back. At a width of 18 the write of

@@ -313,7 +313,8 @@ Mutant                               Why no port-level run can catch it
 1, ``ossipee_line_buffer``,          Adds a RAM read at odd steps. The next even
 ``~odd`` stuck at 1 in               step reads the same RAM again before the
 ``read_step``                        capture registers load, so no output uses the
-                                     extra read
+                                     extra read. The RAM schedule check of
+                                     section 9.6 catches it
 14, ``ossipee_input``,               The line count is at least 3 in both flush
 ``flush_phase`` stuck at 0 in        phases, so the other term already holds
 ``beat_output``
@@ -323,13 +324,20 @@ filter busy stuck at 0 in            flush beats without gaps, which moves only
                                      are never empty while a luma beat is in flight
 ==================================== ===============================================
 
+The first survivor changes the RAMs' power, which the block's power targets
+count, so the project checks the RAM schedule itself (section 9.6). Sign-off's
+bench must stay at the design's ports, so that check is a build of the same
+testbench of the project's own, and sign-off's mutant figures still list the
+survivor.
+
 9 Project checks
 ================
 
-Five targets of Ossipee-DMS lie outside the sign-off command: the share of
-gated flops, the two power ratios, the scan chains, the reset from an unknown
-state and the kit's TopMetal2 rule. Short scripts of the project check them on
-the final layout, and ``make own-checks`` runs all five. Each prints its
+Six targets of Ossipee-DMS lie outside the sign-off command: the share of
+gated flops, the two power ratios at the typical and slow corners, the scan
+chains, the reset from an unknown state, the kit's TopMetal2 rule and the line
+RAM schedule. Short scripts of the project check them, the first five on the
+final layout, and ``make own-checks`` runs all six. Each prints its
 figures as ``FIGURE name value`` lines and exits non-zero on a miss or when it
 cannot measure. Port-register skew is judged by the sign-off command's clock
 check at every corner and has no script of its own.
@@ -343,13 +351,16 @@ Check             Measures                                     Passes when      
 Gating share      Flops whose clock pin ``core_clk`` reaches   At least 90% of all flops       ``gating-share``       99.7%, pass
                   through at least one ``sg13g2_slgcp_1``
 Power ratios      Standard-cell power of the idle and          Idle at most 15%, one stream at ``power-ratios``       1.1% and
-                  one-stream runs against the workload run     most 42% of the workload                               28.7%, pass
+                  one-stream runs against the workload run,    most 42% of the workload, at                           28.7%, pass
+                  at the typical and slow corners              both corners                                           (typical)
 Scan flush        A random pattern shifted through every       No wrong bit in any of the 8    ``scan-flush``         8 of 8, pass
                   chain with ``scan_en`` high                  chains
 Four-state reset  Control outputs after one cycle of reset     Handshake outputs low in reset, ``reset-four-state``   0 unknown,
                   from an unknown state                        no control output unknown after                        pass
 TopMetal2         Shapes on TopMetal2 and TM2.bR spacing       No shape and no violation       ``topmetal2-spacing``  0 shapes,
                                                                                                                       pass
+RAM schedule      Every operation of the four line RAMs        Each operation as the slot      ``ram-schedule``       not run
+                  against the slot schedule, on the RTL        schedule gives it, none other
 ================= ============================================ =============================== ====================== =============
 
 In run 004, before the RTL freeze, the four-state reset check failed on
@@ -389,8 +400,15 @@ the testbench's model of ``sg13g2_slgcp_1``, which Liberty leaves out. Where a
 run prints ``FIGURE power_from_ns`` and ``FIGURE power_to_ns``, the activity
 is kept between those times only (section 4).
 
-Power is computed at the typical corner (1.20 V, 25 C) with the functional
-constraints and the extracted parasitics. Standard-cell power is the total
+Power is computed from the same activity at the typical corner (1.20 V,
+25 C) and at the slow corner (1.08 V, 125 C), which the specification's
+targets name, each with its own Liberty and SPEF and the functional
+constraints. The slow SPEF carries the capacitance times 1.12, as sign-off
+takes it, so switching power there is not understated. Both ratios must hold
+at both corners. The check writes one report per run and corner, with the
+clock tree, register and combinational groups, the RAMs apart, the window of
+simulated time and the ratio to full load, and these reports are part of the
+hand-off set. Standard-cell power is the total
 less the macro and pad groups. A run in which fewer than 95% of the standard
 cells' pins have activity of their own is refused, because the others would
 take a default toggle rate.
@@ -451,3 +469,60 @@ TopMetal2         Two 6 um lines 4 um apart over 80 um       One TM2.bR violatio
 Keep-out          One Metal2 shape inside the keep-out of a  Keep-out check fails, the clean layout
                   small drawn layout                         passes
 ================= ========================================== ============================================
+
+9.6 Line RAM schedule
+---------------------
+
+The testbench is built with ``OSSIPEE_RAM_SCHEDULE`` defined and with a probe
+bound to every instance of the RAM macro, which notes the select, write
+enable, read enable and address at each rising edge of the RAM clock. From
+the model's beats, padding included, and the two flush lines of each frame
+of three or more lines, the testbench lists the operations that Ossipee-DMS
+Specification, sections 5.2 and 5.4, give, in order, and compares each edge's
+operations with the next of them. This holds reads to even steps and to the
+RAMs of the line's read mask, the near-end read of word 0 to the next line's
+mask, each write to RAM L mod 4, and each address. A reset empties the list.
+At the end of a run no listed operation may be left over.
+
+``make ram-schedule`` runs the ``config``, ``line_rules``, ``frames`` and
+``random`` (seed 5) runs in the four-state simulator on the RTL. ``make
+test-ram-schedule`` applies a planted extra read at odd steps, the change of
+the first surviving mutant, to a copy of the RTL and must see the check fail.
+
+10 Planted faults
+=================
+
+The sign-off ``faults`` check plants each of the block's own hazards in a
+copy of the project and must see a check that passes on the clean copy fail.
+Each patch lies in ``tests/faults/``. The hazards come from the review table
+of Ossipee-DMS Design Review, and are listed in the table below with what
+catches each.
+
+=============================== ========================================= ==========================================
+Fault                           Hazard                                    Caught by
+=============================== ========================================= ==========================================
+``line_tail_collision``         Last pair of a 4k+2 line through its RAM  Bench, ``line_rules``
+                                (R11)
+``window_end_step``             End step held for the next beat (R1)      Bench, every run
+``reset_ready_mask``            ``s_raw_tready`` not masked in reset (R3) Bench, every run
+``reset_luma_valid_mask``       ``m_luma_tvalid`` not masked in reset     Bench, ``reset`` seeds 3 and 4, ``random``
+``reset_chroma_valid_mask``     ``m_chroma_tvalid`` not masked in reset   Bench, ``reset`` seed 3, ``random``
+``stage_gate_reset``            Reset term off the luma and chroma stage  Bench, ``random`` (seed 5) only
+                                gates (R4)
+``region_gate_reset``           Reset term off the five region gates (R4) Four-state reset check on the synthesized
+                                                                          netlist
+``early_tlast_padding``         Early TLAST no longer pads the line (R13) Bench, ``line_rules`` and ``random``
+``short_frame_three_lines``     Start of frame in line 2 drops the flush  Bench, ``frames``
+                                (R12)
+``keepout_metal2``              Metal2 shape in the keep-out of the GDS   Keep-out check of the final GDS
+                                (R14)
+=============================== ========================================= ==========================================
+
+The bench misses ``region_gate_reset``: in RTL simulation a clock gate whose
+enable is unknown still passes an edge, so the gated registers reset anyway.
+On the netlist every control output stays unknown, which the four-state
+reset check reports. Two hazards are caught by few runs only. The chroma
+valid mask shows in ``reset`` seed 3 and ``random`` seed 5, and the stage
+gates' reset term in ``random`` seed 5 alone, so a change of those seeds must
+be checked against these faults.
+
