@@ -20,3 +20,16 @@ test-handoff:
 	echo 'No paths.' > $(HANDOFF_TESTS)/empty.rpt
 	! $(PYTHON_EXE) scripts/worst_paths.py $(HANDOFF_TESTS)/empty.rpt 2> $(HANDOFF_TESTS)/paths.err
 	grep -x 'worst paths: $(HANDOFF_TESTS)/empty.rpt holds no path' $(HANDOFF_TESTS)/paths.err
+
+# -----------------------------------------------------------------------------
+# Layout picture
+# -----------------------------------------------------------------------------
+# The README's picture of the final layout, drawn by OpenROAD without a
+# display. The committed doc/ossipee_layout.png is this target's output.
+PICTURE ?= doc/ossipee_layout.png
+
+.PHONY: picture
+picture: build/final/$(TOP).def
+	LAYOUT_DEF=$< PICTURE=$(PICTURE) openroad -exit -no_init -no_splash scripts/layout_picture.tcl \
+	  > build/final/picture.log 2>&1 || { tail -n 20 build/final/picture.log; exit 1; }
+	tail -n 1 build/final/picture.log
