@@ -18,9 +18,11 @@ behaviour are given in Ossipee-DMS Interface, and the design in Ossipee-DMS
 Specification.
 
 The layout was signed off in run 008 (commit a6595df, RTL freeze) and again,
-unchanged, in run 009 (commit d4c0623). Every figure below names the run that
-gave it. Figures of run 009's sign-off report are those of run 008, which the
-record check of run 009 held to ``runs/signoff.csv``.
+unchanged, in run 009 (commit d4c0623) and run 010 (commit 3e060a3), which
+added the power ratios at the slow corner, views scaled as sign-off scales
+its corners, the antenna check of the abstract and the planted faults. Every
+figure below names the run that gave it. The sign-off figures of runs 009 and
+010 are those of run 008, which their record files hold.
 
 2 Hand-off views
 ================
@@ -65,7 +67,19 @@ nominal only. The slow and fast files carry that capacitance times 1.12 and
 in a session of its own with only its corner loaded, from the functional
 constraints less their ``set_driving_cell`` lines, so that no model takes the
 slow library's driver. The models therefore hold ``scan_en`` at 0 and carry no
-arc on it (section 10).
+arc on it (section 10). The cut resistances of the extraction are those of
+the kit's technology LEF, as in sign-off.
+
+The setup constraints of the models include the 5% OCV derate of
+sign-off, while their clock-to-output and clock tree path arcs carry none. The
+SoC must therefore apply its own late and early derate to the macro's arcs,
+as it does to its cells. The models were compared with sign-off's figures for
+the same pins at each corner (run 010). Every difference over 5 ps is
+explained by that derate, by the driving cell that sign-off puts on
+``core_clk``, by the models' clock tree path, which gives the latest and
+earliest sink where sign-off gives the mean over the registers, and by the
+RAM clock pins, which set the earliest sink. The comparison and its causes
+are kept in the run record.
 
 3 Outline and pins
 ==================
@@ -375,22 +389,33 @@ beats is lost.
 The power reports give standard-cell and RAM power for the ``idle`` run
 (clock running, no input), the ``one_stream`` run (one 1080p30 stream, pixels
 on 27% of cycles) and the ``workload`` run (two pixels per cycle), over the
-window that each run marks. The typical-corner figures of the final layout
-are listed below (run 008). Idle must be at most 15% and one stream at most
-42% of full load, counting standard cells only.
+window that each run marks, at the typical corner and at the slow corner that
+the specification's targets name. Both come from the same activity of the
+final netlist. Idle must be at most 15% and one stream at most 42% of full
+load, counting standard cells only, and both ratios are met at both corners
+(run 010).
 
-=============== ============== ============== ==============
-Run             Cells (mW)     RAMs (mW)      Share
-=============== ============== ============== ==============
-Idle            0.309          0.002          1.1%
-One stream      7.774          0.986          28.7%
-Full load       27.130         9.570          100%
-=============== ============== ============== ==============
+============ ============== ============== ============== ============== ========== ==========
+Run          Cells, typ     RAMs, typ      Cells, slow    RAMs, slow     Share, typ Share, slow
+============ ============== ============== ============== ============== ========== ==========
+Idle         0.310 mW       0.002 mW       0.274 mW       0.010 mW       1.1%       1.2%
+One stream   7.776 mW       0.986 mW       6.496 mW       0.784 mW       28.7%      28.7%
+Full load    27.109 mW      9.575 mW       22.601 mW      7.682 mW       100%       100%
+============ ============== ============== ============== ============== ========== ==========
+
+Leakage is about 2% of idle cell power at the typical corner and about 10% at
+the slow corner. The RAM figures are estimates, because the activity names no
+RAM pin, so the RAM outputs get no switching power.
 
 Sign-off's own power check gave 42.43 mW for the workload window at the
 typical corner, 9.59 mW of it in the RAMs and 7.06 mW in the clock network
-(run 009, with the same total in run 008). Its activity comes from a different simulation of the same run
-than the reports above, and the SoC's budget should take the higher figure.
+(runs 008 to 010). Its register group is 5.9 mW higher than the reports above, because the
+layout tool that computes the reports gives the registers less internal
+power than OpenSTA on the same activity (run 010). With OpenSTA's figures
+the cells take 0.366, 9.750 and 32.950 mW at the typical corner and 0.320,
+8.160 and 27.440 mW at the slow corner, so the ratios are 1.1% and 29.6%
+(typical) and 1.2% and 29.7% (slow). The SoC's budget should take these
+higher figures.
 
 13 Not checked or estimated
 ===========================

@@ -17,3 +17,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 007,2026-12-25,cc203fc,final,1.151,0.000,0.075,0,0,510053,tree skew bound 0: 677 tree buffers; twelve sign-off groups pass
 008,2026-12-25,a6595df,signoff,0.686,0.000,0.061,0,0,514223,SIGNOFF PASS; idle 1.1%; one stream 28.7%; gating 99.7%
 009,2026-12-25,d4c0623,signoff,0.686,0.000,0.061,0,0,514223,SIGNOFF PASS with the record check; same layout as run 008
+010,2026-12-25,3e060a3,signoff,0.686,0.000,0.061,0,0,514223,SIGNOFF PASS with faults 10 of 10; power ratios at slow 1.2% and 28.7%; views scaled
