@@ -1,10 +1,10 @@
 .. ============================================================================
-.. synthesis.rst    Trial synthesis and the choice of TAPS
+.. 001_trial_synthesis.rst    Trial synthesis and the choice of TAPS
 .. ============================================================================
 
-=============================
-Ossipee-DMS Trial Synthesis
-=============================
+=========================================
+Ossipee-DMS Run 001: Trial Synthesis
+=========================================
 
 1 Run
 =====

@@ -86,4 +86,4 @@ may lie from it.
 =============
 
 The tree was judged here on estimated wires. The sign-off clock check on the
-routed layout is in run 004.
+routed layout is in run 005.

@@ -79,7 +79,9 @@ Keep-out in the GDS   no shape below TopMetal1    none             pass
 
 The project's full-load figure (27.13 mW) is cell power only at the typical
 corner over the workload's power window, and the sign-off figure (42.43 mW)
-includes the RAMs, so the two differ.
+includes 9.59 mW in the RAMs. The remaining 5.7 mW lie in the register group,
+which the layout tool that computes the project's figure rates lower than
+OpenSTA on the same activity (run 010).
 
 4 Not checked
 =============
