@@ -17,7 +17,9 @@ once placed with its clock tree and repair buffers (run 008). The ports and thei
 behaviour are given in Ossipee-DMS Interface, and the design in Ossipee-DMS
 Specification.
 
-The layout was signed off in run 008 (commit a6595df, RTL freeze) and again,
+This is the hand-off of release 1.0 (commit 8b58a6c), which run 011 signed
+off with the sign-off command's release bars. The layout was signed off in run
+008 (commit a6595df, RTL freeze) and again,
 unchanged, in run 009 (commit d4c0623) and run 010 (commit 3e060a3), which
 added the power ratios at the slow corner, views scaled as sign-off scales
 its corners, the antenna check of the abstract and the planted faults. Every

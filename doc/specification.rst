@@ -1014,3 +1014,14 @@ the testbench passes, and coverage from RTL freeze on), the flow through scan
 stitching after global placement, an equivalence proof of that netlist against
 the RTL, ``signoff run --early`` on the stitched placement, the floorplan and
 scan rule check, and the failing cases of the project's own checks.
+
+17 Release
+==========
+
+Release 1.0 of Ossipee-DMS is commit 8b58a6c. On a clean checkout of it,
+``make signoff`` with the sign-off command's release bars gave SIGNOFF PASS,
+and every project check passed (run 011). The release carries the RTL of the
+freeze of section 15 unchanged. Its hand-off set is rebuilt by ``make views``
+and described in Ossipee-DMS Integration Notes, section 2, and the points that
+stay open are listed in the README.
+

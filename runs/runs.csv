@@ -18,3 +18,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 008,2026-12-25,a6595df,signoff,0.686,0.000,0.061,0,0,514223,SIGNOFF PASS; idle 1.1%; one stream 28.7%; gating 99.7%
 009,2026-12-25,d4c0623,signoff,0.686,0.000,0.061,0,0,514223,SIGNOFF PASS with the record check; same layout as run 008
 010,2026-12-25,3e060a3,signoff,0.686,0.000,0.061,0,0,514223,SIGNOFF PASS with faults 10 of 10; power ratios at slow 1.2% and 28.7%; views scaled
+011,2026-12-25,8b58a6c,signoff,0.686,0.000,0.061,0,0,514223,release 1.0: SIGNOFF PASS with the release bars and the record check
