@@ -440,3 +440,12 @@ The following was not checked, or rests on an estimate:
 - The static drop assumes the SoC straps of section 5 and ideal supplies at
   the feed points. No dynamic drop was computed.
 - The switching of ``scan_en`` is not signed off (section 10).
+- The Liberty models' delay and clock tree path arcs carry no OCV derate
+  (section 2), and the slow view's clock to output is 93 ps below sign-off's
+  derated figure (run 010).
+- The power reports come from the layout tool, whose register power is lower
+  than OpenSTA's on the same activity (section 12). The RAM power figures
+  are estimates, because the activity names no RAM pin.
+- The antenna figures of the pins were written by the layout tool and held
+  to the final DEF by a project check, but no antenna diode sits on any
+  input (section 6).
