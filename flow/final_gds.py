@@ -87,5 +87,9 @@ for info in list(layout.layer_infos()):
     copied += uncovered.count()
 print(f"GDS: {copied} pin shapes copied to datatype 0")
 
-layout.write(gds_out)
+# No time stamps in the library and structure headers, so that two builds
+# of one commit stream the same bytes
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds_out, save_options)
 print(f"GDS: written {gds_out}")
