@@ -70,23 +70,28 @@ $(CHECKS_DIR)/power-final/%.saif: $(FINAL_NETLIST) $(POWER_INPUTS)
 	@mkdir -p $(@D)
 	$(call bench-activity,$(LIBERTY_MODELS) $< $(BENCH_FILES),+test=$*,$(@D)/$*)
 
+# Power comes from OpenSTA, the engine of sign-off's own power check. The
+# layout tool gives the registers about a third less internal power from the
+# same netlist, SPEF and activity.
+POWER_STA = sta -no_init -no_splash -threads $(THREADS) -exit
+
 # $(call power-ratios,NETLIST,TYPICAL_SPEF,SLOW_SPEF,FOLDER)
 # Both corners take the same activity. The report of each run and corner
 # goes beside the summary, as RUN_CORNER.rpt.
 define power-ratios
+@mkdir -p $(4)
 NETLIST=$(1) SPEF_TYP=$(2) SPEF_SLOW=$(3) SAIF_DIR=$(4) SDC=$(POWER_SDC) \
-  PLATFORM_DIR=$(PLATFORM_DIR) MAKE_TARGET=$@ REPORT=$(4)/power_ratios.rpt \
-  $(call pnr,scripts/power_ratios.tcl)
+  PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) MAKE_TARGET=$@ REPORT=$(4)/power_ratios.rpt \
+  $(POWER_STA) scripts/power_ratios.tcl > $(4)/power_ratios.log 2>&1 \
+  || { tail -n 40 $(4)/power_ratios.log; exit 1; }
 @cat $(4)/power_ratios.rpt
 endef
 
 FINAL_SLOW_SPEF := build/final/$(TOP)_slow.spef
 
-power-ratios: PNR_LOG = $(CHECKS_DIR)/power-final/power_ratios.log
 power-ratios: $(POWER_RUNS:%=$(CHECKS_DIR)/power-final/%.saif) $(FINAL_SPEF) $(FINAL_SLOW_SPEF)
 	$(call power-ratios,$(FINAL_NETLIST),$(FINAL_SPEF),$(FINAL_SLOW_SPEF),$(CHECKS_DIR)/power-final)
 
-power-ratios-synth: PNR_LOG = $(CHECKS_DIR)/power-synth/power_ratios.log
 power-ratios-synth: $(POWER_RUNS:%=$(CHECKS_DIR)/power-synth/%.saif)
 	$(call power-ratios,$(SYNTH_DIR)/$(TOP).v,,,$(CHECKS_DIR)/power-synth)
 
@@ -168,34 +173,49 @@ test-gating-share:
 	  REPORT=$(TESTS_DIR)/gating_share.rpt $(PNR) scripts/gating_share.tcl > /dev/null
 	grep -x 'FAIL  gating share 25.0% is below 90%' $(TESTS_DIR)/gating_share.rpt
 
+# $(call power-case,NETLIST,FOLDER,SETTINGS), with the SAIF files already in FOLDER
+define power-case
+! NETLIST=$(1) SPEF_TYP= SPEF_SLOW= SAIF_DIR=$(2) SDC=$(POWER_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+  THREADS=$(THREADS) MAKE_TARGET=$@ REPORT=$(2)/power_ratios.rpt $(3) $(POWER_STA) scripts/power_ratios.tcl > $(2)/power_ratios.log 2>&1
+endef
+
 # Every run with the activity of full load misses at both corners
-test-power-ratios: PNR_LOG = $(TESTS_DIR)/power_ratios.log
-test-power-ratios: test-power-ratios-leaky
+test-power-ratios: test-power-ratios-leaky test-power-ratios-inputs
 	@mkdir -p $(TESTS_DIR)/power
 	for run in $(POWER_RUNS); do cp tests/cases/power_ratios_busy_idle.saif $(TESTS_DIR)/power/$$run.saif; done
-	! NETLIST=tests/cases/power_ratios_busy_idle.v SPEF_TYP= SPEF_SLOW= SAIF_DIR=$(TESTS_DIR)/power \
-	  SDC=$(POWER_SDC) PLATFORM_DIR=$(PLATFORM_DIR) MAKE_TARGET=$@ REPORT=$(TESTS_DIR)/power/power_ratios.rpt \
-	  $(PNR) scripts/power_ratios.tcl > /dev/null
+	$(call power-case,tests/cases/power_ratios_busy_idle.v,$(TESTS_DIR)/power)
 	grep -x 'FAIL  idle power at the typical corner is 100.0% of full load, over 15%' $(TESTS_DIR)/power/power_ratios.rpt
 	grep -x 'FAIL  idle power at the slow corner is 100.0% of full load, over 15%' $(TESTS_DIR)/power/power_ratios.rpt
 
 # An idle run of leakage alone meets its limit at the typical corner and
 # misses it at the slow one, where leakage is about five times as high
-test-power-ratios-leaky: PNR_LOG = $(TESTS_DIR)/power_ratios_leaky.log
 test-power-ratios-leaky:
 	@mkdir -p $(TESTS_DIR)/power-leaky
 	cp tests/cases/power_ratios_leaky_idle.saif $(TESTS_DIR)/power-leaky/idle.saif
 	cp tests/cases/power_ratios_leaky_idle.saif $(TESTS_DIR)/power-leaky/one_stream.saif
 	cp tests/cases/power_ratios_leaky_load.saif $(TESTS_DIR)/power-leaky/workload.saif
-	! NETLIST=tests/cases/power_ratios_leaky_idle.v SPEF_TYP= SPEF_SLOW= SAIF_DIR=$(TESTS_DIR)/power-leaky \
-	  SDC=$(POWER_SDC) PLATFORM_DIR=$(PLATFORM_DIR) MAKE_TARGET=$@ REPORT=$(TESTS_DIR)/power-leaky/power_ratios.rpt \
-	  $(PNR) scripts/power_ratios.tcl > /dev/null
+	$(call power-case,tests/cases/power_ratios_leaky_idle.v,$(TESTS_DIR)/power-leaky)
 	grep -x -E 'PASS  idle power at the typical corner is [0-9.]+% of full load, at most 15%' \
 	  $(TESTS_DIR)/power-leaky/power_ratios.rpt
 	grep -x -E 'FAIL  idle power at the slow corner is [0-9.]+% of full load, over 15%' \
 	  $(TESTS_DIR)/power-leaky/power_ratios.rpt
 
-.PHONY: test-power-ratios-leaky
+# Activity read under the wrong scope annotates no pin, and a named SPEF
+# that is not there stops the check before any power is reported
+test-power-ratios-inputs:
+	@mkdir -p $(TESTS_DIR)/power-scope $(TESTS_DIR)/power-spef
+	for run in $(POWER_RUNS); do \
+	  cp tests/cases/power_ratios_busy_idle.saif $(TESTS_DIR)/power-scope/$$run.saif; \
+	  cp tests/cases/power_ratios_busy_idle.saif $(TESTS_DIR)/power-spef/$$run.saif; done
+	$(call power-case,tests/cases/power_ratios_busy_idle.v,$(TESTS_DIR)/power-scope,SAIF_SCOPE=ossipee_tb/u_dut)
+	grep -x -E 'FAIL  workload run annotates [0-9.]+% of the cells. pins, under 95%' \
+	  $(TESTS_DIR)/power-scope/power_ratios.rpt
+	$(call power-case,tests/cases/power_ratios_busy_idle.v,$(TESTS_DIR)/power-spef,SPEF_SLOW=$(TESTS_DIR)/power-spef/none.spef)
+	grep -x 'FAIL  power ratios: no parasitics for the slow corner ($(TESTS_DIR)/power-spef/none.spef)' \
+	  $(TESTS_DIR)/power-spef/power_ratios.rpt
+	! grep '^FIGURE' $(TESTS_DIR)/power-spef/power_ratios.rpt
+
+.PHONY: test-power-ratios-leaky test-power-ratios-inputs
 
 test-scan-flush: $(LIBERTY_CELL_MODELS)
 	@mkdir -p $(TESTS_DIR)
