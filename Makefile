@@ -229,7 +229,7 @@ test-keepout-gds:
 	$(PYTHON_EXE) tests/cases/keepout_gds_fault.py
 
 CI_STEPS := bench scan equiv early check check-faults own-checks-tests test-keepout-gds \
-            test-lef-antenna test-handoff ram-schedule
+            test-lef-antenna test-handoff ram-schedule test-scan-enable
 
 # Each step stops the run on a failure, so reaching the end means all passed
 ci:
@@ -242,7 +242,7 @@ ci:
 signoff: views build/final/$(TOP).def check
 	status=0; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff || status=1; \
-	$(MAKE) own-checks keepout-gds lef-antenna || status=1; \
+	$(MAKE) own-checks scan-enable keepout-gds lef-antenna || status=1; \
 	$(MAKE) compare-views test-compare-views || status=1; \
 	exit $$status
 
@@ -251,5 +251,6 @@ clean:
 	rm -rf $(SYNTH_DIR) $(STAGES:%=build/%) build/equiv build/check build/signoff-*
 
 include scripts/checks.mk
+include scripts/scan_enable.mk
 include scripts/views.mk
 include scripts/handoff.mk

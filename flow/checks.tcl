@@ -467,3 +467,38 @@ proc check_scan_chains {path} {
   }
   puts "scan: $scan_chain_count chains traced from $path, $scan_enable_port at every SE"
 }
+
+# Worst slew on the scan enable tree, from the port through its buffers and
+# inverters. With both corners loaded the worst is the slow corner's.
+proc check_scan_enable_slew {limit} {
+  global scan_enable_port
+  set worst     0.0
+  set worst_pin ""
+  set buffers   0
+  set pending   [get_nets $scan_enable_port]
+  while {[llength $pending] > 0} {
+    set net     [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach pin [get_pins -of_objects $net] {
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst} {
+        set worst     $slew
+        set worst_pin [get_full_name $pin]
+      }
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
+      set instance [get_cells -of_objects $pin]
+      set cell     [get_lib_cells -of_objects $instance]
+      if {[$cell is_buffer] || [$cell is_inverter]} {
+        incr buffers
+        lappend pending [get_nets -of_objects [get_pins -of_objects $instance -filter "direction == output"]]
+      }
+    }
+  }
+  puts [format "scan enable tree: %d buffers, worst slew %.3f ns at %s (limit %.3f ns)" \
+    $buffers $worst $worst_pin $limit]
+  if {$worst > $limit} {
+    error "$scan_enable_port tree slew $worst ns over $limit ns at $worst_pin"
+  }
+}

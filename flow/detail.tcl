@@ -12,6 +12,7 @@ source flow/settings.tcl
 # and the long way from each chain's last flop to its scan output.
 estimate_parasitics -placement
 repair_design
+check_scan_enable_slew $scan_enable_slew
 
 # ==============================================================================
 # Detailed placement

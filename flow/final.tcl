@@ -34,6 +34,7 @@ check_constraint_coverage
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 report_stage_timing "final"
+check_scan_enable_slew $scan_enable_slew
 report_design_area
 report_wire_length -summary
 

@@ -118,6 +118,9 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # ==============================================================================
 set scan_chain_count     8
 set scan_enable_port     scan_en
+# Every SCE pin's max_transition at the slow corner, and the last slew index
+# of the kit's tables
+set scan_enable_slew     2.5074
 set scan_in_port         scan_in
 set scan_out_port        scan_out
 set scan_buffer_master   sg13g2_buf_2
