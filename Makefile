@@ -252,5 +252,6 @@ clean:
 
 include scripts/checks.mk
 include scripts/scan_enable.mk
+include scripts/correlation.mk
 include scripts/views.mk
 include scripts/handoff.mk

@@ -45,9 +45,8 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
-# The stages' RC settings leave Via1 to TopVia2 in the database at a tenth
-# of the kit's resistance per cut. The view takes the cut resistances of the
-# technology LEF, as the sign-off extraction does.
+# Cut resistances from the technology LEF, as the sign-off extraction takes
+# them
 set cut_count 0
 set channel [open $platform_dir/lef/sg13g2_tech.lef r]
 foreach line [split [read $channel] \n] {

@@ -102,7 +102,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set min_signal_layer     Metal2
 set max_signal_layer     Metal5
 
-source $platform_dir/setRC.tcl
+source flow/wire_rc.tcl
 
 # Layer settings need tracks, which the floorplan stage makes
 if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
