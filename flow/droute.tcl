@@ -8,6 +8,18 @@ source flow/route_checks.tcl
 read_tree_constraints $flow_sdc $out_dir/constraints_tree.log
 
 # ==============================================================================
+# Decoupling cells
+# ==============================================================================
+
+# Decap goes in before the router, which then keeps Metal1 clear of it. Cells
+# put in after routing break the kit's rule M1.b against the drawn wires.
+analyze_power_grid -net VDD -corner slow
+insert_decap -target_cap $decap_target_pf -cells $decap_cells -net VDD
+global_connect
+check_placement -verbose
+report_decap $decap_cells
+
+# ==============================================================================
 # Detailed routing
 # ==============================================================================
 set route_report $out_dir/route_drc.rpt

@@ -11,8 +11,8 @@ read_tree_constraints $flow_sdc $out_dir/constraints_tree.log
 # Fill
 # ==============================================================================
 
-# Plain fill cells only, since the decap cells break the kit's rule M1.b. The
-# keep-out has no rows, so it stays empty.
+# Plain fill cells only: decap placed after routing breaks the kit's rule M1.b,
+# so it went in ahead of the router. The keep-out has no rows and stays empty.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $fill_cells
 global_connect

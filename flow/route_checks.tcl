@@ -136,6 +136,33 @@ proc check_keepout_empty {} {
 }
 
 # ------------------------------------------------------------------------------
+# Decoupling
+# ------------------------------------------------------------------------------
+
+# Count and capacitance of the decap cells, which must reach the target
+proc report_decap {cells} {
+  global decap_target_pf
+  set counts {}
+  set total_pf 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $cells $master]} {
+      dict incr counts $master
+      set total_pf [expr {$total_pf + [dict get $cells $master]}]
+    }
+  }
+  foreach master [dict keys $cells] {
+    set count [expr {[dict exists $counts $master] ? [dict get $counts $master] : 0}]
+    puts [format "decap: %-16s %7d cells" $master $count]
+  }
+  puts [format "decap: %.1f pF placed against a target of %.1f pF" $total_pf $decap_target_pf]
+  if {$total_pf < 0.999 * $decap_target_pf} {
+    error [format "decap: %.1f pF placed, short of the %.1f pF target" $total_pf $decap_target_pf]
+  }
+  return $total_pf
+}
+
+# ------------------------------------------------------------------------------
 # View constraints
 # ------------------------------------------------------------------------------
 

@@ -114,6 +114,16 @@ if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # ==============================================================================
+# Decoupling
+# ==============================================================================
+
+# Gate capacitance of each decap cell from its channel area and the kit's
+# gate oxide, and the total that the specification sizes from the switched
+# charge per cycle at full load
+set decap_cells     {sg13g2_decap_8 0.0379 sg13g2_decap_4 0.0189}
+set decap_target_pf 1600.0
+
+# ==============================================================================
 # Scan
 # ==============================================================================
 set scan_chain_count     8
