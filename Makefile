@@ -229,7 +229,8 @@ test-keepout-gds:
 	$(PYTHON_EXE) tests/cases/keepout_gds_fault.py
 
 CI_STEPS := bench scan equiv early check check-faults own-checks-tests test-keepout-gds \
-            test-lef-antenna test-handoff ram-schedule test-scan-enable
+            test-lef-antenna test-handoff ram-schedule test-scan-enable \
+            test-spare-list
 
 # Each step stops the run on a failure, so reaching the end means all passed
 ci:
@@ -255,3 +256,4 @@ include scripts/scan_enable.mk
 include scripts/correlation.mk
 include scripts/views.mk
 include scripts/handoff.mk
+include scripts/spares.mk

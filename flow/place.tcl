@@ -100,6 +100,14 @@ foreach flop $captured {
 }
 
 # ==============================================================================
+# Spare cells
+# ==============================================================================
+
+# Spare flops must exist before the scan stage, which stitches them by place
+source flow/spares.tcl
+insert_spare_islands
+
+# ==============================================================================
 # Checks and results
 # ==============================================================================
 estimate_parasitics -placement

@@ -23,6 +23,7 @@ EXPECTED = [
     ("ossipee.v", LAYOUT + ", scan-inserted netlist without fill"),
     ("ossipee_chains.txt", "scan stage (flow/scan_stitch.tcl), chain text"),
     ("ossipee_scan.def", "scripts/scan_def.py, DEF SCANCHAINS section"),
+    ("ossipee_spares.txt", "scripts/spare_list.py on the final DEF (make spare-list)"),
     ("ossipee_func.sdc", "flow/handoff_sdc.tcl from constraints/ossipee_func.sdc"),
     ("ossipee_shift.sdc", "flow/handoff_sdc.tcl from constraints/ossipee_shift.sdc"),
 ]
