@@ -257,3 +257,4 @@ include scripts/correlation.mk
 include scripts/views.mk
 include scripts/handoff.mk
 include scripts/spares.mk
+include scripts/decap.mk

@@ -117,10 +117,10 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # Decoupling
 # ==============================================================================
 
-# Gate capacitance of each decap cell from its channel area and the kit's
-# gate oxide, and the total that the specification sizes from the switched
-# charge per cycle at full load
-set decap_cells     {sg13g2_decap_8 0.0379 sg13g2_decap_4 0.0189}
+# Capacitance of each decap cell at the slow corner, the lowest of the three
+# in ngspice (make decap-capacitance), and the total that the specification
+# sizes from the switched charge per cycle at full load
+set decap_cells     {sg13g2_decap_8 0.0338 sg13g2_decap_4 0.0171}
 set decap_target_pf 1600.0
 
 # ==============================================================================
