@@ -24,12 +24,14 @@ test-handoff:
 # -----------------------------------------------------------------------------
 # Layout picture
 # -----------------------------------------------------------------------------
-# The README's picture of the final layout, drawn by OpenROAD without a
-# display. The committed doc/ossipee_layout.png is this target's output.
+# The README's picture of the final layout with the spare islands, drawn by
+# OpenROAD's GUI without a display. The committed doc/ossipee_layout.png is
+# this target's output.
 PICTURE ?= doc/ossipee_layout.png
 
 .PHONY: picture
 picture: build/final/$(TOP).def
-	LAYOUT_DEF=$< PICTURE=$(PICTURE) openroad -exit -no_init -no_splash scripts/layout_picture.tcl \
+	LAYOUT_DEF=$< PICTURE=$(PICTURE) QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -no_splash scripts/layout_picture.tcl \
 	  > build/final/picture.log 2>&1 || { tail -n 20 build/final/picture.log; exit 1; }
 	tail -n 1 build/final/picture.log

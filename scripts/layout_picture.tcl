@@ -1,14 +1,12 @@
 # ==============================================================================
-# layout_picture.tcl    Small layout picture for the README
+# layout_picture.tcl    Layout picture with the spare islands, for the README
 # ==============================================================================
 
-# The picture is drawn without a display
-set ::env(QT_QPA_PLATFORM) offscreen
-
+# Highlights need the GUI, which runs without a display here
 if {[info exists ::env(LAYOUT_DEF)]} {
   set layout_def $::env(LAYOUT_DEF)
 } else {
-  set layout_def build/detail/ossipee.def
+  set layout_def build/final/ossipee.def
 }
 if {[info exists ::env(PICTURE)]} {
   set picture $::env(PICTURE)
@@ -26,11 +24,21 @@ read_lef $platform_dir/lef/sg13g2_stdcell.lef
 read_lef $platform_dir/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 read_def $layout_def
 
-# Rails and the RAM straps are left out, so that cells, RAMs, pins and the
-# TopMetal1 supply straps stay readable at this size.
+# Spare islands in the second highlight colour
+set spares [select -type Inst -name spare_* -highlight 1]
+if {$spares == 0} {
+  error "no spare cell in $layout_def"
+}
+
+# Signal layers are left out, so that the cells, the spare islands, the RAMs
+# and the TopMetal1 supply straps stay readable at this size.
+set die [ord::get_die_area]
 file delete -force $picture
-save_image -width 640 \
+gui::fit
+save_image -area $die -width 800 \
   -display_option {Layers/Metal1 false} \
+  -display_option {Layers/Metal2 false} \
+  -display_option {Layers/Metal3 false} \
   -display_option {Layers/Metal4 false} \
   -display_option {Layers/Metal5 false} \
   $picture
@@ -38,4 +46,5 @@ save_image -width 640 \
 if {![file exists $picture]} {
   error "no picture written to $picture"
 }
-puts "picture of $layout_def in $picture ([file size $picture] bytes)"
+puts "picture of $layout_def in $picture ([file size $picture] bytes), $spares spare cells highlighted"
+exit
