@@ -68,7 +68,7 @@ project. Its items read::
 Survivor 1 of the mutant check, an extra RAM read at odd steps, still
 survives there, because sign-off's bench must stay at the ports. The
 project's RAM schedule check catches the same change on its planted case
-(Ossipee-DMS Verification, section 9.6).
+(Ossipee-DMS Verification, section 9.8).
 
 3 Power at both corners
 =======================
