@@ -12,7 +12,8 @@ Ossipee-DMS Design Review
 The plan of Ossipee-DMS was worked through against its requirements before
 design work, with concrete cases on streaming, limits, mode changes, budgets
 and the floorplan. Each case below fails the plan as first written. Rows R1 to
-R10 come from the first reading and rows R11 to R14 from a second one.
+R10 come from the first reading, rows R11 to R14 from a second one, and rows
+R15 to R20 from a reading of the release 1.0 layout.
 Severity S marks a case that loses data, gives wrong output, stops the stream
 or fails sign-off, and M a case of rate, margin or wording.
 
@@ -86,8 +87,8 @@ could lose again is also planted as a fault that sign-off must see caught
      - The flow repairs with its own SDC that leaves ``scan_en`` free
        (Ossipee-DMS Specification, section 13.1).
      - Fixed, passes
-     - Sign-off slack in ``shift`` on the final layout of run 008 (setup
-       +31.99 ns, hold +0.061 ns)
+     - Sign-off slack in ``shift`` on the final layout of run 012 (setup
+       +32.29 ns, hold +0.088 ns)
    * - R6
      - M
      - A width of 2 or a height of 1 or 2. The flush reflects rows that do not
@@ -165,6 +166,57 @@ could lose again is also planted as a fault that sign-off must see caught
        Specification, section 12.3).
      - Fixed, passes
      - Keep-out check of the final GDS, which fails on its planted case
+   * - R15
+     - M
+     - The stages take the flow platform's wire values, with 2 Ohm per
+       Via1-Via4 cut against the kit's 20. Placement, tree and repair see
+       optimistic wires and repair other paths than sign-off finds.
+     - The stages set the kit's sheet and cut resistances and a fitted
+       capacitance (Ossipee-DMS Specification, section 14.1).
+     - Fixed, passes
+     - Stage slack against sign-off on the same endpoints, runs 011 and 012
+   * - R16
+     - M
+     - ``scan_en`` is held by case analysis in both modes, so its tree from
+       the port to every test enable is timed in neither.
+     - ``shift`` leaves ``scan_en`` free at 40 ns, and the stages hold its
+       tree to the slew limit (Ossipee-DMS Specification, section 13.1).
+     - Fixed, passes
+     - Sign-off slack in ``shift``, and the scan enable check at three
+       corners (run 012)
+   * - R17
+     - M
+     - The power reports come from the layout tool, whose register power is
+       about a third below OpenSTA's on the same inputs, so the SoC's supply
+       budget would be short.
+     - The power check runs in OpenSTA (Ossipee-DMS Specification, section
+       11).
+     - Fixed, passes
+     - Full-load power of the check against sign-off's power check (run 012)
+   * - R18
+     - M
+     - The block has no decoupling, so the SoC has no charge inside it for
+       the clock edge.
+     - 1.6 nF of decap cells, sized from the switched charge per cycle
+       (Ossipee-DMS Specification, section 11.1).
+     - Fixed, passes
+     - The detailed routing stage's decap count, DRC and the idle ratio
+       with the decap leakage (run 012)
+   * - R19
+     - M
+     - A late functional change in metal only finds no spare cell.
+     - Five spare islands along the data flow (Ossipee-DMS Specification,
+       section 12.6).
+     - Fixed, passes
+     - Equivalence, LVS, DRC, scan flush, gating share and the hand-off
+       spare list (run 012)
+   * - R20
+     - M
+     - The GDS stream carries its date, so two builds of one commit give
+       different hand-off checksums.
+     - The GDS is streamed without time stamps.
+     - Fixed, passes
+     - Equal SHA-256 lists of two builds of the release commit (run 013)
 
 Each bench run named in the table passes in the sign-off bench check.
 
@@ -181,4 +233,4 @@ The following figures were recomputed and hold:
 - The latency is 11 of the 14 cycles allowed, or 13 after backpressure
   ahead of the reference edge.
 - The static IR drop with the planned grid and feed points is well within
-  3%. Run 008 measured 0.10% on VSS and 0.09% on VDD.
+  3%. Run 012 measured 0.10% on VDD (1.25 mV) and 0.09% on VSS (1.14 mV).

@@ -12,19 +12,22 @@ Ossipee-DMS Integration Notes
 Ossipee-DMS is a flat hard macro on IHP SG13G2. It takes the raw stream of
 the CSI-2 receiver bridge and sends luma and 4:2:0 chroma to the frame writer,
 at two pixels per cycle of ``core_clk`` (115 MHz). It holds four single-port
-SRAMs of 512 x 64 bits and 27,941 standard cells after synthesis, 32,348
-once placed with its clock tree and repair buffers (run 008). The ports and their
+SRAMs of 512 x 64 bits and 27,941 standard cells after synthesis. Placed with
+its clock tree and repair buffers it has 32,026 cells and 240 spare cells,
+beside 49,780 decap cells and the fill (run 012). The ports and their
 behaviour are given in Ossipee-DMS Interface, and the design in Ossipee-DMS
 Specification.
 
-This is the hand-off of release 1.0 (commit 8b58a6c), which run 011 signed
-off with the sign-off command's release bars. The layout was signed off in run
-008 (commit a6595df, RTL freeze) and again,
-unchanged, in run 009 (commit d4c0623) and run 010 (commit 3e060a3), which
-added the power ratios at the slow corner, views scaled as sign-off scales
-its corners, the antenna check of the abstract and the planted faults. Every
-figure below names the run that gave it. The sign-off figures of runs 009 and
-010 are those of run 008, which their record files hold.
+This is the hand-off of release 1.1, a layout release on the RTL of release
+1.0. Run 012 signed it off with the record of its figures, and run 013 with
+the sign-off command's release bars on the release commit that the README
+names. Against release 1.0 the block now carries spare cells for metal-only
+changes (section 13) and 1.6 nF of decap cells (section 5), its layout stages
+take the kit's wire and via resistances, ``scan_en`` is timed in ``shift``
+(section 10), the power reports come from OpenSTA (section 12), and the GDS
+is streamed without time stamps. The layout was built anew, so cell names,
+chain order and routing differ from release 1.0. Every figure below names the
+run that gave it.
 
 2 Hand-off views
 ================
@@ -56,10 +59,13 @@ File                      Content
                           fill cells
 ``ossipee_chains.txt``    Flops of each scan chain in shift order (section 10)
 ``ossipee_scan.def``      The chains as a DEF ``SCANCHAINS`` section
+``ossipee_spares.txt``    Every spare cell with its cell, island, place and
+                          orientation (section 13)
 ``power/RUN_CORNER.rpt``  Standard-cell and RAM power of the ``idle``,
                           ``one_stream`` and ``workload`` runs at the typical
                           and slow corners (section 12)
-``SHA256SUMS``            Checksum of every file above
+``SHA256SUMS``            Checksum of every file above. Two builds of one
+                          commit give the same list (run 013).
 ``MANIFEST.txt``          Size, checksum and generator of every file above
 ========================= =====================================================
 
@@ -76,7 +82,7 @@ The setup constraints of the models include the 5% OCV derate of
 sign-off, while their clock-to-output and clock tree path arcs carry none. The
 SoC must therefore apply its own late and early derate to the macro's arcs,
 as it does to its cells. The models were compared with sign-off's figures for
-the same pins at each corner (run 010). Every difference over 5 ps is
+the same pins at each corner (runs 010 and 012). Every difference over 5 ps is
 explained by that derate, by the driving cell that sign-off puts on
 ``core_clk``, by the models' clock tree path, which gives the latest and
 earliest sink where sign-off gives the mean over the registers, and by the
@@ -160,14 +166,13 @@ configuration. Other strap positions, or a wider pitch, void the figure, and
 the drop must then be computed again with the SoC's own feed points.
 
 With ideal supplies at these points and the power of the workload window at
-the typical corner, the static drop is given below (run 008, equal in run
-009).
+the typical corner, the static drop is given below (run 012).
 
 ===== ============ =========== =========================================
 Rail  Drop         Drop (mV)   Worst point (um)
 ===== ============ =========== =========================================
-VDD   0.09%        1.09        1,693.68, 23.19 (root clock buffer)
-VSS   0.10%        1.19        1,671.12, 18.51 (root clock buffer)
+VDD   0.10%        1.25        853.03, 620.20 (clock leaf buffer)
+VSS   0.09%        1.14        1,722.48, 18.51 (root clock buffer)
 ===== ============ =========== =========================================
 
 The block's own drop takes 0.10% of the 3% allowed on each rail. The drop of
@@ -176,13 +181,18 @@ fit the chip's budget.
 
 The SoC's TopMetal2 lines over the block must keep the kit's TM2.bR spacing:
 5 um between two lines that run side by side for more than 50 um where one
-of them is wider than 5 um. The block has no shape on TopMetal2 (run 008).
+of them is wider than 5 um. The block has no shape on TopMetal2 (run 012).
 
-The block carries no decoupling cells, because the kit's decap cells break
-rule M1.b, and no metal fill on any layer. The kit's density rules were not
-run on it. The chip's fill step must therefore fill the block's area to the
-density rules, the keep-out corner aside, and the chip's dynamic drop analysis
-must take in the block's own switching and its lack of decoupling.
+The block carries 1.6 nF of decap cells, 44,836 ``sg13g2_decap_8`` and 4,944
+``sg13g2_decap_4`` (run 012), sized to supply the charge that the clock tree
+and registers draw at each clock edge at full load with at most 10% droop
+(Ossipee-DMS Specification, section 11.1). They take 71% of the free row
+area, and plain fill cells take the rest. Their leakage is 37.4 uW at the
+typical corner and is part of the power reports. The block has no metal fill
+on any layer, and the kit's density rules were not run on it. The chip's fill
+step must therefore fill the block's area to the density rules, the keep-out
+corner aside, and the chip's dynamic drop analysis must take in the block's
+own switching and its decap.
 
 6 Antennas at the pins
 ======================
@@ -214,8 +224,9 @@ one output pin read:
 
 The gate area of an input runs from 0.18 um2 (``core_rst_n``) to 1.45 um2
 (``core_clk`` and ``scan_en``), and every output pin has a diffusion area of
-0.7086 um2. The block has no antenna diode, on the inputs or elsewhere.
-Its own nets met the antenna rules in sign-off (run 008), but the net that the
+0.7086 um2 (run 012, as in release 1.0). The block has no antenna diode on
+an input, and two on internal nets that the router repaired. Its own nets met
+the antenna rules in sign-off (run 012), but the net that the
 SoC routes to an input pin reaches a bare gate. The SoC's router must check
 its side of each net with these figures and repair it, by a diode or a hop to
 a higher layer.
@@ -224,38 +235,39 @@ a higher layer.
 =======
 
 ``core_clk`` enters at the south pin (x = 1,704.00 um). The five region clock
-gates stand in the lowest rows next to the pin, and the tree below them has 821
-buffers in 9 to 12 levels to 3,898 clock pins (runs 008 and 009). The port
+gates stand in the lowest rows next to the pin, and the tree below them has
+785 buffers to 3,920 clock pins, the 22 spare flops and the four RAMs
+included (run 012). The port
 budgets of section 8 count from the mean clock arrival at the registers. The
 Liberty models carry that arrival as the clock tree path of ``core_clk``, and
 the SoC's tree must balance the ``core_clk`` pin against it.
 
-The insertion delay and the spread of the 321 registers on port paths are
-given below for each corner (sign-off, run 009). The limit on the port
+The mean insertion delay and the spread of the 321 registers on port paths
+are given below for each corner (sign-off, run 012). The limit on the port
 registers is 0.5 ns from the mean in ``func`` and 1.2 ns in ``shift``.
 
 =============== ================ ============================
 Corner          Insertion delay  Port registers from the mean
 =============== ================ ============================
-slow_1p08V_125C 1.708 ns         0.142 ns at most
-typ_1p20V_25C   1.096 ns         0.082 ns at most
-fast_1p32V_m40C 0.743 ns         0.046 ns at most
+slow_1p08V_125C 1.650 ns         0.100 ns at most
+typ_1p20V_25C   1.058 ns         0.073 ns at most
+fast_1p32V_m40C 0.714 ns         0.058 ns at most
 =============== ================ ============================
 
-The skew over all registers is 0.239 ns at the slow corner, and the slew at
-the clock pins is 54 ps at most at the typical corner (run 009).
+The skew over all registers is 0.270 ns at the slow corner, and the slew at
+the clock pins is 57 ps at most at the typical corner (run 012).
 
 Each RAM's clock is tapped ahead of its capture registers, so that the RAM
 read path keeps its margin (Ossipee-DMS Specification, section 13.3). At the
-slow corner the RAM clocks lead by 0.528 to 0.554 ns, and ``g_ram[3]`` by
-0.756 ns, against a target of 0.5 ns (clock tree stage, runs 008 and 009).
-Earlier layouts gave 0.506 to 0.594 ns (run 003) and 0.421 to 0.546 ns
-(run 007). The lead is internal and asks nothing of the SoC.
+slow corner the RAM clocks lead by 0.564 to 0.567 ns, and ``g_ram[2]`` and
+``g_ram[3]`` by 0.676 and 0.705 ns, against a target of 0.5 ns (clock tree
+stage, run 012). Release 1.0 gave 0.528 to 0.756 ns (run 008). The lead is
+internal and asks nothing of the SoC.
 
 In ``shift`` the same pin and tree run at 40 ns (25 MHz) with the same
 uncertainty. ``scan_en`` is the test enable of every clock gate, so every
-branch clocks while it is high. Sign-off measured a setup slack of +31.99 ns
-and a hold slack of +0.061 ns in ``shift`` (run 008).
+branch clocks while it is high. Sign-off measured a setup slack of +32.29 ns
+and a hold slack of +0.088 ns in ``shift`` (run 012).
 
 8 Timing budgets
 ================
@@ -276,26 +288,27 @@ shift  Every port                          4.35 ns      0 ns         35.39 ns
 Both modes use 0.26 ns of setup and 0.05 ns of hold uncertainty, 5% OCV on
 cells and wires, an ``sg13g2_buf_4`` driver on each input and 20 fF on each
 output. ``ossipee_func.sdc`` runs ``core_clk`` at 8.70 ns with ``scan_en``
-held at 0, and ``ossipee_shift.sdc`` at 40 ns with ``scan_en`` held at 1. In
+held at 0, and ``ossipee_shift.sdc`` at 40 ns with ``scan_en`` free, so that
+its transitions are timed too (section 10). In
 the hand-off files each port delay refers to a register clock pin at the mean
 arrival, so a top-level timer reads them with the block's netlist and SPEF.
 With the Liberty models the same budgets apply from the clock tree path of
 section 7.
 
-The worst slacks of sign-off at each corner are listed below (run 009).
+The worst slacks of sign-off at each corner are listed below (run 012).
 
 =============== ============== ============= =============== ==============
 Corner          func setup     func hold     shift setup     shift hold
 =============== ============== ============= =============== ==============
-slow_1p08V_125C +0.686 ns      +0.196 ns     +31.99 ns       +0.196 ns
-typ_1p20V_25C   +2.822 ns      +0.115 ns     +33.45 ns       +0.115 ns
-fast_1p32V_m40C +3.410 ns      +0.061 ns     +34.12 ns       +0.061 ns
+slow_1p08V_125C +1.528 ns      +0.296 ns     +32.29 ns       +0.296 ns
+typ_1p20V_25C   +2.839 ns      +0.169 ns     +33.54 ns       +0.169 ns
+fast_1p32V_m40C +3.431 ns      +0.088 ns     +34.24 ns       +0.088 ns
 =============== ============== ============= =============== ==============
 
 The worst setup path runs inside the block, from the window registers to the
-direction detector. The worst hold path at every corner runs from
-``scan_in[4]`` to a capture register of the line buffer, so it rests on the
-minimum outside delay of 0 ns.
+direction detector. The worst hold path at the fast corner ends at a data
+input of a line RAM (``A_DIN``), whose clock is tapped ahead of the
+registers (section 7).
 
 9 Reset and start-up
 ====================
@@ -334,16 +347,16 @@ is open. The SoC starts the block in this order:
 =======
 
 The block has full scan in 8 chains, chain ``i`` from ``scan_in[i]`` to
-``scan_out[i]``, with the lengths listed below (scan stage of runs 008 and
-009). All 3,894 flops are on the chains, the RAMs' capture registers
-included. The RAMs themselves are not, and their BIST inputs are tied off
+``scan_out[i]``, with the lengths listed below (scan stage of run 012). All
+3,916 flops are on the chains, the RAMs' capture registers and the 22 spare
+flops of section 13 included. The RAMs themselves are not, and their BIST inputs are tied off
 inside the block, so a memory test from the SoC cannot reach them.
 
 ========= ======= ===================================
 Chains    Flops   Ports
 ========= ======= ===================================
-0 to 5    487     ``scan_in[0:5]``, ``scan_out[0:5]``
-6 and 7   486     ``scan_in[6:7]``, ``scan_out[6:7]``
+0 to 3    490     ``scan_in[0:3]``, ``scan_out[0:3]``
+4 to 7    489     ``scan_in[4:7]``, ``scan_out[4:7]``
 ========= ======= ===================================
 
 ``ossipee_chains.txt`` has one line ``chain INDEX IN OUT LENGTH`` per chain,
@@ -358,15 +371,33 @@ gate open. It must be low in functional operation. Shift runs at 40 ns
 (25 MHz) under ``ossipee_shift.sdc``, and capture with ``scan_en`` low is
 timed by ``ossipee_func.sdc`` at 8.70 ns. A project check shifted a random
 pattern through all 8 chains of the final netlist without a wrong bit
-(run 008).
+(run 012).
 
-Both sign-off modes hold ``scan_en`` constant, so its switching is timed in
-neither, and the Liberty models have no arc on it. The layout stages timed it
-as a ``func`` input with 4.35 ns outside at 8.70 ns, and the final layout
-meets that (final stage, runs 008 and 009). The test program must therefore
-switch ``scan_en`` no earlier than a clock edge and within 4.35 ns after it,
-and leave at least one shift period of 40 ns to the next edge. Capture at
-speed is not covered.
+``ossipee_shift.sdc`` leaves ``scan_en`` free, so its transitions are timed
+at the 40 ns shift clock with 4.35 ns outside, like every input, together with
+the shift and capture paths. Its tree of 735 buffers and inverters reaches
+3,965 test enable pins (3,916 flops and 49 clock gates) with a fanout of 8
+at most. The project's scan enable check gave the figures below on the final
+layout (run 012). Insertion delay counts from the ``scan_en`` pin, without
+the outside delay, and includes the 5% OCV derate.
+
+=============== ============ =========== ================== ============
+Corner          Setup slack  Hold slack  Insertion delay    Worst slew
+=============== ============ =========== ================== ============
+slow_1p08V_125C +32.81 ns    +0.469 ns   0.137 to 1.594 ns  0.322 ns
+typ_1p20V_25C   +33.72 ns    +0.290 ns   0.088 to 1.039 ns  0.222 ns
+fast_1p32V_m40C +34.26 ns    +0.182 ns   0.060 to 0.708 ns  0.150 ns
+=============== ============ =========== ================== ============
+
+The slew limit is 2.507 ns, the ``max_transition`` of the test enable pins,
+and the layout stages stop on a tree slower than that at the slow corner.
+The worst setup paths from ``scan_en`` end at the region gates' test enables,
+whose clock pins sit near the root. The test program must switch ``scan_en``
+no earlier than a clock edge and within 4.35 ns after it, and leave at least
+one shift period of 40 ns to the next edge. The layout also meets a switch
+of ``scan_en`` at 8.70 ns with 4.35 ns outside, which the layout stages time
+(final stage, run 012), but capture at speed is not signed off. The Liberty models are written from
+the ``func`` constraints and carry no arc on ``scan_en``.
 
 11 Line sync of the frame writer
 ================================
@@ -393,33 +424,73 @@ The power reports give standard-cell and RAM power for the ``idle`` run
 on 27% of cycles) and the ``workload`` run (two pixels per cycle), over the
 window that each run marks, at the typical corner and at the slow corner that
 the specification's targets name. Both come from the same activity of the
-final netlist. Idle must be at most 15% and one stream at most 42% of full
-load, counting standard cells only, and both ratios are met at both corners
-(run 010).
+final netlist, and OpenSTA computes them, the engine of the sign-off
+command's own power check. Idle must be at most 15% and one stream at most
+42% of full load, counting standard cells only, and both ratios are met at
+both corners (run 012).
 
 ============ ============== ============== ============== ============== ========== ==========
 Run          Cells, typ     RAMs, typ      Cells, slow    RAMs, slow     Share, typ Share, slow
 ============ ============== ============== ============== ============== ========== ==========
-Idle         0.310 mW       0.002 mW       0.274 mW       0.010 mW       1.1%       1.2%
-One stream   7.776 mW       0.986 mW       6.496 mW       0.784 mW       28.7%      28.7%
-Full load    27.109 mW      9.575 mW       22.601 mW      7.682 mW       100%       100%
+Idle         0.534 mW       0.002 mW       0.437 mW       0.010 mW       1.6%       1.6%
+One stream   9.915 mW       0.986 mW       8.283 mW       0.784 mW       29.7%      29.7%
+Full load    33.402 mW      9.575 mW       27.844 mW      7.682 mW       100%       100%
 ============ ============== ============== ============== ============== ========== ==========
 
-Leakage is about 2% of idle cell power at the typical corner and about 10% at
-the slow corner. The RAM figures are estimates, because the activity names no
-RAM pin, so the RAM outputs get no switching power.
+The 22 spare flops and their tree branches clock in every cycle and carry
+most of the idle power. Leakage is 45.4 uW at the typical corner and 47.8 uW
+at the slow corner, of which the decap cells take 37.4 and 9.3 uW. The kit's
+slow Liberty gives the decap cells less leakage than its typical one. The
+RAM figures are estimates, because the activity names no RAM pin, so the RAM
+outputs get no switching power.
 
-Sign-off's own power check gave 42.43 mW for the workload window at the
-typical corner, 9.59 mW of it in the RAMs and 7.06 mW in the clock network
-(runs 008 to 010). Its register group is 5.9 mW higher than the reports above, because the
-layout tool that computes the reports gives the registers less internal
-power than OpenSTA on the same activity (run 010). With OpenSTA's figures
-the cells take 0.366, 9.750 and 32.950 mW at the typical corner and 0.320,
-8.160 and 27.440 mW at the slow corner, so the ratios are 1.1% and 29.6%
-(typical) and 1.2% and 29.7% (slow). The SoC's budget should take these
-higher figures.
+Sign-off's own power check gave 42.70 mW for the workload window at the
+typical corner (run 012), against 42.98 mW of cells and RAMs in the report.
+Sign-off computes power at the typical corner only. The SoC's supply budget
+should take the reports' figures. Release 1.0's reports came from the layout
+tool, which gave the registers about a third less internal power, and are
+superseded.
 
-13 Not checked or estimated
+13 Spare cells
+===============
+
+Five islands of spare cells stand along the data flow for metal-only changes,
+240 cells in all. ``ossipee_spares.txt`` lists each one with its cell, island,
+lower-left corner and orientation, under the instance names of ``ossipee.v``.
+Every spare is named ``spare_ISLAND_CELL_N``. The islands on the final layout
+are given below (run 012), with the register centre of the units that each
+serves and the cells it holds.
+
+================ =========================== =================== ======= ==========================================
+Island           Units                       Centre (um)         Cells   Main cells
+================ =========================== =================== ======= ==========================================
+``input_config`` ``ossipee_input``,          871.46, 563.20      57      6 flops, 6 ``mux2_1``, 4 ``nand4_1``,
+                 ``ossipee_config``                                      3 ``and4_1``, 2 ``nor4_1``, 8 ``inv_2``
+``window``       ``ossipee_window``          625.21, 685.96      38      4 flops, 4 ``mux2_1``, 2 ``nand4_1``
+``luma_filter``  ``ossipee_luma_filter``     902.80, 510.11      38      4 flops, 4 ``mux2_1``, 2 ``nand4_1``
+``chroma``       ``ossipee_chroma``          1,401.62, 772.46    38      4 flops, 4 ``mux2_1``, 2 ``nand4_1``
+``output``       ``ossipee_output``          1,601.99, 621.27    69      4 flops, 24 ``mux2_1``, 5 ``buf_4``
+================ =========================== =================== ======= ==========================================
+
+Each island also holds 4 ``nand2_1``, 4 ``nor2_1``, 2 ``a21oi_1``, 2
+``o21ai_1``, at least 4 ``inv_2`` and 2 ``buf_4``, with the tie cells that hold
+their inputs. The mix serves a new configuration bit with its address decode,
+a term in a stream handshake and a 20-bit selection at an output stream
+(Ossipee-DMS Specification, section 12.6).
+
+Every gate input and every spare flop's D is tied low, and every spare flop's
+RESET_B is tied high, through ``sg13g2_tielo`` and ``sg13g2_tiehi`` cells of
+at most 8 loads. A fix cuts the pin from its tie net and wires it to the
+logic. Gate outputs are open. The spare flops are scan flops clocked by the
+tree of ``core_clk`` ahead of the clock gates, and each sits on a scan chain
+like any other flop, so a fix that uses one keeps the chain order of
+``ossipee_chains.txt``. A spare flop's value is unknown from power-up until
+the first shift or a reset through its RESET_B, which a fix moves from the tie
+cell to the reset net. The spares are part of the netlist, the layout and every
+check of the block: equivalence, LVS, DRC, timing, the gating share (the 22
+spare flops are ungated, which leaves 99.2% of flops gated) and power.
+
+14 Not checked or estimated
 ===========================
 
 The following was not checked, or rests on an estimate:
@@ -427,25 +498,31 @@ The following was not checked, or rests on an estimate:
 - The kit's density rules were not run, and the block has no metal fill
   (section 5).
 - The slow and fast parasitics are the one nominal extraction scaled by 1.12
-  and 0.88, not extractions of their own.
+  and 0.88, not extractions of their own. The layout stages estimate wires
+  with one set of values for both corners (Ossipee-DMS Specification, section
+  14.1).
 - The RAM views are the kit's as given. Their fast view is characterised at
   -55 C, the cells' at -40 C, and sign-off checks the RAMs as black boxes.
-- Sign-off's check of the netlist against the RTL proves 12,094 of 12,876
-  compare points. The other 782 rest on 64 random runs of 20,000
-  cycles (run 008).
-- Equivalence and the search for clock-domain crossings ran with ``scan_en``
-  at 0 only, and the ``scan_out`` ports were not compared (run 008).
+- Sign-off's check of the netlist against the RTL proves 12,095 of 12,876
+  compare points. The other 781 rest on 64 random runs of 20,000 cycles
+  (run 012).
+- Equivalence ran with ``scan_en`` at 0 only, and the ``scan_out`` ports were
+  not compared. The search for clock-domain crossings takes ``scan_en`` and
+  ``scan_in`` as 0 in both modes (run 012).
 - Power activity comes from simulations without cell delays, so glitch power
   is left out.
 - The static drop assumes the SoC straps of section 5 and ideal supplies at
-  the feed points. No dynamic drop was computed.
-- The switching of ``scan_en`` is not signed off (section 10).
+  the feed points. No dynamic drop was computed, and the decap was sized by
+  hand from the switched charge (section 5).
+- Capture at speed, with ``scan_en`` switching at 8.70 ns, is not signed off
+  (section 10).
 - The Liberty models' delay and clock tree path arcs carry no OCV derate
-  (section 2), and the slow view's clock to output is 93 ps below sign-off's
-  derated figure (run 010).
-- The power reports come from the layout tool, whose register power is lower
-  than OpenSTA's on the same activity (section 12). The RAM power figures
-  are estimates, because the activity names no RAM pin.
+  (section 2), and the slow view's clock to output is 104 ps below sign-off's
+  derated figure (run 012).
+- The RAM power figures are estimates, because the activity names no RAM
+  pin (section 12).
+- No metal-only change was made on the spare cells, so their use was not
+  tried in a routed ECO (section 13).
 - The antenna figures of the pins were written by the layout tool and held
   to the final DEF by a project check, but no antenna diode sits on any
   input (section 6).

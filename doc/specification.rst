@@ -645,9 +645,11 @@ Datapath units           Each stage, and each lane  Valid beat entering the stag
 ======================== ========================== ==================================
 
 The reset register, the stall register, the FIFO levels and the two port valid
-bits stay on the free-running clock. They are 10 of 3,894 registers, so 3,884
-(99.7%) are behind a clock gate (runs 004 and 008). With the clock running and
-no input, no gate opens and no register changes.
+bits stay on the free-running clock. They are 10 of the RTL's 3,894 registers.
+The 22 spare flops of section 12.6 run on the free-running clock too, so 32 of
+3,916 flops are ungated and 3,884 (99.2%) are behind a clock gate (run 012).
+With the clock running and no input, no gate opens and no register changes
+its value.
 
 10 Scan
 =======
@@ -655,7 +657,8 @@ no input, no gate opens and no register changes.
 The block has full scan in 8 chains, chain ``i`` from ``scan_in[i]`` to
 ``scan_out[i]``. The flops are replaced by their scan twins at the end of the
 floorplan stage, and the chains are stitched by location after global
-placement. The 3,894 flops give six chains of 487 and two of 486. The scan
+placement. The 3,894 flops and the 22 spare flops of section 12.6 give four
+chains of 490 and four of 489. The scan
 ports stand in the RTL with ``scan_out`` tied low until stitching. The scan
 stage writes the chain definition, which lists each chain's flops in order
 from its input.
@@ -664,6 +667,12 @@ The RAMs are not on the chains, but their capture registers are. All chains
 run on ``core_clk``, so they need no lockup latches. Every clock gate is open
 in ``shift``, and the links between differently gated branches get hold
 repair from the flow SDC (section 13.1).
+
+``scan_en`` reaches the test enable of every scan flop and clock gate, 3,965
+pins in all (3,916 flops and 49 clock gates), through a buffer tree that the
+detail and final stages hold to the slow corner's slew limit of 2.507 ns, the
+``max_transition`` of those pins. The ``shift`` SDC leaves ``scan_en`` free, so its transitions are timed
+against the 4.35 ns port budget at the 40 ns shift clock (section 13.1).
 
 11 Power
 ========
@@ -693,9 +702,61 @@ fixed set while idle, because that would add two coefficient changes per
 isolated beat in the one-stream run.
 
 The ratios are measured by the power ratio check of Ossipee-DMS Verification,
-section 9.2. On the frozen design's final layout (run 008), over the power
-windows that the testbench marks, idle came to 1.1% and one stream to 28.7%
-of full load.
+section 9.2, which computes power in OpenSTA at the typical and slow corners
+from the same activity. On the final layout of release 1.1 (run 012), over the
+power windows that the testbench marks, idle came to 1.6% and one stream
+to 29.7% of full load at the typical corner, and 1.6% and 29.7%
+at the slow corner. The spare flops of section 12.6 and their tree branches
+clock in every cycle and carry most of the idle power. Full load is
+33.40 mW of standard cells and 9.58 mW of RAMs at the typical corner.
+
+11.1 Decoupling
+---------------
+
+Most of the charge of a cycle is drawn just after the clock edge, by the
+clock tree and the registers. At full load these take 7.20 and 18.66 mW of
+the 33.07 mW of standard-cell power at the typical corner (run 011 layout, the
+power check in OpenSTA), so each cycle of 8.70 ns draws
+(7.20 + 18.66) mW x 8.70 ns / 1.20 V = 187.5 pC at the edge. The RAMs are
+left out, since each holds the capacitance of its own array. The decap cells
+inside the block must supply that charge with a droop of at most 10% of the
+supply (120 mV), the margin between the typical supply and the slow corner's
+1.08 V at which timing is signed off, while the SoC's grid refills them over
+the cycle. The capacitance of the other cells is not counted. That gives
+187.5 pC / 0.12 V = 1.56 nF, and the block carries 1.6 nF.
+
+The capacitance of each decap cell is its small-signal capacitance in ngspice
+at 1 MHz, from the kit's cell netlist and transistor models, at the slow
+corner, where it is lowest. The figures are given below.
+
+================== ========== ========== ========== ==========
+Cell               Slow (fF)  Typ (fF)   Fast (fF)  Area (um2)
+================== ========== ========== ========== ==========
+``sg13g2_decap_8`` 33.77      35.47      36.87      12.70
+``sg13g2_decap_4`` 17.07      17.92      18.62      7.26
+================== ========== ========== ========== ==========
+
+The detailed routing stage places the decap cells in the free rows before the
+router runs, guided by the grid's static IR map, until 1.6 nF is reached, and
+fails if it falls short. Decap cells placed after routing break the kit's
+Metal1 spacing rule M1.b against the drawn wires, so the rows left free after
+the routed ECO take plain fill cells. Run 012 placed 44,836 ``sg13g2_decap_8`` and
+4,944 ``sg13g2_decap_4`` cells, 605,337 um2, which is 71% of the
+free row area. The rest takes plain fill, which a routed ECO removes to
+place its cells.
+
+Decap cells leak through their gate oxide. The leakage of the block before
+and after, from the power check's full-load runs, is given below.
+
+==================== ============== ============== ==============
+Corner               Run 011 (uW)   Run 012 (uW)   In decap (uW)
+==================== ============== ============== ==============
+Typical              7.96           45.40          37.43
+Slow                 38.45          47.83          9.33
+==================== ============== ============== ==============
+
+The kit's slow Liberty gives the decap cells less leakage than the typical
+one (197 against 791 pW for ``sg13g2_decap_8``).
 
 12 Floorplan
 ============
@@ -849,6 +910,83 @@ feed points, which the sign-off configuration lists. With these feed points
 the sign-off IR check measured a static drop of 0.10% on VSS (1.19 mV) and
 0.09% on VDD (1.09 mV) on the final layout (run 008).
 
+12.6 Spare cells
+----------------
+
+A late functional change is made in metal only, on spare cells that stand
+within a short wire of the logic that it touches. Five islands of spare
+cells stand at the register centres of the units along the data flow, 240
+cells in all (3,669 um2). The hand-off set lists every spare with its cell,
+island and place (Ossipee-DMS Integration Notes, section 2).
+
+The mix is sized for the changes that a metal fix must serve. The cells that
+each takes are given below.
+
+============================================= ================================================ ===============
+Change                                        Cells                                            Island
+============================================= ================================================ ===============
+New configuration bit with address decode     1 flop, 2 ``and4_1`` or ``nor4_1`` for the       Input and
+                                              8-bit address, up to 4 ``inv_2`` for mixed       configuration
+                                              groups, 1 ``nand4_1`` with the write strobe,
+                                              1 ``inv_2``, 1 ``mux2_1`` to load
+Use of the new bit                            1 ``mux2_1``, ``a21oi_1`` or ``o21ai_1``         Any
+Term in a stream handshake                    1 ``a21oi_1`` or ``o21ai_1``, 1 ``nand2_1`` or   Any
+                                              ``nor2_1``, 1 ``inv_2`` for the polarity
+20-bit selection at an output stream          20 ``mux2_1``, 3 ``buf_4`` for the select        Output
+                                              (8 + 8 + 4 loads), 1 flop for a registered
+                                              select
+============================================= ================================================ ===============
+
+Every island carries a common set that serves one configuration bit and two
+handshake terms. The input and configuration island also holds a field of up
+to four bits, or two separate bits with their decode, and the output island
+holds the 20-bit selection with four muxes in hand. The cells of each island
+are given below.
+
+============== ============= ======== ============ ======== ======== =======
+Cell           Input and     Window   Luma filter  Chroma   Output   Total
+               configuration
+============== ============= ======== ============ ======== ======== =======
+``sdfrbpq_1``  6             4        4            4        4        22
+``nand2_1``    4             4        4            4        4        20
+``nor2_1``     4             4        4            4        4        20
+``nand4_1``    4             2        2            2        2        12
+``and4_1``     3             1        1            1        1        7
+``nor4_1``     2             0        0            0        0        2
+``a21oi_1``    2             2        2            2        2        10
+``o21ai_1``    2             2        2            2        2        10
+``mux2_1``     6             4        4            4        24       42
+``inv_2``      8             4        4            4        4        24
+``buf_4``      2             2        2            2        5        13
+``tielo``      13            8        8            8        16       53
+``tiehi``      1             1        1            1        1        5
+All            57            38       38           38       69       240
+============== ============= ======== ============ ======== ======== =======
+
+The islands are created right after global placement, each as a compact
+block of rows around the mean place of its units' registers, and detailed
+placement legalizes them. The configuration registers spread over most of the
+die's width, so the input and configuration island lies near the middle of
+the block, about 80 um from the luma filter island. The centres are given in
+Ossipee-DMS Integration Notes, section 13.
+
+Every gate input and every spare flop's D is tied low, and every spare flop's
+RESET_B is tied high, through tie cells that drive at most 8 pins each (the
+kit's fanout limit). Gate outputs are open. Gates, tie cells and their nets
+are dont_touch, so repair neither sizes, buffers nor removes them.
+
+The spare flops are scan flops on ``core_clk`` ahead of the clock gates, so a
+fix can use one whatever its enable, and a fix that needs an enable builds it
+with a ``mux2_1`` from the flop's own output. They are not dont_touch, because
+a dont_touch flop stops the tree builder. The scan stage stitches them into
+the nearest chain by location like every other flop. A fix that uses a spare
+flop therefore keeps the chain order and stays covered by scan, and every
+shift test checks the spare before it is used. A spare flop holds an unknown
+value from power-up until the first shift, which reaches no output while
+``scan_en`` is low. In use it resets to 0 once its RESET_B is moved from the
+tie cell to the reset net, so a bit whose reset value must be 1 is kept
+inverted.
+
 13 Timing budgets
 =================
 
@@ -857,9 +995,16 @@ the sign-off IR check measured a static drop of 0.10% on VSS (1.19 mV) and
 
 Each mode has its own SDC. The ``func`` SDC runs ``core_clk`` at 8.70 ns and
 holds ``scan_en`` at 0 by case analysis. The ``shift`` SDC runs it at 40 ns
-and holds ``scan_en`` at 1. Both apply the uncertainties and derates of
-section 1. The flow repairs with a separate SDC at 8.70 ns that leaves
-``scan_en`` free, so that the stitched scan links get hold repair as well.
+and leaves ``scan_en`` free, with the 4.35 ns input delay of every port, so
+the shift paths, the capture paths and the transitions of ``scan_en`` itself
+are all timed at 40 ns. Each clock gate's test enable is then checked against
+the gate's own clock pin, which sits near the root and sees the edge about
+1.7 ns (slow corner) before the registers that the input delay counts from, so
+the worst paths from ``scan_en`` end at the region gates. Both SDCs apply the
+uncertainties and derates of section 1. The flow repairs with a separate SDC
+at 8.70 ns that leaves ``scan_en`` free, so that the stitched scan links get
+hold repair as well. It also times ``scan_en`` as a functional input at
+8.70 ns, which is stricter than either mode and builds most of its tree.
 Each exception carries a written reason.
 
 13.2 Ports
@@ -907,9 +1052,9 @@ Window to direction             One cycle into the gradient sums   The worst set
 Placed timing                   Worst slack at the slow corner no  +1.314 ns after detailed
                                 worse than -0.44 ns (5% of the     placement (run 002)
                                 period) before routing
-Routed timing                   Setup and hold met in both modes   Setup +0.686 ns (func, slow),
-                                at both corners                    hold +0.061 ns (fast) in
-                                                                   sign-off (run 008)
+Routed timing                   Setup and hold met in both modes   Setup +1.528 ns (func, slow),
+                                at both corners                    hold +0.088 ns (fast) in
+                                                                   sign-off (run 012)
 =============================== ================================== ===============================
 
 The RAM's clock-to-output is 6.4 to 6.6 ns at the slow corner. From 8.70 ns,
@@ -938,13 +1083,15 @@ Synthesis              Maps to the slow Liberty with the RAMs as macros, keeps
 Floorplan              Outline, RAM rows, keep-out, tracks, pins, scan twins
 Power grid             Metal1 rails, Metal5 straps over the RAMs, TopMetal1
                        straps and supply pins
-Global placement       Cells placed around the RAM rows
+Global placement       Cells placed around the RAM rows, spare islands
+                       (section 12.6)
 Scan stitching         Eight chains by location, chain definition
 Detailed placement     Legal placement
 Clock tree             Port buffers, region gates at the root, tree, RAM taps,
                        setup then hold repair
 Global routing         Routing on Metal2 to Metal5, repair on global routes
-Detailed routing       Final wires and vias, antenna repair
+Detailed routing       Decap cells (section 11.1), final wires and vias,
+                       antenna repair
 ECO                    Hold repair on the routed database, changed nets routed
                        again
 Final                  Fill in the rows, GDS, LEF, netlist, Liberty and SPEF
@@ -954,6 +1101,64 @@ Final                  Fill in the rows, GDS, LEF, netlist, Liberty and SPEF
 Repair uses the slow and fast corners together, with the flow SDC of section
 13.1. ``make`` also builds the hand-off views, which Ossipee-DMS Integration
 Notes, section 2 describes.
+
+14.1 Stage parasitics
+---------------------
+
+The stages estimate wires from the project's own values, set once for both
+corners. Each metal layer's resistance is the kit's target sheet resistance
+(SG13G2 Process Specification, section 2.13) over the layer's minimum width
+in the technology LEF. Each cut takes the maximum of the same document's
+section 2.14, which the technology LEF and sign-off's extraction use too. The
+routed stages extract with the flow's rules, which hold the same wire
+resistances, and read the cut resistance from the database. The values are
+given below.
+
+=========== ================= =========== =============== ================
+Layer       Sheet resistance  Minimum     Resistance      Capacitance
+            (mOhm/sq)         width (um)  (Ohm/um)        (fF/um, fitted)
+=========== ================= =========== =============== ================
+Metal1      110               0.16        0.6875          0.1281
+Metal2      88                0.20        0.4400          0.1542
+Metal3      88                0.20        0.4400          0.1702
+Metal4      88                0.20        0.4400          0.1419
+Metal5      88                0.20        0.4400          0.1248
+=========== ================= =========== =============== ================
+
+=========== ===================== =====================
+Cut         Target (Ohm per cut)  Maximum, used (Ohm)
+=========== ===================== =====================
+Via1-Via4   9                     20
+TopVia1     2.2                   4
+TopVia2     1.1                   2.2
+=========== ===================== =====================
+
+The kit gives area capacitances only, so the capacitance per micron of each
+layer is fitted. Every routed net of the release 1.0 layout (run 011) gives
+its length on each layer, and sign-off's slow-corner SPEF of the same run its
+capacitance, coupling counted to ground. A least-squares fit over the 32,578
+nets gives the figures above, with an RMS error of 18% per net. A free fit of
+the same SPEF's resistors gives 0.44 to 0.46 Ohm/um on Metal2 to Metal5 and
+20.0 Ohm per cut, which confirms the kit's figures. The placement estimates
+take the layers weighted by the length that signal and clock nets have on
+each: 0.4472 Ohm/um and 0.1522 fF/um for signals, 0.4427 Ohm/um and
+0.1251 fF/um for the clock. ``make wire-rc`` repeats the fit on any routed
+layout and writes the settings file.
+
+The values are the slow corner's, which binds setup, and serve the fast
+corner too. Values set per corner made the layout tool's global-route
+estimate price each net at about the distance between global-routing cell
+centres, 2.09 fF where the SPEF holds 0.41 fF on one short net, and the
+estimate at global route fell by 0.63 ns. Hold, which binds at the fast
+corner, is checked last on the extracted routed database in the ECO stage.
+The routed stages extract at nominal. Scaling that extraction by sign-off's
+1.12 made their slow setup figure 110 ps worse than sign-off's on the
+release 1.0 layout, while the nominal figure lies within 16 ps of it.
+
+The release 1.0 stages took the flow platform's fitted values, with 2 Ohm per
+Via1-Via4 cut, a tenth of the kit's. The stage figures before and after the
+change, on the worst setup and hold endpoints of sign-off, are compared in the
+run record of run 012.
 
 15 RTL freeze
 =============
@@ -1024,4 +1229,14 @@ and every project check passed (run 011). The release carries the RTL of the
 freeze of section 15 unchanged. Its hand-off set is rebuilt by ``make views``
 and described in Ossipee-DMS Integration Notes, section 2, and the points that
 stay open are listed in the README.
+
+Release 1.1 is a layout release on the same RTL. It prepares
+the macro for metal-only changes with the spare islands of section 12.6,
+adds the decoupling of section 11.1, sets the stages' wire and via values
+from the kit (section 14.1), times ``scan_en`` in ``shift`` (section 13.1),
+takes the power figures from OpenSTA (section 11) and streams the GDS
+without time stamps, so that two builds of one commit give the same hand-off
+checksums. Run 012 signed it off with ``--record``, and run 013 with the
+release bars on the release commit that the README names. Release 1.0 stays
+buildable from its own commit.
 

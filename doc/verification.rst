@@ -314,7 +314,7 @@ Mutant                               Why no port-level run can catch it
 ``~odd`` stuck at 1 in               step reads the same RAM again before the
 ``read_step``                        capture registers load, so no output uses the
                                      extra read. The RAM schedule check of
-                                     section 9.6 catches it
+                                     section 9.8 catches it
 14, ``ossipee_input``,               The line count is at least 3 in both flush
 ``flush_phase`` stuck at 0 in        phases, so the other term already holds
 ``beat_output``
@@ -325,7 +325,7 @@ filter busy stuck at 0 in            flush beats without gaps, which moves only
 ==================================== ===============================================
 
 The first survivor changes the RAMs' power, which the block's power targets
-count, so the project checks the RAM schedule itself (section 9.6). Sign-off's
+count, so the project checks the RAM schedule itself (section 9.8). Sign-off's
 bench must stay at the design's ports, so that check is a build of the same
 testbench of the project's own, and sign-off's mutant figures still list the
 survivor.
@@ -333,25 +333,26 @@ survivor.
 9 Project checks
 ================
 
-Six targets of Ossipee-DMS lie outside the sign-off command: the share of
+Seven targets of Ossipee-DMS lie outside the sign-off command: the share of
 gated flops, the two power ratios at the typical and slow corners, the scan
-chains, the reset from an unknown state, the kit's TopMetal2 rule and the line
-RAM schedule. Short scripts of the project check them, the first five on the
-final layout, and ``make own-checks`` runs all six. Each prints its
+chains, the reset from an unknown state, the kit's TopMetal2 rule, the line
+RAM schedule and the figures of the scan enable tree. Short scripts of the
+project check them, all but the RAM schedule on the final layout. ``make
+own-checks`` runs the first six, and ``make scan-enable`` the last. Each prints its
 figures as ``FIGURE name value`` lines and exits non-zero on a miss or when it
 cannot measure. Port-register skew is judged by the sign-off command's clock
 check at every corner and has no script of its own.
 
-The checks and their results on the final layout of run 008 are listed in the
+The checks and their results on the final layout of run 012 are listed in the
 table below.
 
 ================= ============================================ =============================== ====================== =============
-Check             Measures                                     Passes when                     Make target            Run 008
+Check             Measures                                     Passes when                     Make target            Run 012
 ================= ============================================ =============================== ====================== =============
-Gating share      Flops whose clock pin ``core_clk`` reaches   At least 90% of all flops       ``gating-share``       99.7%, pass
+Gating share      Flops whose clock pin ``core_clk`` reaches   At least 90% of all flops       ``gating-share``       99.2%, pass
                   through at least one ``sg13g2_slgcp_1``
-Power ratios      Standard-cell power of the idle and          Idle at most 15%, one stream at ``power-ratios``       1.1% and
-                  one-stream runs against the workload run,    most 42% of the workload, at                           28.7%, pass
+Power ratios      Standard-cell power of the idle and          Idle at most 15%, one stream at ``power-ratios``       1.6% and
+                  one-stream runs against the workload run,    most 42% of the workload, at                           29.7%, pass
                   at the typical and slow corners              both corners                                           (typical)
 Scan flush        A random pattern shifted through every       No wrong bit in any of the 8    ``scan-flush``         8 of 8, pass
                   chain with ``scan_en`` high                  chains
@@ -359,8 +360,12 @@ Four-state reset  Control outputs after one cycle of reset     Handshake outputs
                   from an unknown state                        no control output unknown after                        pass
 TopMetal2         Shapes on TopMetal2 and TM2.bR spacing       No shape and no violation       ``topmetal2-spacing``  0 shapes,
                                                                                                                       pass
-RAM schedule      Every operation of the four line RAMs        Each operation as the slot      ``ram-schedule``       not run
-                  against the slot schedule, on the RTL        schedule gives it, none other
+RAM schedule      Every operation of the four line RAMs        Each operation as the slot      ``ram-schedule``       8,352
+                  against the slot schedule, on the RTL        schedule gives it, none other                          operations,
+                                                                                                                      pass
+Scan enable       Slack, insertion delay, slew, buffers and    Every file read, every load a   ``scan-enable``        pass
+                  fanout of the ``scan_en`` tree in ``shift``, buffer, inverter or test
+                  at the slow, typical and fast corners        enable, a timed path found
 ================= ============================================ =============================== ====================== =============
 
 In run 004, before the RTL freeze, the four-state reset check failed on
@@ -400,18 +405,23 @@ the testbench's model of ``sg13g2_slgcp_1``, which Liberty leaves out. Where a
 run prints ``FIGURE power_from_ns`` and ``FIGURE power_to_ns``, the activity
 is kept between those times only (section 4).
 
-Power is computed from the same activity at the typical corner (1.20 V,
-25 C) and at the slow corner (1.08 V, 125 C), which the specification's
-targets name, each with its own Liberty and SPEF and the functional
-constraints. The slow SPEF carries the capacitance times 1.12, as sign-off
+Power is computed in OpenSTA, the engine of sign-off's own power check,
+from the same activity at the typical corner (1.20 V, 25 C) and at the slow
+corner (1.08 V, 125 C), which the specification's targets name, each in a
+session of its own with its own Liberty and SPEF and the functional
+constraints. The activity is read from a copy of each SAIF without the
+escapes of the register names, which OpenSTA would otherwise match to no
+register. The slow SPEF carries the capacitance times 1.12, as sign-off
 takes it, so switching power there is not understated. Both ratios must hold
 at both corners. The check writes one report per run and corner, with the
 clock tree, register and combinational groups, the RAMs apart, the window of
 simulated time and the ratio to full load, and these reports are part of the
 hand-off set. Standard-cell power is the total
-less the macro and pad groups. A run in which fewer than 95% of the standard
-cells' pins have activity of their own is refused, because the others would
-take a default toggle rate.
+less the macro and pad groups. Each report also gives the leakage of the
+block and the part of it in decap cells, which OpenSTA counts in its clock
+group. A run in which fewer than 95% of the standard cells' pins have
+activity of their own is refused, because the others would take a default
+toggle rate, and so is a SPEF that covers under 99% of the driven nets.
 
 9.3 Scan flush
 --------------
@@ -445,7 +455,22 @@ shrinking and regrowing by 2.5 um. A gap under 5 um that borders such a part
 over a parallel run of more than 50 um breaks TM2.bR. TopMetal2 belongs to
 the SoC, so any shape fails the check as well.
 
-9.6 Earlier netlists and failing cases
+9.6 Scan enable
+---------------
+
+The final netlist is timed in OpenSTA with the ``shift`` constraints and each
+corner's SPEF, one session per corner. The tree is traced from the
+``scan_en`` port through buffers and inverters to the test enable pins. The
+check reports the worst setup and hold slack of paths from the port, the
+earliest and latest arrival at a test enable pin counted from the port, the
+worst slew on the tree, the number of buffers and inverters and the largest
+fanout. It fails when a file cannot be read, when no path from the port is
+timed, when a net of the tree has no parasitics, when a load is neither a
+buffer, an inverter nor a test enable, or when a test enable sees an
+inverted enable. The slew is held to its limit in the detail and final
+stages, which stop on a tree slower than 2.507 ns at the slow corner.
+
+9.7 Earlier netlists and failing cases
 --------------------------------------
 
 ``gating-share-synth``, ``power-ratios-synth`` and ``reset-four-state-synth``
@@ -462,6 +487,12 @@ Check             Bad input                                  Verdict
 ================= ========================================== ============================================
 Gating share      Four flops, one behind a clock gate        25.0%, below 90%
 Power ratios      Idle activity equal to full load           Idle at 100.0% of full load
+Power ratios      Activity read under a wrong scope          Annotation under 95%
+Power ratios      A SPEF that does not exist                 No parasitics for the slow corner, no
+                                                             figure written
+Scan enable       A SPEF that does not exist                 Cannot read the SPEF
+Spare list        A DEF without spares, and one with a       No spare cell, and a name that does not
+                  spare name that lacks its number           parse, with no list written
 Scan flush        Chain 5 skips one of its two flops         Chain 5 wrong, 7 of 8 chains flushed
 Four-state reset  ``m_luma_tvalid`` from a flop that holds   ``m_luma_tvalid`` unknown in and after reset
                   its own value
@@ -470,7 +501,7 @@ Keep-out          One Metal2 shape inside the keep-out of a  Keep-out check fail
                   small drawn layout                         passes
 ================= ========================================== ============================================
 
-9.6 Line RAM schedule
+9.8 Line RAM schedule
 ---------------------
 
 The testbench is built with ``OSSIPEE_RAM_SCHEDULE`` defined and with a probe

@@ -6,67 +6,86 @@ luma pixels per cycle and 4:2:0 chroma, 230 Mpixel/s at 115 MHz. It is a flat
 hard macro on IHP SG13G2: 27,941 cells after synthesis and four
 512 x 64 single-port SRAMs holding four raw lines, on a die of
 1,823.52 x 1,141.56 um with a 160 x 160 um keep-out at the north-east corner.
+Five islands of spare cells serve metal-only changes.
 
-![Routed layout of release 1.0 (make picture, run 011)](doc/ossipee_layout.png)
+![Layout of release 1.1 with the spare islands in yellow, the TopMetal1
+supply straps and the four RAMs; signal layers hidden (make picture, run
+012)](doc/ossipee_layout.png)
 
 ## Status
 
-The block is signed off and released as 1.0. `make signoff` with
-`signoff run --release` on a clean checkout of commit 8b58a6c gave
-`SIGNOFF PASS ossipee` with every check passed or not applicable, the release
-bars included, and every project check passed (run 011, recorded in `runs/`).
-The figures below come from that run. Runs 008 to 010 built the same layout.
+The block is signed off as release 1.1, a layout release on the RTL of
+release 1.0. `make signoff` on a clean checkout gave `SIGNOFF PASS ossipee`
+with the record written (run 012, commit e0814d7) and every project check
+passed. The release run with `signoff run --release` is run 013, recorded in
+`runs/` with the release commit. The figures below come from run 012.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock period, `func` | 8.70 ns | setup slack +0.686 ns (slow), hold +0.061 ns (fast) | 011 |
-| Clock period, `shift` | 40 ns | setup slack +31.99 ns, hold +0.061 ns | 011 |
-| Throughput | 2.0 pixels per cycle | 2.000 | 011 (bench `workload`) |
-| Latency beyond the window's lines | at most 14 cycles | 11 | 011 (bench `workload`) |
-| Size | about 32,000 cells (ceiling 64,000) | 27,941 (26,963 logic), TAPS 13 | 011 |
-| Die area | 2,081,000 to 2,082,300 um2 | 2,081,657 um2 | 011 |
-| Static IR drop | at most 3% per rail | 0.10% | 011 |
-| Idle power, slow / typical corner | at most 15% of full load | 1.2% / 1.1% | 011 |
-| One 1080p30 stream, slow / typical | at most 42% of full load | 28.7% / 28.7% | 011 |
-| Flops behind clock gates | at least 90% | 99.7% | 011 |
-| Port register skew | within 500 ps of the mean | 142 ps | 011 |
-| DRC, LVS | no marker, no waiver | 0 markers, LVS clean | 011 |
-| Planted faults | each caught | 10 of 10 | 011 |
-| Utilization at placement start | 54% net of the keep-out | 53.88% | 011 |
+| Clock period, `func` | 8.70 ns | setup slack +1.528 ns (slow), hold +0.088 ns (fast) | 012 |
+| Clock period, `shift` | 40 ns | setup slack +32.29 ns, hold +0.088 ns, `scan_en` timed | 012 |
+| Throughput | 2.0 pixels per cycle | 2.000 | 012 (bench `workload`) |
+| Latency beyond the window's lines | at most 14 cycles | 11 | 012 (bench `workload`) |
+| Size | about 32,000 cells (ceiling 64,000) | 27,941 after synthesis (26,963 logic), TAPS 13; 32,026 placed, 240 spares, 49,780 decap | 012 |
+| Die area | 2,081,000 to 2,082,300 um2 | 2,081,657 um2 | 012 |
+| Static IR drop | at most 3% per rail | 0.10% | 012 |
+| Idle power, slow / typical corner | at most 15% of full load | 1.6% / 1.6% | 012 |
+| One 1080p30 stream, slow / typical | at most 42% of full load | 29.7% / 29.7% | 012 |
+| Flops behind clock gates | at least 90% | 99.2% (3,884 of 3,916, spare flops ungated) | 012 |
+| Port register skew | within 500 ps of the mean | 100 ps | 012 |
+| DRC, LVS | no marker, no waiver | 0 markers, LVS clean | 012 |
+| Planted faults | each caught | 10 of 10 | 012 |
+| Utilization at placement start | 54% net of the keep-out | 53.88% | 012 |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 8b58a6c. Later commits change only documents and run
-records. Closed in the release are timing in both modes at every corner, the
-power ratios at the slow and typical corners, the gating share, IR drop,
-DRC and LVS, the antenna areas of the abstract, the views held to sign-off's
-scaling, the scan chains and the planted faults of the block's hazards.
+Release 1.1 keeps the RTL of release 1.0 (frozen at commit a6595df) and
+changes the layout and its checks:
+
+- Five islands of 240 spare cells along the data flow serve metal-only
+  changes: 22 scan flops on the free-running clock, stitched into the chains,
+  and dont_touch gates and tie cells. The hand-off set lists each spare
+  (Ossipee-DMS Specification, section 12.6).
+- 1.6 nF of decap cells, sized from the switched charge per cycle at full
+  load, sit in the free rows ahead of detailed routing (section 11.1). DRC
+  stays at 0 markers, and leakage rose from 8 to 45 uW at the typical corner.
+- The layout stages take the kit's sheet and cut resistances and a fitted
+  capacitance, in place of the flow platform's values with a tenth of the
+  kit's via resistance (section 14.1). The routed database's slack now lies
+  13 ps from sign-off's on the worst setup endpoint, and setup slack grew
+  from +0.686 to +1.528 ns.
+- `scan_en` is left free in `shift`, so its transitions are timed at 40 ns,
+  and its tree is held to the slew limit (section 13.1).
+- The power ratios and reports come from OpenSTA, the sign-off command's own
+  power engine. The layout tool had given the registers about a third less
+  power, so release 1.0's absolute figures were low (section 11).
+- The GDS is streamed without time stamps, so two builds of one commit give
+  the same `SHA256SUMS`.
 
 Open, with the reason for each:
 
-- The kit's density rules were not run and the macro carries no metal fill
-  or decoupling cells, so the SoC's fill and dynamic drop analysis must cover
-  it (Ossipee-DMS Integration Notes, section 5).
+- The kit's density rules were not run and the macro carries no metal fill,
+  so the SoC's fill must cover it (Ossipee-DMS Integration Notes, section 5).
+  The decap was sized by hand, and no dynamic drop analysis was run.
 - The slow and fast parasitics rest on one nominal extraction scaled by 1.12
-  and 0.88, as sign-off scales them.
+  and 0.88, as sign-off scales them, and the layout stages estimate wires with
+  one set of values for both corners, because the router's global-route
+  estimate misreads values set per corner (tool notes in `tools/`).
 - The Liberty views' delay arcs carry no OCV derate, so the SoC applies its
   own to the macro.
-- The rtl check rests 782 of 12,876 compare points on random cycles, and
-  equivalence and crossings are judged with `scan_en` at 0. The switching of
-  `scan_en` is timed in neither sign-off mode.
-- The project's power reports come from the layout tool, whose register power
-  is lower than OpenSTA's on the same activity (run 010). The ratios hold with
-  either tool's figures.
+- The rtl check rests 781 of 12,876 compare points on random cycles, and
+  equivalence is judged with `scan_en` at 0. Capture at speed, with `scan_en`
+  switching at 8.70 ns, is timed only by the layout stages.
 - Two mutants survive for reasons given in Ossipee-DMS Verification, section
   8, and a third, an extra RAM read, survives in sign-off's count because its
   bench must stay at the ports. The project's RAM schedule check catches it.
-- The layout stages time vias at a tenth of the kit's resistance, so their
-  own slack is optimistic against sign-off's, which passes.
+- No metal-only change has been made on the spare cells.
 
-The hand-off set is rebuilt with `make views` from a clean checkout and is
-collected in `build/handoff/` with `MANIFEST.txt` and `SHA256SUMS`: GDS, LEF,
-a Liberty and SPEF file per corner, an SDC per mode, the scan-inserted
-netlist with its chains as text and as a DEF `SCANCHAINS` section, and the
+Release 1.0 is commit 8b58a6c and stays buildable from it. The hand-off set is
+rebuilt with `make views` from a clean checkout and is collected in
+`build/handoff/` with `MANIFEST.txt` and `SHA256SUMS`: GDS, LEF, a Liberty
+and SPEF file per corner, an SDC per mode, the scan-inserted netlist with its
+chains as text and as a DEF `SCANCHAINS` section, the spare cell list, and the
 power reports of the three runs at the typical and slow corners. The
 Ossipee-DMS Integration Notes describe each file and what the SoC must do.
 
@@ -87,23 +106,26 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks,
 synthesis and the layout through scan stitching, the equivalence proof of the
 stitched netlist against the RTL, the early sign-off run in both modes, the
 floorplan and scan rule check with its planted faults, the RAM schedule check,
-and the failing cases of the project's own checks and hand-off scripts, in
-about seven minutes on a clean clone.
+and the failing cases of the project's own checks, the scan enable check, the
+spare list and the hand-off scripts, in about seven minutes on a clean clone.
 
 `make signoff` builds every result from a clean checkout: synthesis, the
 layout stages to GDS, the hand-off set of `make views`, then the full sign-off
-and the project's own checks, the view comparison and the antenna check of
-the abstract. `SIGNOFF_FLAGS=--release` runs the release bars, and
-`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`. `THREADS` (default 4)
+and the project's own checks, the scan enable check, the view comparison and
+the antenna check of the abstract. `SIGNOFF_FLAGS=--release` runs the release
+bars, and `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`. `THREADS` (default 4)
 pins the layout's thread count, and `SIGNOFF_JOBS` the sign-off command's.
-`make picture` draws the layout picture. `build/` may be a link to a cache
-folder.
+`make picture` draws the layout picture, `make wire-rc` fits the stages' wire
+values to a routed layout, `make correlation-after` compares each stage's
+slack with sign-off's, and `make decap-capacitance` measures the decap cells
+in ngspice. `build/` may be a link to a cache folder.
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off
 (only `SIGNOFF PASS` is signed off), the IHP SG13G2 kit in `$PDK_ROOT`, and
-the open tools OpenROAD, Yosys, KLayout, Verilator and Python 3. Synthesis,
+the open tools OpenROAD and OpenSTA, Yosys, KLayout, Verilator, ngspice and
+Python 3 with NumPy. Synthesis,
 the router, the simulator and the equivalence checker, with their versions and
 the steps each runs, are described in the tool notes in `tools/`.
 
