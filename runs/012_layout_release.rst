@@ -56,6 +56,31 @@ Coverage, lines and branches        100%, 99.4%            100%, 99.4%
 Mutants caught                      93.3%, 95.0%           93.3%, 95.0%
 =================================== ====================== ======================
 
+The command's summary lines, in the order that the checks finished, read:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 70 s
+   PASS  slack        30 of 30 items passed, 233 s
+   PASS  clocks       10 of 10 items passed, 391 s
+   PASS  lvs          10 of 10 items passed, 402 s
+   PASS  routing      6 of 6 items passed, 560 s
+   PASS  power        3 of 3 items passed, 580 s
+   PASS  ir           2 of 2 items passed, 768 s
+   PASS  drc          3 of 3 items passed, 1148 s
+   PASS  faults       10 of 10 items passed, 100 s
+   SIGNOFF PASS ossipee: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+The worst setup path at the slow corner, from sign-off's report, ends:
+
+.. code-block:: text
+
+   Startpoint: u_window.window_pixels[193]$_DFFE_PP_
+   Endpoint: u_direction.horizontal[25]$_DFF_P_
+                                           8.1700   data arrival time
+                                           9.6982   data required time
+                                           1.5281   slack (MET)
+
 Slacks are in ns. The setup slack at the slow corner grew by 0.84 ns. With
 the kit's cut resistance the stages repaired the paths that sign-off finds
 worst, where the platform's values had led them to other paths. The worst
