@@ -9,9 +9,11 @@ STA                 = sta -no_init -no_splash -exit -threads $(THREADS)
 
 .PHONY: scan-enable test-scan-enable
 
+SCAN_ENABLE_NETLIST = $(FINAL_NETLIST)
+
 # $(call scan-enable,CORNER,SPEF,FOLDER)
 define scan-enable
-CORNER=$(1) NETLIST=$(FINAL_NETLIST) SPEF=$(2) SDC=$(SCAN_ENABLE_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+CORNER=$(1) NETLIST=$(SCAN_ENABLE_NETLIST) SPEF=$(2) SDC=$(SCAN_ENABLE_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
   REPORT=$(3)/$(1).rpt $(STA) scripts/scan_enable.tcl > $(3)/$(1).log 2>&1
 endef
 
@@ -31,9 +33,11 @@ scan-enable:
 # -----------------------------------------------------------------------------
 # Failing case
 # -----------------------------------------------------------------------------
-# Missing parasitics must stop the check before the design is read
+# Missing parasitics must stop the check before the design is read. Any
+# readable netlist serves, so the case needs no layout.
 SCAN_ENABLE_CASE = $(TESTS_DIR)/scan-enable
 
+test-scan-enable: SCAN_ENABLE_NETLIST = tests/cases/power_ratios_busy_idle.v
 test-scan-enable:
 	rm -rf $(SCAN_ENABLE_CASE) && mkdir -p $(SCAN_ENABLE_CASE)
 	! $(call scan-enable,slow,$(SCAN_ENABLE_CASE)/missing.spef,$(SCAN_ENABLE_CASE))
