@@ -20,3 +20,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 010,2026-12-25,3e060a3,signoff,0.686,0.000,0.061,0,0,514223,SIGNOFF PASS with faults 10 of 10; power ratios at slow 1.2% and 28.7%; views scaled
 011,2026-12-25,8b58a6c,signoff,0.686,0.000,0.061,0,0,514223,release 1.0: SIGNOFF PASS with the release bars and the record check
 012,2026-12-26,e0814d7,signoff,1.528,0.000,0.088,0,0,516280,release 1.1 layout: SIGNOFF PASS with the record written; 240 spares; 1.6 nF decap; kit wire RC; scan_en timed in shift; idle 1.6%; one stream 29.7%; gating 99.2%
+013,2026-12-26,89bdf5f,signoff,1.528,0.000,0.088,0,0,516280,release 1.1: SIGNOFF PASS with the release bars and the record check; hand-off SHA-256 equal over two builds

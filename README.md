@@ -14,16 +14,19 @@ supply straps and the four RAMs; signal layers hidden (make picture, run
 
 ## Status
 
-The block is signed off as release 1.1, a layout release on the RTL of
-release 1.0. `make signoff` on a clean checkout gave `SIGNOFF PASS ossipee`
-with the record written (run 012, commit e0814d7) and every project check
-passed. The release run with `signoff run --release` is run 013, recorded in
-`runs/` with the release commit. The figures below come from run 012.
+The block is signed off and released as 1.1, a layout release on the RTL of
+release 1.0. Release 1.1 is commit 89bdf5f. `make signoff` with
+`signoff run --release` on a clean checkout of it gave `SIGNOFF PASS ossipee`
+with every check passed or not applicable, the release bars and the record
+check included, and every project check passed (run 013, recorded in
+`runs/`). Run 012 (commit e0814d7) built the same layout and wrote the
+record. The figures below come from runs 012 and 013. Later commits change
+only documents and run records.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock period, `func` | 8.70 ns | setup slack +1.528 ns (slow), hold +0.088 ns (fast) | 012 |
-| Clock period, `shift` | 40 ns | setup slack +32.29 ns, hold +0.088 ns, `scan_en` timed | 012 |
+| Clock period, `func` | 8.70 ns | setup slack +1.528 ns (slow), hold +0.088 ns (fast) | 012, 013 |
+| Clock period, `shift` | 40 ns | setup slack +32.29 ns, hold +0.088 ns, `scan_en` timed | 012, 013 |
 | Throughput | 2.0 pixels per cycle | 2.000 | 012 (bench `workload`) |
 | Latency beyond the window's lines | at most 14 cycles | 11 | 012 (bench `workload`) |
 | Size | about 32,000 cells (ceiling 64,000) | 27,941 after synthesis (26,963 logic), TAPS 13; 32,026 placed, 240 spares, 49,780 decap | 012 |
@@ -34,7 +37,8 @@ passed. The release run with `signoff run --release` is run 013, recorded in
 | Flops behind clock gates | at least 90% | 99.2% (3,884 of 3,916, spare flops ungated) | 012 |
 | Port register skew | within 500 ps of the mean | 100 ps | 012 |
 | DRC, LVS | no marker, no waiver | 0 markers, LVS clean | 012 |
-| Planted faults | each caught | 10 of 10 | 012 |
+| Planted faults | each caught | 10 of 10 | 012, 013 |
+| Hand-off set | repeatable | equal SHA-256 lists from two builds of one commit | 013 |
 | Utilization at placement start | 54% net of the keep-out | 53.88% | 012 |
 
 ## Release 1.1
