@@ -437,8 +437,9 @@ One stream   9.915 mW       0.986 mW       8.283 mW       0.784 mW       29.7%  
 Full load    33.402 mW      9.575 mW       27.844 mW      7.682 mW       100%       100%
 ============ ============== ============== ============== ============== ========== ==========
 
-The 22 spare flops and their tree branches clock in every cycle and carry
-most of the idle power. Leakage is 45.4 uW at the typical corner and 47.8 uW
+The 22 spare flops clock in every cycle. At idle they take 0.11 mW at the
+typical corner and the two leaf buffers that serve only them 0.03 mW, a
+quarter of the idle figure. Leakage is 45.4 uW at the typical corner and 47.8 uW
 at the slow corner, of which the decap cells take 37.4 and 9.3 uW. The kit's
 slow Liberty gives the decap cells less leakage than its typical one. The
 RAM figures are estimates, because the activity names no RAM pin, so the RAM

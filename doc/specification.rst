@@ -706,8 +706,10 @@ section 9.2, which computes power in OpenSTA at the typical and slow corners
 from the same activity. On the final layout of release 1.1 (run 012), over the
 power windows that the testbench marks, idle came to 1.6% and one stream
 to 29.7% of full load at the typical corner, and 1.6% and 29.7%
-at the slow corner. The spare flops of section 12.6 and their tree branches
-clock in every cycle and carry most of the idle power. Full load is
+at the slow corner. The 22 spare flops of section 12.6 clock in every cycle.
+At idle they take 0.11 mW at the typical corner and the two leaf buffers that
+serve only them 0.03 mW, a quarter of the idle figure, and the decap cells of
+section 11.1 leak 0.04 mW. Full load is
 33.40 mW of standard cells and 9.58 mW of RAMs at the typical corner.
 
 11.1 Decoupling

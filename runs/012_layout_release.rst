@@ -191,8 +191,10 @@ Idle ratio           1.0%          1.6%          1.1%          1.6%
 One-stream ratio     29.3%         29.7%         29.4%         29.7%
 ==================== ============= ============= ============= =============
 
-The idle power rose by 0.2 mW, mostly in the 22 spare flops and their tree
-branches, which clock in every cycle. At full load the check gives 42.98 mW
+The idle power rose by 0.2 mW at the typical corner. Of the 0.534 mW, the 22
+spare flops, which clock in every cycle, take 0.11 mW, the two leaf buffers
+that serve only them 0.03 mW and the decap cells' leakage 0.04 mW (OpenSTA's
+instance power of the idle run on the run 012 layout). At full load the check gives 42.98 mW
 of cells and RAMs at the typical corner, against 42.70 mW in sign-off's own
 power check of the same run, 0.7% apart. Sign-off computes power at the
 typical corner only, so the slow corner's 35.53 mW has no figure of its own
