@@ -235,9 +235,9 @@ a higher layer.
 =======
 
 ``core_clk`` enters at the south pin (x = 1,704.00 um). The five region clock
-gates stand in the lowest rows next to the pin, and the tree below them has
-785 buffers to 3,920 clock pins, the 22 spare flops and the four RAMs
-included (run 012). The port
+gates stand in the lowest rows next to the pin, and the tree builder put 785
+buffers below them, which reach 3,920 clock pins with the 22 spare flops and
+the four RAMs (run 012). The RAM clock taps add their own buffers. The port
 budgets of section 8 count from the mean clock arrival at the registers. The
 Liberty models carry that arrival as the clock tree path of ``core_clk``, and
 the SoC's tree must balance the ``core_clk`` pin against it.

@@ -969,7 +969,7 @@ The islands are created right after global placement, each as a compact
 block of rows around the mean place of its units' registers, and detailed
 placement legalizes them. The configuration registers spread over most of the
 die's width, so the input and configuration island lies near the middle of
-the block, about 80 um from the luma filter island. The centres are given in
+the block, about 60 um from the luma filter island. The centres are given in
 Ossipee-DMS Integration Notes, section 13.
 
 Every gate input and every spare flop's D is tied low, and every spare flop's
