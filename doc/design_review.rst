@@ -130,8 +130,8 @@ could lose again is also planted as a fault that sign-off must see caught
      - Forcing is dropped. Each multiplier takes both inputs from gated
        operand registers (Ossipee-DMS Specification, section 11).
      - Fixed, passes
-     - Power ratio check at the typical and slow corners, run 010 (slow
-       corner: idle 1.2%, one stream 28.7% of full load)
+     - Power ratio check at the typical and slow corners, run 012 (both
+       corners: idle 1.6%, one stream 29.7% of full load)
    * - R11
      - S
      - A width of 4k+2 with lines back to back. At a width of 18 the write of
