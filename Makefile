@@ -258,3 +258,4 @@ include scripts/views.mk
 include scripts/handoff.mk
 include scripts/spares.mk
 include scripts/decap.mk
+include scripts/eco.mk
