@@ -5,10 +5,10 @@
 CHECKS_DIR := build/checks
 PYTHON_EXE ?= python3
 
-FINAL_NETLIST := build/final/$(TOP).v
-FINAL_SPEF    := build/final/$(TOP)_typ.spef
-FINAL_DEF     := build/final/$(TOP).def
-FINAL_GDS     := build/final/$(TOP).gds
+FINAL_NETLIST := $(FINAL_DIR)/$(TOP).v
+FINAL_SPEF    := $(FINAL_DIR)/$(TOP)_typ.spef
+FINAL_DEF     := $(FINAL_DIR)/$(TOP).def
+FINAL_GDS     := $(FINAL_DIR)/$(TOP).gds
 SCAN_NETLIST  := build/scan/$(TOP).v
 SCAN_CHAINS   := build/scan/chains.txt
 POWER_SDC     := constraints/$(TOP)_func.sdc
@@ -87,7 +87,7 @@ NETLIST=$(1) SPEF_TYP=$(2) SPEF_SLOW=$(3) SAIF_DIR=$(4) SDC=$(POWER_SDC) \
 @cat $(4)/power_ratios.rpt
 endef
 
-FINAL_SLOW_SPEF := build/final/$(TOP)_slow.spef
+FINAL_SLOW_SPEF := $(FINAL_DIR)/$(TOP)_slow.spef
 
 power-ratios: $(POWER_RUNS:%=$(CHECKS_DIR)/power-final/%.saif) $(FINAL_SPEF) $(FINAL_SLOW_SPEF)
 	$(call power-ratios,$(FINAL_NETLIST),$(FINAL_SPEF),$(FINAL_SLOW_SPEF),$(CHECKS_DIR)/power-final)
@@ -116,10 +116,15 @@ scan-flush-stitched: $(SCAN_NETLIST) $(SCAN_CHAINS) $(LIBERTY_CELL_MODELS)
 # Four-state reset
 # -----------------------------------------------------------------------------
 # $(call reset-four-state,NETLIST,FOLDER)
+# RESET_REGISTERS names a folder whose reset_registers.svh lists registers
+# that must also read 0 after reset
+RESET_REGISTERS ?=
+RESET_OPTIONS    = $(if $(RESET_REGISTERS),-DRESET_REGISTERS -I $(RESET_REGISTERS))
+
 define reset-four-state
 @mkdir -p $(2)
-$(call check-sim,reset_four_state_tb,$(KIT_MODELS) $(1) tests/reset_four_state_tb.sv,$(2)/reset_four_state.log)
-@grep -E 'unknown in|^in reset|^FIGURE |^RESET CHECK' $(2)/reset_four_state.log
+$(call check-sim,reset_four_state_tb,$(KIT_MODELS) $(RESET_OPTIONS) $(1) tests/reset_four_state_tb.sv,$(2)/reset_four_state.log)
+@grep -E 'unknown in|not 0 in|^in reset|^FIGURE |^RESET CHECK' $(2)/reset_four_state.log
 endef
 
 reset-four-state: $(FINAL_NETLIST)
@@ -134,6 +139,7 @@ reset-four-state-synth: $(SYNTH_DIR)/$(TOP).v
 # The testbench with probes bound to the RAM macros, which compare every RAM
 # operation with the slot schedule. Sign-off's bench must stay at the ports,
 # so this build of it is the project's own.
+RAM_SCHEDULE_RTL   = $(RTL_FILES)
 RAM_SCHEDULE_BENCH = tb/ossipee_model.sv tb/ossipee_ram_probe.sv tb/ossipee_tb.sv
 RAM_SCHEDULE_RUNS  = +test=config|+test=line_rules|+test=frames|+test=random +seed=5
 
@@ -151,7 +157,7 @@ done
 endef
 
 ram-schedule:
-	$(call ram-schedule,$(RTL_FILES),$(CHECKS_DIR)/ram-schedule)
+	$(call ram-schedule,$(RAM_SCHEDULE_RTL),$(CHECKS_DIR)/ram-schedule)
 
 # -----------------------------------------------------------------------------
 # TopMetal2

@@ -25,7 +25,7 @@ endef
 scan-enable:
 	@mkdir -p $(SCAN_ENABLE_DIR)
 	status=0; for corner in $(SCAN_ENABLE_CORNERS); do \
-	  $(call scan-enable,$$corner,build/final/$(TOP)_$$corner.spef,$(SCAN_ENABLE_DIR)) \
+	  $(call scan-enable,$$corner,$(FINAL_DIR)/$(TOP)_$$corner.spef,$(SCAN_ENABLE_DIR)) \
 	    || { tail -n 5 $(SCAN_ENABLE_DIR)/$$corner.log; status=1; }; \
 	done; \
 	grep -h -s -E '^(FIGURE|FAIL) ' $(SCAN_ENABLE_CORNERS:%=$(SCAN_ENABLE_DIR)/%.rpt); exit $$status

@@ -16,7 +16,7 @@ $(HANDOFF)/$(TOP)_spares.txt: spare-list
 	@mkdir -p $(@D)
 	cp $(SPARES_LIST) $@
 
-views: $(HANDOFF)/$(TOP)_spares.txt
+handoff: $(HANDOFF)/$(TOP)_spares.txt
 
 # A small DEF with two spares must give both. The same DEF without them, and
 # with one name that lacks its number, must fail and write no list.
