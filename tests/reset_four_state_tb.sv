@@ -74,6 +74,14 @@ module reset_four_state_tb;
   int unknown_cycles [CONTROLS];
   int failures = 0;
 
+  // Registers whose reset no port shows, named by a file of the netlist's
+  // own (reset_registers.svh on the include path): REGISTERS, REGISTER_NAMES
+  // and the vector registers, whose reset value is 0
+`ifdef RESET_REGISTERS
+  `include "reset_registers.svh"
+  int register_faults [REGISTERS];
+`endif
+
   // ===========================================================================
   // Reset and checks
   // ===========================================================================
@@ -101,6 +109,11 @@ module reset_four_state_tb;
       for (int index = 0; index < CONTROLS; index++)
         if ($isunknown(controls[index]))
           unknown_cycles[index]++;
+`ifdef RESET_REGISTERS
+      for (int index = 0; index < REGISTERS; index++)
+        if (registers[index] !== 1'b0)
+          register_faults[index]++;
+`endif
     end
 
     // Results
@@ -110,9 +123,17 @@ module reset_four_state_tb;
       if (unknown_cycles[index] > 0)
         failures++;
     end
+`ifdef RESET_REGISTERS
+    for (int index = 0; index < REGISTERS; index++) begin
+      $display("%s not 0 in %0d of %0d cycles after reset", REGISTER_NAMES[index],
+               register_faults[index], CHECK_CYCLES);
+      if (register_faults[index] > 0)
+        failures++;
+    end
+`endif
     $display("FIGURE reset_control_faults %0d", failures);
     if (failures > 0)
-      $error("RESET CHECK FAIL: %0d control outputs active in reset or unknown after it", failures);
+      $error("RESET CHECK FAIL: %0d outputs or registers active in reset, unknown or set after it", failures);
     else
       $display("RESET CHECK PASS");
     $finish;
