@@ -7,6 +7,7 @@ ECO_DIR      := build/$(ECO)
 ECO_SRC      := $(ECO_DIR)/src
 ECO_PATCHES  := $(wildcard eco/$(ECO)/*.patch)
 ECO_DESIGN   := $(ECO_SRC)/design.json
+BASE_RTL     := $(RTL_FILES)
 
 # -----------------------------------------------------------------------------
 # Patched sources
@@ -14,11 +15,11 @@ ECO_DESIGN   := $(ECO_SRC)/design.json
 # The frozen RTL and bench are copied and patched, never edited in place. A
 # hunk that needs an offset or fuzz counts as a patch that does not apply.
 $(ECO_DIR)/src.sha: FORCE
-	$(call update-stamp,design.json $(RTL_FILES) $(shell find tb -type f | sort) $(ECO_PATCHES) scripts/eco_sources.py,)
+	$(call update-stamp,design.json $(BASE_RTL) $(shell find tb -type f | sort) $(ECO_PATCHES) scripts/eco_sources.py,)
 
 $(ECO_DESIGN): $(ECO_DIR)/src.sha
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp --parents design.json $(RTL_FILES) $$(find tb -type f) $(ECO_SRC)/
+	cp --parents design.json $(BASE_RTL) $$(find tb -type f) $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do \
 	  patch -d $(ECO_SRC) -p1 --batch --fuzz=0 --no-backup-if-mismatch < $$patch > $(ECO_DIR)/patch.log 2>&1 \
 	    || { cat $(ECO_DIR)/patch.log; echo "eco sources: $$patch does not apply" >&2; rm -rf $(ECO_SRC); exit 1; }; \
@@ -32,3 +33,85 @@ ECO_BENCH_FILES = $(shell python3 -c 'import json; print(*json.load(open("$(ECO_
 
 .PHONY: eco-sources
 eco-sources: $(ECO_DESIGN)
+
+# -----------------------------------------------------------------------------
+# Synthesis of the patched RTL, the reference for equivalence
+# -----------------------------------------------------------------------------
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+
+$(ECO_SYNTH_DIR)/inputs.sha: $(ECO_DESIGN) FORCE
+	$(call update-stamp,$(ECO_DESIGN) $(ECO_RTL_FILES) $(SDC_FILES) $(SDC_HELPERS)/sdc.tcl $(SYNTH_INPUTS) \
+	  $(CELL_LIB) $(RAM_LIB) $(TECH_LEF) $(CELL_LEF),TAPS=$(TAPS) $(SYNTH_VERSION))
+
+$(ECO_SYNTH_DIR)/$(TOP).v: RTL_FILES = $(ECO_RTL_FILES)
+$(ECO_SYNTH_DIR)/$(TOP).v: $(ECO_SYNTH_DIR)/inputs.sha
+	$(call synthesize,$(ECO_SYNTH_DIR),$(SYNTH_SDC))
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH_DIR)/$(TOP).v
+
+# -----------------------------------------------------------------------------
+# Layout
+# -----------------------------------------------------------------------------
+# The change is drawn on the final database of release 1.1, once the rebuilt
+# files equal the release record
+ECO_FINAL := $(ECO_DIR)/final
+BASE_DB   := build/final/$(TOP).odb
+
+# The record lists hand-off files of release 1.1, which make views builds
+# ahead of the ECO
+BASE_RECORD := eco/release-1.1.sha256
+
+$(ECO_DIR)/base.pass: $(BASE_DB) $(BASE_RECORD)
+	rm -f $@
+	$(MAKE) --no-print-directory base-check
+	touch $@
+
+$(ECO_FINAL)/inputs.sha: $(BASE_DB) FORCE
+	$(call update-stamp,eco/$(ECO)/layout.tcl $(FLOW_SHARED) $(SDC_FILES) $(BASE_DB),THREADS=$(THREADS) $(PNR_VERSION))
+
+$(ECO_FINAL)/$(TOP).odb: $(ECO_FINAL)/inputs.sha $(ECO_DIR)/base.pass
+	rm -f $(ECO_FINAL)/$(TOP).*
+	THREADS=$(THREADS) IN_DB=$(BASE_DB) OUT_DIR=$(ECO_FINAL) $(call pnr,eco/$(ECO)/layout.tcl)
+	$(pnr-log-check)
+	test -s $(ECO_FINAL)/$(TOP).gds
+
+$(ECO_FINAL)/$(TOP).def $(ECO_FINAL)/$(TOP).gds $(ECO_FINAL)/$(TOP).v $(ECO_FINAL)/$(TOP)_typ.spef \
+$(ECO_FINAL)/$(TOP)_slow.spef: $(ECO_FINAL)/$(TOP).odb
+	test -s $@
+
+.PHONY: eco-layout
+eco-layout: $(ECO_FINAL)/$(TOP).odb
+
+# -----------------------------------------------------------------------------
+# Checks and hand-off set of release 1.2
+# -----------------------------------------------------------------------------
+# The checks of release 1.1 run again on the ECO's files, with the patched
+# bench and RTL where they simulate. The scan chains are those of 1.1.
+ECO_SIGNOFF = signoff run signoff/$(TOP)_$(ECO).toml -j $(SIGNOFF_JOBS)
+ECO_MAKE    = $(MAKE) --no-print-directory FINAL_DIR=$(ECO_FINAL) HANDOFF=$(ECO_DIR)/handoff \
+  CHECKS_DIR=$(ECO_DIR)/checks FINAL_NETLIST=$(ECO_FINAL)/$(TOP).v FINAL_DEF=$(ECO_FINAL)/$(TOP).def \
+  FINAL_GDS=$(ECO_FINAL)/$(TOP).gds FINAL_SPEF=$(ECO_FINAL)/$(TOP)_typ.spef \
+  FINAL_SLOW_SPEF=$(ECO_FINAL)/$(TOP)_slow.spef BENCH_FILES="$(ECO_BENCH_FILES)" \
+  RAM_SCHEDULE_RTL="$(ECO_RTL_FILES)" \
+  RAM_SCHEDULE_BENCH="$(addprefix $(ECO_SRC)/,tb/ossipee_model.sv tb/ossipee_ram_probe.sv tb/ossipee_tb.sv)" \
+  RESET_REGISTERS=eco/$(ECO) VIEWS_DIR=$(ECO_FINAL) VIEWS_SIGNOFF=build/signoff-$(ECO) \
+  ABSTRACT_LEF=$(ECO_FINAL)/$(TOP).lef ABSTRACT_DEF=$(ECO_FINAL)/$(TOP).def \
+  SPARE_LIST_BASE=$(FINAL_DEF) HANDOFF_EXTRA=--eco
+
+.PHONY: eco-handoff eco-checks eco-bench
+views: eco-handoff
+
+eco-handoff: $(ECO_FINAL)/$(TOP).odb $(ECO_DESIGN)
+	$(ECO_MAKE) eco-masks eco-change-list
+	$(ECO_MAKE) handoff
+
+eco-checks: $(ECO_FINAL)/$(TOP).odb $(ECO_DESIGN)
+	status=0; \
+	$(ECO_MAKE) own-checks scan-enable keepout-gds lef-antenna || status=1; \
+	$(ECO_MAKE) compare-views eco-masks || status=1; \
+	exit $$status
+
+# The bench groups of sign-off on the patched copy, for CI
+eco-bench: $(ECO_DESIGN)
+	$(ECO_SIGNOFF) --only $(BENCH_CHECKS) --out build/signoff-$(ECO)-bench

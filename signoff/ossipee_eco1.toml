@@ -1,0 +1,50 @@
+# ==============================================================================
+# ossipee_eco1.toml    Sign-off of release 1.2, metal-only chroma order
+# ==============================================================================
+
+include = ["signoff/ossipee.limits.toml", "signoff/ossipee_common.toml"]
+design  = "build/eco1/src/design.json"
+
+# The patched RTL's synthesis is the reference for equivalence, and the layout
+# is release 1.1's final database with the change drawn on its spares
+[files]
+synth = "build/eco1/synth/ossipee.v"
+def   = "build/eco1/final/ossipee.def"
+gds   = "build/eco1/final/ossipee.gds"
+
+# ------------------------------------------------------------------------------
+# Metal only
+# ------------------------------------------------------------------------------
+# Wiring may change only on the nets that the change joins or leaves, and on
+# four neighbours that the router moved aside to make room for them
+[frozen]
+start  = "build/final/ossipee.def"
+keep   = ["ports", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
+layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3", "Via4"]
+except = [
+  "eco1_*", "spare_input_config_*", "spare_output_*",
+  "u_config.write_address*", "u_config.write_pending", "u_config.write_value*",
+  "u_config.load_pending", "u_chroma.chroma_data*", "net3310", "net3667",
+  "_19516_", "_24116_", "net2730", "net3226",
+]
+reason = "nets of the change (new nets, spare tie and output nets, the taps of the address, strobe, value, load and reset nets net3310 and net3667, the chroma bits) and four neighbours that detailed routing moved aside"
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+# Recorded only
+[[goal]]
+figure = "nets_rerouted"
