@@ -48,3 +48,31 @@ max    = 0
 # Recorded only
 [[goal]]
 figure = "nets_rerouted"
+
+# ------------------------------------------------------------------------------
+# Faults of the change
+# ------------------------------------------------------------------------------
+# In the RTL patch, each caught by the patched bench
+[[fault]]
+patch = "tests/faults/eco1_select_from_shadow.patch"
+build = "make eco-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1_decode_0x09.patch"
+build = "make eco-sources"
+fails = "bench"
+
+# In the layout, each drawn again on release 1.1 as built and caught by
+# equivalence with the patched RTL's synthesis. No port shows the second.
+[[fault]]
+patch = "tests/faults/eco1_bit3_inputs_swapped.patch"
+build = "make -o build/eco1/base.pass -o build/final/ossipee.odb eco-layout"
+fails = "equiv"
+needs = ["build/final/ossipee.odb", "build/eco1/base.pass", "build/eco1/synth/ossipee.v"]
+
+[[fault]]
+patch = "tests/faults/eco1_active_without_reset.patch"
+build = "make -o build/eco1/base.pass -o build/final/ossipee.odb eco-layout"
+fails = "equiv"
+needs = ["build/final/ossipee.odb", "build/eco1/base.pass", "build/eco1/synth/ossipee.v"]
