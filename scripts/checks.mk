@@ -268,3 +268,15 @@ OWN_CHECK_TESTS := $(OWN_CHECKS:%=test-%)
 own-checks: $(OWN_CHECKS)
 
 own-checks-tests: $(OWN_CHECK_TESTS)
+
+# The registers of reset_registers.svh on a netlist whose active chroma
+# order holds its own value through reset
+test-reset-registers:
+	@mkdir -p $(TESTS_DIR)
+	! $(call check-sim,reset_four_state_tb,$(KIT_MODELS) -DRESET_REGISTERS -I eco/eco1 \
+	  tests/cases/reset_unknown_order.v tests/reset_four_state_tb.sv,$(TESTS_DIR)/reset_registers.log)
+	grep -x 'active chroma order not 0 in 64 of 64 cycles after reset' $(TESTS_DIR)/reset_registers.log
+	grep -x 'shadow chroma order not 0 in 0 of 64 cycles after reset' $(TESTS_DIR)/reset_registers.log
+	grep -x 'FIGURE reset_control_faults 1' $(TESTS_DIR)/reset_registers.log
+
+.PHONY: test-reset-registers
