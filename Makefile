@@ -267,3 +267,4 @@ include scripts/handoff.mk
 include scripts/spares.mk
 include scripts/decap.mk
 include scripts/eco.mk
+include scripts/eco_checks.mk

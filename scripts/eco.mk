@@ -70,7 +70,7 @@ $(ECO_DIR)/base.pass: $(BASE_DB) $(BASE_RECORD)
 $(ECO_FINAL)/inputs.sha: $(BASE_DB) FORCE
 	$(call update-stamp,eco/$(ECO)/layout.tcl $(FLOW_SHARED) $(SDC_FILES) $(BASE_DB),THREADS=$(THREADS) $(PNR_VERSION))
 
-$(ECO_FINAL)/$(TOP).odb: $(ECO_FINAL)/inputs.sha $(ECO_DIR)/base.pass
+$(ECO_FINAL)/$(TOP).odb: $(ECO_FINAL)/inputs.sha | $(ECO_DIR)/base.pass
 	rm -f $(ECO_FINAL)/$(TOP).*
 	THREADS=$(THREADS) IN_DB=$(BASE_DB) OUT_DIR=$(ECO_FINAL) $(call pnr,eco/$(ECO)/layout.tcl)
 	$(pnr-log-check)
@@ -97,19 +97,24 @@ ECO_MAKE    = $(MAKE) --no-print-directory FINAL_DIR=$(ECO_FINAL) HANDOFF=$(ECO_
   RAM_SCHEDULE_BENCH="$(addprefix $(ECO_SRC)/,tb/ossipee_model.sv tb/ossipee_ram_probe.sv tb/ossipee_tb.sv)" \
   RESET_REGISTERS=eco/$(ECO) VIEWS_DIR=$(ECO_FINAL) VIEWS_SIGNOFF=build/signoff-$(ECO) \
   ABSTRACT_LEF=$(ECO_FINAL)/$(TOP).lef ABSTRACT_DEF=$(ECO_FINAL)/$(TOP).def \
-  SPARE_LIST_BASE=$(FINAL_DEF) HANDOFF_EXTRA=--eco
+  SPARE_LIST_OPTIONS=--use HANDOFF_EXTRA=--eco
 
 .PHONY: eco-handoff eco-checks eco-bench
 views: eco-handoff
 
+# Beside release 1.1's files: the changed masks, the pins that the change
+# moved, and the spare list marked with the cells still free
 eco-handoff: $(ECO_FINAL)/$(TOP).odb $(ECO_DESIGN)
-	$(ECO_MAKE) eco-masks eco-change-list
+	$(ECO_MAKE) gds-masks eco-change-list
+	@mkdir -p $(ECO_DIR)/handoff
+	cp $(ECO_DIR)/checks/masks.txt $(ECO_DIR)/handoff/$(TOP)_masks.txt
+	cp $(ECO_DIR)/checks/changes.txt $(ECO_DIR)/handoff/$(TOP)_eco_changes.txt
 	$(ECO_MAKE) handoff
 
 eco-checks: $(ECO_FINAL)/$(TOP).odb $(ECO_DESIGN)
 	status=0; \
 	$(ECO_MAKE) own-checks scan-enable keepout-gds lef-antenna || status=1; \
-	$(ECO_MAKE) compare-views eco-masks || status=1; \
+	$(ECO_MAKE) compare-views gds-masks eco-change-list || status=1; \
 	exit $$status
 
 # The bench groups of sign-off on the patched copy, for CI

@@ -2,7 +2,7 @@
 # ==============================================================================
 # handoff_manifest.py    File list with SHA-256 of the hand-off set
 # ==============================================================================
-"""Usage: handoff_manifest.py FOLDER COMMIT
+"""Usage: handoff_manifest.py FOLDER COMMIT [--eco]
 
 Writes FOLDER/MANIFEST.txt (file, size, SHA-256, what generated it) and
 FOLDER/SHA256SUMS for every expected file of the hand-off set, and fails if
@@ -35,6 +35,13 @@ for run in ("idle", "one_stream", "workload"):
         EXPECTED.append((f"power/{run}_{corner}.rpt", POWER))
 
 
+# Release 1.2 adds the record of its metal-only change
+ECO = [
+    ("ossipee_masks.txt", "scripts/gds_masks.py, masks changed against release 1.1 (make gds-masks)"),
+    ("ossipee_eco_changes.txt", "scripts/eco_change_list.py, pins moved against release 1.1 (make eco-change-list)"),
+]
+
+
 def sha256(path):
     digest = hashlib.sha256()
     with open(path, "rb") as data:
@@ -44,14 +51,19 @@ def sha256(path):
 
 
 def main():
-    if len(sys.argv) != 3:
-        print("usage: handoff_manifest.py FOLDER COMMIT", file=sys.stderr)
+    arguments = sys.argv[1:]
+    expected = list(EXPECTED)
+    if arguments[2:] == ["--eco"]:
+        expected += ECO
+        arguments = arguments[:2]
+    if len(arguments) != 2:
+        print("usage: handoff_manifest.py FOLDER COMMIT [--eco]", file=sys.stderr)
         sys.exit(1)
-    folder, commit = sys.argv[1:]
+    folder, commit = arguments
 
     rows = []
     missing = []
-    for name, generator in EXPECTED:
+    for name, generator in expected:
         path = os.path.join(folder, name)
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
             missing.append(name)

@@ -6,11 +6,14 @@ SPARES_DIR  := $(CHECKS_DIR)/spares
 SPARES_LIST := $(SPARES_DIR)/spares.txt
 SPARES_CASE := $(CHECKS_DIR)/tests/spares
 
+# --use marks each spare as used or free, for a layout with a change on them
+SPARE_LIST_OPTIONS ?=
+
 .PHONY: spare-list test-spare-list
 
 spare-list: $(FINAL_DEF)
 	@mkdir -p $(SPARES_DIR)
-	$(PYTHON_EXE) scripts/spare_list.py $< $(SPARES_LIST)
+	$(PYTHON_EXE) scripts/spare_list.py $(SPARE_LIST_OPTIONS) $< $(SPARES_LIST)
 
 $(HANDOFF)/$(TOP)_spares.txt: spare-list
 	@mkdir -p $(@D)
