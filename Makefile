@@ -233,7 +233,8 @@ test-keepout-gds:
 
 CI_STEPS := bench scan equiv early check check-faults own-checks-tests test-keepout-gds \
             test-lef-antenna test-handoff ram-schedule test-scan-enable \
-            test-spare-list
+            test-spare-list eco-bench test-reset-registers test-base-check test-gds-masks \
+            test-spare-list-used test-eco-change-list
 
 # Each step stops the run on a failure, so reaching the end means all passed
 ci:

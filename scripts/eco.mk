@@ -120,3 +120,17 @@ eco-checks: $(ECO_FINAL)/$(TOP).odb $(ECO_DESIGN)
 # The bench groups of sign-off on the patched copy, for CI
 eco-bench: $(ECO_DESIGN)
 	$(ECO_SIGNOFF) --only $(BENCH_CHECKS) --out build/signoff-$(ECO)-bench
+
+# Slack of the new paths at each corner, for the specification
+ECO_PATHS_DIR = $(ECO_DIR)/checks/paths
+
+.PHONY: eco-paths
+eco-paths: $(ECO_FINAL)/$(TOP).odb
+	@mkdir -p $(ECO_PATHS_DIR)
+	for corner in slow typ fast; do \
+	  CORNER=$$corner NETLIST=$(ECO_FINAL)/$(TOP).v SPEF=$(ECO_FINAL)/$(TOP)_$$corner.spef \
+	    SDC=constraints/$(TOP)_func.sdc PLATFORM_DIR=$(PLATFORM_DIR) REPORT=$(ECO_PATHS_DIR)/$$corner.rpt \
+	    $(STA) scripts/eco_paths.tcl > $(ECO_PATHS_DIR)/$$corner.log 2>&1 \
+	    || { tail -n 5 $(ECO_PATHS_DIR)/$$corner.log; exit 1; }; \
+	done
+	grep -h -v '^FIGURE' $(ECO_PATHS_DIR)/slow.rpt $(ECO_PATHS_DIR)/typ.rpt $(ECO_PATHS_DIR)/fast.rpt
