@@ -273,7 +273,7 @@ own-checks-tests: $(OWN_CHECK_TESTS)
 # order holds its own value through reset
 test-reset-registers:
 	@mkdir -p $(TESTS_DIR)
-	! $(call check-sim,reset_four_state_tb,$(KIT_MODELS) -DRESET_REGISTERS -I eco/eco1 \
+	! $(call check-sim,reset_four_state_tb,$(KIT_MODELS) -DRESET_REGISTERS -I tests/cases \
 	  tests/cases/reset_unknown_order.v tests/reset_four_state_tb.sv,$(TESTS_DIR)/reset_registers.log)
 	grep -x 'active chroma order not 0 in 64 of 64 cycles after reset' $(TESTS_DIR)/reset_registers.log
 	grep -x 'shadow chroma order not 0 in 0 of 64 cycles after reset' $(TESTS_DIR)/reset_registers.log

@@ -58,11 +58,13 @@ eco-synth: $(ECO_SYNTH_DIR)/$(TOP).v
 ECO_FINAL := $(ECO_DIR)/final
 BASE_DB   := build/final/$(TOP).odb
 
-# The record lists hand-off files of release 1.1, which make views builds
-# ahead of the ECO
+# The record lists the final layout and hand-off files of release 1.1, which
+# make views builds ahead of the ECO. The check runs again whenever one of
+# them is written, and the ECO stage waits for it.
 BASE_RECORD := eco/release-1.1.sha256
+BASE_FILES  := $(shell awk '!/^#/ { print $$2 }' $(BASE_RECORD))
 
-$(ECO_DIR)/base.pass: $(BASE_DB) $(BASE_RECORD)
+$(ECO_DIR)/base.pass: $(BASE_RECORD) $(BASE_FILES)
 	rm -f $@
 	$(MAKE) --no-print-directory base-check
 	touch $@
@@ -95,7 +97,7 @@ ECO_MAKE    = $(MAKE) --no-print-directory FINAL_DIR=$(ECO_FINAL) HANDOFF=$(ECO_
   FINAL_SLOW_SPEF=$(ECO_FINAL)/$(TOP)_slow.spef BENCH_FILES="$(ECO_BENCH_FILES)" \
   RAM_SCHEDULE_RTL="$(ECO_RTL_FILES)" \
   RAM_SCHEDULE_BENCH="$(addprefix $(ECO_SRC)/,tb/ossipee_model.sv tb/ossipee_ram_probe.sv tb/ossipee_tb.sv)" \
-  RESET_REGISTERS=eco/$(ECO) VIEWS_DIR=$(ECO_FINAL) VIEWS_SIGNOFF=build/signoff-$(ECO) \
+  RESET_REGISTERS=$(ECO_FINAL) VIEWS_DIR=$(ECO_FINAL) VIEWS_SIGNOFF=build/signoff-$(ECO) \
   ABSTRACT_LEF=$(ECO_FINAL)/$(TOP).lef ABSTRACT_DEF=$(ECO_FINAL)/$(TOP).def \
   SPARE_LIST_OPTIONS=--use HANDOFF_EXTRA=--eco
 

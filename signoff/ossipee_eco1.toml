@@ -16,18 +16,24 @@ gds   = "build/eco1/final/ossipee.gds"
 # Metal only
 # ------------------------------------------------------------------------------
 # Wiring may change only on the nets that the change joins or leaves, and on
-# four neighbours that the router moved aside to make room for them
+# three neighbours that detailed routing moved aside to make room for them
 [frozen]
 start  = "build/final/ossipee.def"
 keep   = ["ports", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
 layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3", "Via4"]
 except = [
-  "eco1_*", "spare_input_config_*", "spare_output_*",
-  "u_config.write_address*", "u_config.write_pending", "u_config.write_value*",
+  "eco1_*", "spare_input_config_sdfrbpq_1_0_q", "spare_output_sdfrbpq_1_0_q",
+  "spare_input_config_tielo_0_y", "spare_input_config_tielo_4_y", "spare_input_config_tielo_5_y",
+  "spare_input_config_tielo_7_y", "spare_input_config_tielo_8_y", "spare_input_config_tielo_10_y",
+  "spare_input_config_tielo_11_y", "spare_input_config_tielo_12_y",
+  "spare_output_tielo_0_y", "spare_output_tielo_5_y", "spare_output_tielo_6_y", "spare_output_tielo_7_y",
+  "spare_output_tielo_8_y", "spare_output_tielo_9_y", "spare_output_tielo_10_y", "spare_output_tielo_11_y",
+  "spare_output_tielo_12_y", "spare_output_tielo_13_y", "spare_output_tielo_15_y",
+  "u_config.write_address*", "u_config.write_pending", "u_config.write_value[0]",
   "u_config.load_pending", "u_chroma.chroma_data*", "net3310", "net3667",
-  "_19516_", "_24116_", "net2730", "net3226",
+  "_19516_", "_24116_", "net3226",
 ]
-reason = "nets of the change (new nets, spare tie and output nets, the taps of the address, strobe, value, load and reset nets net3310 and net3667, the chroma bits) and four neighbours that detailed routing moved aside"
+reason = "the nets of the change (its new nets, the spare flops' outputs, the tie nets that lost pins, the taps of the address, strobe, value, load and reset nets, net3310 and net3667 being copies of the reset, and the chroma bits) and three neighbours that detailed routing moved aside"
 
 [[goal]]
 figure = "cells_added"

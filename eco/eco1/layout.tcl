@@ -236,6 +236,22 @@ set shadow [register_bit input_config shadow_order $hit_order \
   [register_net u_config.write_value\[0\]]]
 set active [register_bit output chroma_order [register_net u_config.load_pending] $shadow]
 
+# The four-state reset check reads both bits at their flops' outputs
+proc driver_name {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  error "ECO: [$net getName] has no driver"
+}
+set channel [open $out_dir/reset_registers.svh w]
+puts $channel "// Written by the ECO stage (eco/eco1/layout.tcl): the chroma order bits"
+puts $channel "localparam int    REGISTERS = 2;"
+puts $channel "localparam string REGISTER_NAMES \[REGISTERS\] = '{\"shadow chroma order\", \"active chroma order\"};"
+puts $channel "wire \[REGISTERS-1:0\] registers = {dut.[driver_name $active].Q, dut.[driver_name $shadow].Q};"
+close $channel
+
 # ------------------------------------------------------------------------------
 # Selection of the chroma word ahead of the output FIFO, output island
 # ------------------------------------------------------------------------------
@@ -266,7 +282,7 @@ for {set bit 0} {$bit < $word_bits} {incr bit} {
 
 # Each select buffer drives at most 8 multiplexers
 set select_nets {}
-set buffer_count [expr {($word_bits + $max_fanout - 1) / $max_fanout + 1}]
+set buffer_count [expr {($word_bits + $max_fanout - 1) / $max_fanout}]
 for {set index 0} {$index < $buffer_count} {incr index} {
   set buffer [take_spare output buf_4]
   lappend select_nets [drive $buffer X eco1_chroma_select_$index]
@@ -391,6 +407,7 @@ write_verilog -remove_cells $fill_cells $out_dir/$design_name.v
 
 # Paths of the change at each corner
 set paths_report $out_dir/eco_paths.rpt
+file delete $paths_report
 foreach name {eco1_hit_order eco1_shadow_order_next eco1_chroma_order_load eco1_chroma_order_next \
               eco1_chroma_select_0 eco1_chroma_word_0} {
   set net [get_nets $name]

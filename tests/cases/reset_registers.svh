@@ -1,5 +1,5 @@
 // =============================================================================
-// reset_registers.svh    Chroma order registers for the reset check
+// reset_registers.svh    Chroma order bits of a small reset case
 // =============================================================================
 
 // The active copy reloads at every frame start before a chroma beat, so its
