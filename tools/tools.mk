@@ -39,6 +39,9 @@ endef
 # its tree options: with -max_skew 0 the tree builder spends no skew on
 # timing, which doubled the tree and its spread.
 PNR_SETTINGS = set_signoff_parts -noise_cures 0
+
+# A metal-only ECO may cure an antenna by a metal bridge, never by a cell
+PNR_ECO_ROUTE_ARGS = -bridge_antennas
 PNR_CTS_ARGS = -max_skew 0
 PNR     = FLOW_TOOL_SETTINGS='$(PNR_SETTINGS)' CTS_ARGS='$(PNR_CTS_ARGS)' \
           laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(PNR_LOG)
