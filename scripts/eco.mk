@@ -70,11 +70,12 @@ $(ECO_DIR)/base.pass: $(BASE_RECORD) $(BASE_FILES)
 	touch $@
 
 $(ECO_FINAL)/inputs.sha: $(BASE_DB) FORCE
-	$(call update-stamp,eco/$(ECO)/layout.tcl $(FLOW_SHARED) $(SDC_FILES) $(BASE_DB),THREADS=$(THREADS) $(PNR_VERSION))
+	$(call update-stamp,eco/$(ECO)/layout.tcl $(FLOW_SHARED) $(SDC_FILES) $(BASE_DB),THREADS=$(THREADS) $(PNR_VERSION) $(PNR_ECO_ROUTE_ARGS))
 
 $(ECO_FINAL)/$(TOP).odb: $(ECO_FINAL)/inputs.sha | $(ECO_DIR)/base.pass
 	rm -f $(ECO_FINAL)/$(TOP).*
-	THREADS=$(THREADS) IN_DB=$(BASE_DB) OUT_DIR=$(ECO_FINAL) $(call pnr,eco/$(ECO)/layout.tcl)
+	THREADS=$(THREADS) IN_DB=$(BASE_DB) OUT_DIR=$(ECO_FINAL) ECO_ROUTE_ARGS='$(PNR_ECO_ROUTE_ARGS)' \
+	  $(call pnr,eco/$(ECO)/layout.tcl)
 	$(pnr-log-check)
 	test -s $(ECO_FINAL)/$(TOP).gds
 

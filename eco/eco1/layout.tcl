@@ -340,16 +340,18 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 report_stage_timing "at global route"
 
-# Antennas are cured by a change of layer alone: no diode can be added
+# No diode can be added, so antennas may be cured only by a change of layer.
+# The router's own option for that comes in ECO_ROUTE_ARGS.
 set rc_rules     $platform_dir/rcx_patterns.rules
 set route_report $out_dir/route_drc.rpt
+set route_args   [expr {[info exists ::env(ECO_ROUTE_ARGS)] ? $::env(ECO_ROUTE_ARGS) : ""}]
 detailed_route \
   -bottom_routing_layer Metal1 \
   -top_routing_layer    $max_signal_layer \
   -output_drc           $route_report \
   -droute_end_iter      64 \
-  -bridge_antennas \
-  -verbose              1
+  -verbose              1 \
+  {*}$route_args
 global_connect
 
 # ==============================================================================
