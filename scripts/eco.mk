@@ -117,7 +117,7 @@ eco-handoff: $(ECO_FINAL)/$(TOP).odb $(ECO_DESIGN)
 eco-checks: $(ECO_FINAL)/$(TOP).odb $(ECO_DESIGN)
 	status=0; \
 	$(ECO_MAKE) own-checks scan-enable keepout-gds lef-antenna || status=1; \
-	$(ECO_MAKE) compare-views gds-masks eco-change-list || status=1; \
+	$(ECO_MAKE) compare-views gds-masks eco-change-list spare-use eco-paths || status=1; \
 	exit $$status
 
 # The bench groups of sign-off on the patched copy, for CI
