@@ -137,3 +137,11 @@ eco-paths: $(ECO_FINAL)/$(TOP).odb
 	    || { tail -n 5 $(ECO_PATHS_DIR)/$$corner.log; exit 1; }; \
 	done
 	grep -h -v '^FIGURE' $(ECO_PATHS_DIR)/slow.rpt $(ECO_PATHS_DIR)/typ.rpt $(ECO_PATHS_DIR)/fast.rpt
+
+# The README's picture: release 1.2 with the spare islands and the new nets
+.PHONY: eco-picture
+eco-picture: $(ECO_FINAL)/$(TOP).def
+	LAYOUT_DEF=$< PICTURE=$(PICTURE) HIGHLIGHT_NETS='eco1_* spare_input_config_sdfrbpq_1_0_q spare_output_sdfrbpq_1_0_q u_config.load_pending' QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -no_splash scripts/layout_picture.tcl \
+	  > $(ECO_FINAL)/picture.log 2>&1 || { tail -n 20 $(ECO_FINAL)/picture.log; exit 1; }
+	tail -n 2 $(ECO_FINAL)/picture.log

@@ -30,6 +30,19 @@ if {$spares == 0} {
   error "no spare cell in $layout_def"
 }
 
+# Nets of a metal-only change, when named, in the first highlight colour
+if {[info exists ::env(HIGHLIGHT_NETS)]} {
+  set nets 0
+  foreach pattern $::env(HIGHLIGHT_NETS) {
+    set found [select -type Net -name $pattern -highlight 0]
+    if {$found == 0} {
+      error "no net $pattern in $layout_def"
+    }
+    incr nets $found
+  }
+  puts "$nets nets highlighted"
+}
+
 # Signal layers are left out, so that the cells, the spare islands, the RAMs
 # and the TopMetal1 supply straps stay readable at this size.
 set die [ord::get_die_area]
