@@ -1,6 +1,5 @@
-diff -ru a/rtl/ossipee.sv b/rtl/ossipee.sv
---- a/rtl/ossipee.sv	2026-12-26 01:56:55.722230955 +0000
-+++ b/rtl/ossipee.sv	2026-12-26 01:56:55.916979353 +0000
+--- a/rtl/ossipee.sv
++++ b/rtl/ossipee.sv
 @@ -55,6 +55,7 @@
    logic [1:0]                bayer;
    logic [11:0]               threshold;
@@ -27,9 +26,8 @@ diff -ru a/rtl/ossipee.sv b/rtl/ossipee.sv
      .m_luma_tdata    (m_luma_tdata),
      .m_luma_tuser    (m_luma_tuser),
      .m_luma_tlast    (m_luma_tlast),
-diff -ru a/rtl/ossipee_config.sv b/rtl/ossipee_config.sv
---- a/rtl/ossipee_config.sv	2026-12-26 01:56:55.722445247 +0000
-+++ b/rtl/ossipee_config.sv	2026-12-26 01:56:55.916458598 +0000
+--- a/rtl/ossipee_config.sv
++++ b/rtl/ossipee_config.sv
 @@ -19,7 +19,8 @@
    output logic [1:0]                bayer,
    output logic [11:0]               threshold,
@@ -93,9 +91,8 @@ diff -ru a/rtl/ossipee_config.sv b/rtl/ossipee_config.sv
 +  end
 +
  endmodule
-diff -ru a/rtl/ossipee_output.sv b/rtl/ossipee_output.sv
---- a/rtl/ossipee_output.sv	2026-12-26 01:56:55.722858871 +0000
-+++ b/rtl/ossipee_output.sv	2026-12-26 01:56:55.916743782 +0000
+--- a/rtl/ossipee_output.sv
++++ b/rtl/ossipee_output.sv
 @@ -16,6 +16,7 @@
    input  logic [19:0] chroma_data,
    input  logic        chroma_first,
