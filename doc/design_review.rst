@@ -220,7 +220,164 @@ could lose again is also planted as a fault that sign-off must see caught
 
 Each bench run named in the table passes in the sign-off bench check.
 
-2 Figures that hold
+2 Release 1.2 change
+====================
+
+The change of release 1.2 (Ossipee-DMS Specification, section 17) was
+reviewed twice. Its plan was read before work began, with the cases E1 to
+E5. The implementation, with the specification's new section, the RTL
+patch, the ECO stage, the sign-off configuration and the first results,
+was then read by one reviewer who had no part in the change, with the cases
+D1 to D9. The reviewer worked the active copy's load through a start from
+IDLE, a start after the drain, back-to-back frames, a short frame,
+backpressure on the chroma sink alone and a reset in mid-frame, and found it
+loads only between frames in each. The findings, their fixes and the tests
+that cover them are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 4 32 30 13 16
+
+   * - ID
+     - Sev
+     - Failing case
+     - Fix, or reason for none
+     - Status
+     - Covered by
+   * - E1
+     - S
+     - The ECO is drawn on a rebuild of release 1.1. A new router version or
+       another thread count legalizes one cell differently, the frozen start
+       and the layer comparison take the drifted rebuild as their reference
+       and still pass, and the new metal no longer fits the base layers as
+       released.
+     - The SHA-256 sums of release 1.1's final GDS, DEF and database and of
+       its hand-off set are committed as a release record. The ECO build
+       compares the rebuilt files with it first and stops on any difference
+       (``make base-check``).
+     - Fixed, passes
+     - The base check of runs 015 and 016 (23 files equal), and its failing
+       cases in CI (one changed byte in a GDS copy, a missing file, a garbled
+       line, an empty record)
+   * - E2
+     - M
+     - Each new bit's next state is the reset term applied to the load mux's
+       output. The spare flop has only Q, so a load mux and one more gate
+       cannot form it.
+     - A second ``mux2_1`` per bit, whose select is the reset and whose 1
+       input stays on its tie-low cell. The output island then uses 22 of its
+       24 ``mux2_1``.
+     - Fixed, passes
+     - ``equiv`` and ``rtl`` on release 1.2, and the planted fault of the
+       active bit without its reset mux (runs 015, 016)
+   * - E3
+     - M
+     - A new load on the reset, the address, the value bit or the load
+       strobe, where the net already drives 8 pins, breaks the kit's fanout
+       limit.
+     - Each tap takes the copy of its signal nearest to the cell that has
+       room under the limit. The ECO stage stops if none has, or if a net
+       ends over 8 loads.
+     - Fixed, passes
+     - Sign-off ``electrical`` on release 1.2 (runs 015, 016), and the
+       stage's own count
+   * - E4
+     - M
+     - New nets of about 800 um cross the die, and no diode can be added in a
+       metal-only change, so an antenna miss has no cure.
+     - The router may cure an antenna only by a metal bridge, a change of
+       layer, and the stage stops on a violation that remains.
+     - Fixed, passes
+     - Sign-off ``antenna`` on release 1.2 and the antenna check of its
+       abstract (runs 015, 016)
+   * - E5
+     - M
+     - The active bit's reset cannot be seen at the ports, because every
+       frame start reloads it before a chroma beat, so a missing reset term
+       passes every bench case.
+     - Equivalence with the patched RTL compares its reset, and the four-
+       state reset check also reads both bits, which must be 0 after one
+       cycle of reset.
+     - Fixed, passes
+     - ``equiv`` on release 1.2, the four-state reset check of its netlist
+       with its failing case, and the planted fault of the active bit without
+       its reset mux (runs 015, 016)
+   * - D1
+     - M
+     - The base check reran only when the final database changed, so a
+       rewritten DEF or hand-off file with the same database went unchecked.
+     - The check reruns whenever any recorded file is written, and the ECO
+       stage waits for it. A sign-off run of the release 1.2 configuration
+       started by hand, outside make, does no base check.
+     - Fixed, passes
+     - ``make signoff`` (runs 015, 016)
+   * - D2
+     - M
+     - The ECO stage took four select buffers where the plan and the
+       specification give three.
+     - Three buffers of 7, 7 and 6 loads.
+     - Fixed, passes
+     - The spare use list of release 1.2: 3 of 5 ``buf_4`` of the output
+       island used (run 015)
+   * - D3
+     - M
+     - The frozen bench writes 0x08 as an unlisted address, which release 1.2
+       decodes, so its configuration run fails on the patched RTL.
+     - The patched model keeps 0x08 as the new register, so that run's last
+       three frames leave in order 1 as the model expects, and the model's
+       self-check takes 0x09 as its unlisted address. The chroma order run
+       holds the plan's cases (Ossipee-DMS Verification, section 11).
+     - Fixed, passes
+     - The bench, coverage and mutant checks of release 1.2 in CI and in
+       runs 015 and 016, and the RAM schedule check on the patched RTL
+   * - D4
+     - L
+     - The frozen table's exceptions matched more nets than the change
+       touched, so a stray change on, for example, another value bit would
+       pass.
+     - The exceptions name each touched net, and only the new nets by a
+       pattern.
+     - Fixed, passes
+     - Sign-off ``frozen`` on release 1.2 (runs 015, 016)
+   * - D5
+     - L
+     - The reset check named the two flops by hand, so a change in the spare
+       picked would leave it watching a flop that reads 0 anyway.
+     - The ECO stage writes the register list from the flops it chose.
+     - Fixed, passes
+     - The four-state reset check of release 1.2 (run 015)
+   * - D6
+     - L
+     - The stage's path report was appended to on every run and covered only
+       two corners.
+     - The report is written anew, and ``make eco-paths`` gives all three
+       groups at every corner.
+     - Fixed, passes
+     - ``make eco-paths`` (run 015)
+   * - D7
+     - L
+     - ``load_pending`` now runs about 1 mm to the output island, which the
+       specification did not say.
+     - Ossipee-DMS Specification, section 17.4 gives its length and load.
+     - Fixed
+     - Sign-off ``electrical`` and ``slack`` on release 1.2 (run 015)
+   * - D8
+     - L
+     - The specification said the load comes with an empty pipeline, which a
+       start that ends a short frame does not give, and the interface gave
+       the gate enables as the only reset path.
+     - Both texts are corrected.
+     - Fixed
+     - Reading
+   * - D9
+     - L
+     - The plan's text said a slew or hold miss is mended by a spare buffer,
+       which the stage does not do.
+     - The specification says the stage stops on such a miss.
+     - Fixed
+     - Reading
+
+3 Figures that hold
 ===================
 
 The following figures were recomputed and hold:

@@ -18,21 +18,32 @@ beside 49,780 decap cells and the fill (run 012). The ports and their
 behaviour are given in Ossipee-DMS Interface, and the design in Ossipee-DMS
 Specification.
 
-This is the hand-off of release 1.1, a layout release on the RTL of release
-1.0. Run 012 signed it off with the record of its figures, and run 013 with
+This is the hand-off of release 1.2, a metal-only change on release 1.1 that
+adds the ``CHROMA_ORDER`` register for interleaved NV12 and NV21 frame
+buffers (section 14). It reuses every mask of release 1.1 but Metal1 to
+Metal5 and Via1 to Via4 (section 15), so its cells, places, pins, outline,
+clock tree and scan chains are those of release 1.1, and every figure of
+release 1.1 below holds for it unless a release 1.2 figure is given. Run 015
+signed both releases off with the record of their figures, and run 016 with
 the sign-off command's release bars on the release commit that the README
-names. Against release 1.0 the block now carries spare cells for metal-only
-changes (section 13) and 1.6 nF of decap cells (section 5), its layout stages
-take the kit's wire and via resistances, ``scan_en`` is timed in ``shift``
-(section 10), the power reports come from OpenSTA (section 12), and the GDS
-is streamed without time stamps. The layout was built anew, so cell names,
-chain order and routing differ from release 1.0. Every figure below names the
-run that gave it.
+names.
+
+Release 1.1 is a layout release on the RTL of release 1.0. Against release
+1.0 it carries spare cells for metal-only changes (section 13) and 1.6 nF of
+decap cells (section 5), its layout stages take the kit's wire and via
+resistances, ``scan_en`` is timed in ``shift`` (section 10), the power
+reports come from OpenSTA (section 12), and the GDS is streamed without time
+stamps. The layout was built anew, so cell names, chain order and routing
+differ from release 1.0. Every figure below names the run that gave it.
 
 2 Hand-off views
 ================
 
-``make views`` collects the files listed below in ``build/handoff/``. The
+``make views`` collects the release 1.1 set in ``build/handoff/`` and the
+release 1.2 set, rebuilt from the ECO's layout, in ``build/eco1/handoff/``.
+The release 1.2 set adds ``ossipee_masks.txt`` and ``ossipee_eco_changes.txt``
+(section 15.1), and its ``ossipee_spares.txt`` marks each spare as used or
+free. The files are listed below. The
 final stage writes the layout, the abstract, the netlist and one Liberty and
 SPEF file per corner, and the two chain files come from the chain text of the
 scan stage. The mode constraints are written again on the built tree, with
@@ -441,9 +452,10 @@ The 22 spare flops clock in every cycle. At idle they take 0.11 mW at the
 typical corner and the two leaf buffers that serve only them 0.03 mW, a
 quarter of the idle figure. Leakage is 45.4 uW at the typical corner and 47.8 uW
 at the slow corner, of which the decap cells take 37.4 and 9.3 uW. The kit's
-slow Liberty gives the decap cells less leakage than its typical one. The
-RAM figures are estimates, because the activity names no RAM pin, so the RAM
-outputs get no switching power.
+slow Liberty gives the decap cells less leakage than its typical one, because
+their gate leakage follows the supply, 1.08 V against 1.20 V (Ossipee-DMS
+Specification, section 11.1). The RAM figures are estimates, because the
+activity names no RAM pin, so the RAM outputs get no switching power.
 
 Sign-off's own power check gave 42.70 mW for the workload window at the
 typical corner (run 012), against 42.98 mW of cells and RAMs in the report.
@@ -486,12 +498,116 @@ logic. Gate outputs are open. The spare flops are scan flops clocked by the
 tree of ``core_clk`` ahead of the clock gates, and each sits on a scan chain
 like any other flop, so a fix that uses one keeps the chain order of
 ``ossipee_chains.txt``. A spare flop's value is unknown from power-up until
-the first shift or a reset through its RESET_B, which a fix moves from the tie
-cell to the reset net. The spares are part of the netlist, the layout and every
-check of the block: equivalence, LVS, DRC, timing, the gating share (the 22
-spare flops are ungated, which leaves 99.2% of flops gated) and power.
+the first shift. Its RESET_B stays on the tie-high cell when it is used,
+because the block has no asynchronous reset net, and a fix applies the
+block's synchronous reset through a ``mux2_1`` in front of D (Ossipee-DMS
+Specification, section 12.6). The spares are part of the netlist, the layout
+and every check of the block: equivalence, LVS, DRC, timing, the gating share
+(the 22 spare flops are ungated, which leaves 99.2% of flops gated) and
+power.
 
-14 Not checked or estimated
+14 Chroma order of interleaved streams
+======================================
+
+From release 1.2 the chroma word carries Cb and Cr in either order, chosen for
+each frame by ``CHROMA_ORDER`` at 0x08 (Ossipee-DMS Interface, sections 3
+and 4). With the frame writer storing bits [9:0] of each beat first, order 0
+gives the front camera's NV12 and order 1 the rear camera's NV21. Release 1.1
+ignores a write to 0x08 and sends every frame in order 0.
+
+The register has a shadow and an active copy like every other. The interface
+states the rules below:
+
+- A configuration beat writes the shadow copy.
+- The active copies load from the shadows once the previous frame has
+  drained, as the start-of-frame beat enters the pipeline.
+- Every configuration beat transferred before the start-of-frame beat, the
+  one just ahead of it included, is in the active copies of the frame that
+  the beat opens. One transferred after it takes effect from the next frame.
+
+A write for a frame can therefore go to the shadow at any time after the
+previous frame's start-of-frame beat, and it takes effect at the next frame
+start. It never changes the order of the frame in progress. A write in the
+packet just ahead of a start of frame counts for that frame, while one placed
+after the start-of-frame beat lands a frame late.
+
+For interleaved front and rear 1080p30 streams, the SoC should write 0x08 in
+the configuration packet ahead of every start of frame, and not only when the
+camera changes. The order is then right after a reset, which sets it to 0,
+and after a frame that was dropped or ended early. The packet can carry the
+camera's other registers as well. The beats around one front and one rear
+frame are given below, with ``tuser[1:0]`` in binary. Each configuration
+packet here is a single beat with TLAST high.
+
+============================ =========== ========== ========================================
+Beat                         tuser[1:0]  tdata      Effect
+============================ =========== ========== ========================================
+Configuration                10          0x080000   Shadow takes order 0
+Start of frame, front        01          Pixels     Active copy takes order 0, and the frame
+                                                    leaves as NV12
+Rest of the front frame      00          Pixels     Order unchanged
+Configuration                10          0x080001   Shadow takes order 1, and the front
+                                                    frame keeps order 0
+Start of frame, rear         01          Pixels     Active copy takes order 1, and the frame
+                                                    leaves as NV21
+============================ =========== ========== ========================================
+
+15 Release 1.2 masks and spare cells
+====================================
+
+15.1 Masks
+----------
+
+Release 1.2 is a metal-only change on release 1.1 (Ossipee-DMS
+Specification, section 17). The pins, the ports, the outline and the clock
+tree are those of release 1.1. The mask layers are given below.
+
+========================================================= ===================
+Layers                                                    Release 1.2
+========================================================= ===================
+Base layers (wells, active, poly, implants and contacts)  As release 1.1
+Metal1 to Metal5                                          May change
+Via1 to Via4                                              May change
+TopVia1, TopMetal1                                        As release 1.1
+TopMetal2                                                 Nothing drawn
+========================================================= ===================
+
+A layer-by-layer comparison of the release 1.1 and release 1.2 GDS files
+(``make gds-masks``, run 015) found changes on nine masks, Metal1 to Metal5
+and Via1 to Via4, and on no other of the 34 layers drawn. The list stands in
+``ossipee_masks.txt`` of the release 1.2 hand-off set, beside
+``ossipee_eco_changes.txt``, which gives every pin that the change moved with
+the nets it left and joined (196 pins on 112 cells, 30 new nets).
+
+15.2 Spare cells left
+---------------------
+
+The change uses cells of the input and configuration island and of the output
+island only, and the other three islands are as in section 13. Every spare
+keeps its name and place, so ``ossipee_spares.txt`` lists the same cells,
+each marked as used or free in release 1.2 (32 used, 208 free), and the cells
+in use are named in Ossipee-DMS Specification, section 17.2.
+The cells of the two islands that the change uses are given below, as held in
+release 1.1 and as left free in release 1.2.
+
+============== ================ ================ ================ ================
+Cell           Input and        Input and        Output,          Output,
+               configuration,   configuration,   held             left
+               held             left
+============== ================ ================ ================ ================
+``sdfrbpq_1``  6                5                4                3
+``mux2_1``     6                4                24               2
+``nor4_1``     2                0                0                0
+``and4_1``     3                2                1                1
+``buf_4``      2                2                5                2
+============== ================ ================ ================ ================
+
+The other cells of both islands are all left. The input and configuration
+island has no ``nor4_1`` left, so the next address decode takes ``and4_1`` or
+``nand4_1`` cells with ``inv_2``. The output island has two ``mux2_1`` left,
+so a second 20-bit selection at an output stream no longer fits.
+
+16 Not checked or estimated
 ===========================
 
 The following was not checked, or rests on an estimate:
@@ -522,8 +638,10 @@ The following was not checked, or rests on an estimate:
   derated figure (run 012).
 - The RAM power figures are estimates, because the activity names no RAM
   pin (section 12).
-- No metal-only change was made on the spare cells, so their use was not
-  tried in a routed ECO (section 13).
+- The release 1.2 change was made on two of the five spare islands only, so
+  the other three were not tried in a routed change (section 15).
+- Sign-off's check of the release 1.2 netlist against its RTL proves 12,100
+  of 12,882 compare points, and rests the other 782 on random runs (run 015).
 - The antenna figures of the pins were written by the layout tool and held
   to the final DEF by a project check, but no antenna diode sits on any
   input (section 6).

@@ -39,7 +39,7 @@ Port                Dir Bits Edge  Use
 ``m_luma_tlast``    out 1    east  Last beat of a line
 ``m_luma_tvalid``   out 1    east  Luma beat valid
 ``m_luma_tready``   in  1    east  Luma beat accepted
-``m_chroma_tdata``  out 20   east  Cb in [9:0], Cr in [19:10]
+``m_chroma_tdata``  out 20   east  Cb and Cr, in the order of ``CHROMA_ORDER``
 ``m_chroma_tuser``  out 1    east  First beat of a frame
 ``m_chroma_tlast``  out 1    east  Last beat of a chroma line
 ``m_chroma_tvalid`` out 1    east  Chroma beat valid
@@ -142,6 +142,18 @@ The chroma stream carries one line for every even output line ``r``, which is
 whose top left pixel is ``(r, 2j)``. TUSER is high on the first beat of the
 frame only, and TLAST on the last beat of every chroma line.
 
+The place of Cb and Cr in ``m_chroma_tdata`` follows the active value of
+``CHROMA_ORDER`` (section 4), which holds for every chroma beat of a frame.
+The two layouts are given below. The format column assumes a frame writer
+that stores bits [9:0] of each beat first.
+
+===== ========================== ========================== ======
+Order ``m_chroma_tdata[9:0]``    ``m_chroma_tdata[19:10]``  Format
+===== ========================== ========================== ======
+0     Cb                         Cr                         NV12
+1     Cr                         Cb                         NV21
+===== ========================== ========================== ======
+
 The two streams are independent AXI4-Stream masters. With both sinks ready,
 the chroma beat of quad ``(r, 2j)`` is offered in the same cycle as the luma
 beat ``j`` of line ``r``. When one sink holds TREADY low, the output buffer
@@ -179,7 +191,11 @@ from the flush and have no latency bound.
 Every register has a shadow copy, written by configuration beats, and an
 active copy that the pipeline uses. The active copies load from the shadows
 once the previous frame has drained, as the start-of-frame beat enters the
-pipeline and before any of its pixels reach the datapath (section 2.3). A reset sets both copies to the reset
+pipeline and before any of its pixels reach the datapath (section 2.3). Every
+configuration beat transferred before the start-of-frame beat, the one just
+ahead of it included, is in the active copies of the frame that the beat
+opens. A configuration beat transferred after the start-of-frame beat takes
+effect from the next frame on. A reset sets both copies to the reset
 values. A write to an address not listed is ignored. When a packet writes one
 register twice, the later write wins. A write whose value is out of range is
 ignored and leaves the shadow unchanged.
@@ -187,22 +203,27 @@ ignored and leaves the shadow unchanged.
 The register map is given in the table below. TAPS is the number of luma
 filter taps, 13 in this design.
 
-================= =============== ======== ========= =========================================
-Address           Register        Bits     Reset     Range and use
-================= =============== ======== ========= =========================================
-0x00              ``WIDTH``       [15:0]   1920      Line width in pixels, even, 16 to 2048
-0x01              ``HEIGHT``      [15:0]   1080      Frame height in lines, even, 4 to 4094
-0x02              ``BAYER``       [1:0]    0         Colour of pixel (0,0): 0 RGGB, 1 GRBG,
-                                                     2 GBRG, 3 BGGR; value bits [15:2] ignored
-0x03              ``THRESHOLD``   [11:0]   64        Gradient threshold; bits [15:12] ignored
-0x04              ``CB_FROM_B``   [7:0]    32        Chroma matrix, signed, six fraction bits
-0x05              ``CB_FROM_R``   [7:0]    -7        Chroma matrix
-0x06              ``CR_FROM_B``   [7:0]    -3        Chroma matrix
-0x07              ``CR_FROM_R``   [7:0]    32        Chroma matrix
-0x10 + k          ``LUMA0[k]``    [7:0]    table 2   Luma set 0 tap k, signed, six fraction bits
-0x20 + k          ``LUMA1[k]``    [7:0]    table 2   Luma set 1 tap k
-0x30 + k          ``LUMA2[k]``    [7:0]    table 2   Luma set 2 tap k
-================= =============== ======== ========= =========================================
+================= ================ ======== ========= =========================================
+Address           Register         Bits     Reset     Range and use
+================= ================ ======== ========= =========================================
+0x00              ``WIDTH``        [15:0]   1920      Line width in pixels, even, 16 to 2048
+0x01              ``HEIGHT``       [15:0]   1080      Frame height in lines, even, 4 to 4094
+0x02              ``BAYER``        [1:0]    0         Colour of pixel (0,0): 0 RGGB, 1 GRBG,
+                                                      2 GBRG, 3 BGGR; value bits [15:2] ignored
+0x03              ``THRESHOLD``    [11:0]   64        Gradient threshold; bits [15:12] ignored
+0x04              ``CB_FROM_B``    [7:0]    32        Chroma matrix, signed, six fraction bits
+0x05              ``CB_FROM_R``    [7:0]    -7        Chroma matrix
+0x06              ``CR_FROM_B``    [7:0]    -3        Chroma matrix
+0x07              ``CR_FROM_R``    [7:0]    32        Chroma matrix
+0x08              ``CHROMA_ORDER`` [0]      0         Order of Cb and Cr (section 3), from
+                                                      release 1.2; bits [15:1] ignored
+0x10 + k          ``LUMA0[k]``     [7:0]    table 2   Luma set 0 tap k, signed, six fraction bits
+0x20 + k          ``LUMA1[k]``     [7:0]    table 2   Luma set 1 tap k
+0x30 + k          ``LUMA2[k]``     [7:0]    table 2   Luma set 2 tap k
+================= ================ ======== ========= =========================================
+
+``CHROMA_ORDER`` exists from release 1.2 on. Release 1.1 ignores a write to
+0x08, as to any address not listed, and sends every frame in order 0.
 
 Coefficient writes use value bits [7:0] as a two's complement number and
 ignore bits [15:8]. Addresses ``0x10 + k`` to ``0x3F`` with ``k`` of TAPS or
@@ -297,8 +318,10 @@ block waits for a start-of-frame beat.
 The minimum reset length is one cycle: ``core_rst_n`` low at one rising edge.
 That edge loads the reset register. At the next edge every control register
 takes its reset value, because the reset register forces the enable of every
-clock gate on both levels. Data registers hold no state that survives a
-cleared valid bit.
+clock gate on both levels. The two ``CHROMA_ORDER`` bits of release 1.2 run
+on the free-running clock and take their reset value at the same edge through
+their own reset term. Data registers hold no state that survives a cleared
+valid bit.
 
 After the reset ends, a source may offer a beat in the first cycle. It is held
 by the AXI4-Stream rules until ``s_raw_tready`` rises, which happens within

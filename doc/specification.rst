@@ -758,7 +758,11 @@ Slow                 38.45          47.83          9.33
 ==================== ============== ============== ==============
 
 The kit's slow Liberty gives the decap cells less leakage than the typical
-one (197 against 791 pW for ``sg13g2_decap_8``).
+one (197 against 791 pW for ``sg13g2_decap_8``). The figures are not
+inverted. A decap cell leaks through its gate oxide, and gate leakage follows
+the supply across the oxide rather than the temperature, so the slow corner
+at 1.08 V gives less than the typical corner at 1.20 V. The fast Liberty, at
+1.32 V, gives 2,937 pW for the same cell.
 
 12 Floorplan
 ============
@@ -930,20 +934,21 @@ Change                                        Cells                             
 New configuration bit with address decode     1 flop, 2 ``and4_1`` or ``nor4_1`` for the       Input and
                                               8-bit address, up to 4 ``inv_2`` for mixed       configuration
                                               groups, 1 ``nand4_1`` with the write strobe,
-                                              1 ``inv_2``, 1 ``mux2_1`` to load
+                                              1 ``inv_2``, 1 ``mux2_1`` to load, 1 ``mux2_1``
+                                              (or 1 ``inv_2`` and 1 ``nor2_1``) to reset
 Use of the new bit                            1 ``mux2_1``, ``a21oi_1`` or ``o21ai_1``         Any
 Term in a stream handshake                    1 ``a21oi_1`` or ``o21ai_1``, 1 ``nand2_1`` or   Any
                                               ``nor2_1``, 1 ``inv_2`` for the polarity
 20-bit selection at an output stream          20 ``mux2_1``, 3 ``buf_4`` for the select        Output
-                                              (8 + 8 + 4 loads), 1 flop for a registered
-                                              select
+                                              (8 + 8 + 4 loads), 1 flop and 2 ``mux2_1``
+                                              for a registered select
 ============================================= ================================================ ===============
 
 Every island carries a common set that serves one configuration bit and two
 handshake terms. The input and configuration island also holds a field of up
 to four bits, or two separate bits with their decode, and the output island
-holds the 20-bit selection with four muxes in hand. The cells of each island
-are given below.
+holds the 20-bit selection and a registered select with two muxes in hand.
+The cells of each island are given below.
 
 ============== ============= ======== ============ ======== ======== =======
 Cell           Input and     Window   Luma filter  Chroma   Output   Total
@@ -985,8 +990,16 @@ the nearest chain by location like every other flop. A fix that uses a spare
 flop therefore keeps the chain order and stays covered by scan, and every
 shift test checks the spare before it is used. A spare flop holds an unknown
 value from power-up until the first shift, which reaches no output while
-``scan_en`` is low. In use it resets to 0 once its RESET_B is moved from the
-tie cell to the reset net, so a bit whose reset value must be 1 is kept
+``scan_en`` is low.
+
+A spare flop's RESET_B stays on its tie-high cell when the flop is used. The
+block has no asynchronous reset net, and one bit does not justify a recovery
+and removal path of its own. A fix applies the block's synchronous reset
+instead. The reset register's output (section 8) drives the select of a
+second ``mux2_1`` in front of D, whose 1 input stays on its tie-low cell and
+whose 0 input takes the load mux, so the bit resets to 0 at the same edge as
+every control register. An ``inv_2`` and a ``nor2_1`` can form the same term
+where the muxes run short. A bit whose reset value must be 1 is kept
 inverted.
 
 13 Timing budgets
@@ -1222,7 +1235,158 @@ stitching after global placement, an equivalence proof of that netlist against
 the RTL, ``signoff run --early`` on the stitched placement, the floorplan and
 scan rule check, and the failing cases of the project's own checks.
 
-17 Release
+17 Chroma order (ECO 1)
+=======================
+
+Release 1.2 lets the chroma word carry Cb and Cr in either order, chosen for
+each frame. The SoC's frame writer stores the front camera's frames as NV12
+and the rear camera's as NV21, and the two 1080p30 streams are interleaved by
+frame. The change is made in metal only, on the spare cells of section 12.6,
+and the masks of release 1.1's base layers are reused. The register and the
+word layout of both orders are given in Ossipee-DMS Interface, sections 3 and
+4. The luma stream, every other register and the timing of both streams are
+unchanged.
+
+17.1 Function
+-------------
+
+``CHROMA_ORDER`` (0x08) holds one bit, [0], in a shadow and an active copy
+like every other register. A configuration write to 0x08 reaches the shadow at
+the same edge as a write to any other shadow register (section 4.5), and value
+bits [15:1] are ignored. The active copy takes the shadow together with every
+other active register, at the edge after the start of frame is registered.
+That load comes only after the frame in progress has drained (section 4.4),
+when the pipeline and both output FIFOs are empty. The one exception is a
+start that ends a frame too short to give output (section 4.3). Its beats may
+still be in the line buffer or the window, but such a frame pushes no chroma
+beat, and the FIFOs are empty then too.
+
+Order 1 swaps the two 10-bit halves of the chroma word as it enters the
+output FIFO. The selection sits between the datapath's chroma word and the
+FIFO's storage, and every entry, the port register included, holds a beat in
+the order that was active when the beat was pushed. Because the active bit
+changes only while the FIFOs are empty, every chroma beat of a frame has one
+order, and no beat of the earlier frame is in a FIFO when the order changes.
+Every port path from register to port is as in release 1.1. The active bit is
+not a port register, so the 500 ps rule of section 7 does not apply to it.
+
+Both bits are spare flops on the free-running clock, so each loads through a
+``mux2_1`` that holds its own output between loads, not through a clock gate.
+The spare flops were ungated in release 1.1 already, so the gating share of
+section 9 does not change (3,884 of 3,916 flops, 99.2%). The patched RTL has
+3,896 registers, two more than the RTL of section 15, and the release 1.2
+netlist keeps the 3,916 flops of release 1.1.
+
+The block's synchronous reset sets both copies to 0, like every other
+configuration register. It reaches each bit through a reset mux, and the
+flops' RESET_B stays on its tie-high cell (section 12.6). The active bit's
+reset cannot be seen at the ports, because every frame start reloads it from
+the shadow before a chroma beat of the frame is pushed. Equivalence of the
+release 1.2 netlist with the changed RTL compares the reset term of both
+bits.
+
+17.2 Cells
+----------
+
+Only spare cells of the input and configuration island and of the output
+island are used. No cell is added, removed, moved or resized, so every spare
+keeps its name and place. The ECO clears the dont_touch mark on exactly the
+cells that it uses. The cells and their function are given below, with the
+names of the spare list (Ossipee-DMS Integration Notes, section 13).
+
+====================================== ============== ==========================================
+Cell                                   Island         Function
+====================================== ============== ==========================================
+``spare_input_config_nor4_1_0``        Input and      NOR of ``write_address[7:4]``
+                                       configuration
+``spare_input_config_nor4_1_1``        Input and      NOR of ``write_address[2:0]``, fourth
+                                       configuration  input left on its tie-low cell
+``spare_input_config_and4_1_0``        Input and      Decode of a write to 0x08, the AND of both
+                                       configuration  NORs, ``write_address[3]`` and
+                                                      ``write_pending``
+``spare_input_config_mux2_1_0``        Input and      Shadow load mux. Select from the decode,
+                                       configuration  input 1 ``write_value[0]``, input 0 the
+                                                      shadow bit.
+``spare_input_config_mux2_1_1``        Input and      Shadow reset mux. Select from ``rst``,
+                                       configuration  input 1 on its tie-low cell, input 0 the
+                                                      load mux.
+``spare_input_config_sdfrbpq_1_0``     Input and      Shadow bit
+                                       configuration
+``spare_output_mux2_1_0``              Output         Active load mux. Select from
+                                                      ``load_pending``, input 1 the shadow bit,
+                                                      input 0 the active bit.
+``spare_output_mux2_1_1``              Output         Active reset mux, as the shadow's
+``spare_output_sdfrbpq_1_0``           Output         Active bit
+``spare_output_buf_4_0`` to ``_2``     Output         Select buffers, at most 8 mux selects each
+``spare_output_mux2_1_2`` to ``_21``   Output         Selection, one mux for each chroma bit
+                                                      ``i``. Select from the active bit, input
+                                                      0 ``chroma_data[i]``, input 1
+                                                      ``chroma_data[(i + 10) mod 20]``.
+====================================== ============== ==========================================
+
+Each selection mux takes over the FIFO entry loads of ``chroma_data[i]``. The
+scan link that ``chroma_data[i]`` drives stays where it is. The three select
+buffers drive 7, 7 and 6 selects. Each input that the change taps is taken
+from the copy of its signal nearest to the cell that can take one more load
+under the kit's fanout limit of 8 (a buffered copy of the reset, for
+example), so no spare buffer is needed for a tap. The ECO stage stops if no
+copy has room, or if a slew, load, fanout, hold or antenna miss remains after
+routing. The output island then has 22 of its 24 ``mux2_1`` in use, 3 of its
+5 ``buf_4`` and 1 of its 4 flops. The spares that are left are listed in
+Ossipee-DMS Integration Notes, section 15.
+
+17.3 Layers and scan
+--------------------
+
+Wires and vias may change on Metal1 to Metal5 and Via1 to Via4. The base
+layers (wells, active, poly, implants and contacts), TopVia1, TopMetal1, the
+pins, the ports, the outline and the clock tree stay as in release 1.1. The
+ECO build compares its rebuild of release 1.1 with the checksums of release
+1.1's hand-off set before it starts, and stops on any difference, so that the
+new metal is drawn on the base as released. No diode can be added, so the
+router cures an antenna miss only by a change of layer (metal bridges), and
+the stage stops on one that remains.
+
+The spare flops are clock sinks and chain members already, so the clock tree
+and the chain order do not change. The chains stay at four of 490 and four of
+489 flops (section 10), and both bits keep their chain positions.
+
+17.4 Timing of the new paths
+----------------------------
+
+The change adds three groups of paths, each a full cycle of 8.70 ns in
+``func``:
+
+- decode to the shadow bit, from ``write_address``, ``write_pending``,
+  ``write_value[0]`` and ``rst`` through the decode and both muxes of the
+  input and configuration island
+- shadow to active bit, across the die from the input and configuration
+  island to the output island, with ``load_pending`` and ``rst`` on the
+  selects of the active bit's muxes
+- select to the chroma bits, from the active bit through the select buffers
+  and the selection muxes to the chroma FIFO entries, together with the
+  chroma word on the muxes' data inputs
+
+The longest new wires cross the die. The shadow bit's output runs about
+800 um to the output island and carries 79 fF at the slow corner, and
+``load_pending`` now runs about 1 mm to the active bit's load mux and
+carries 112 fF, both driven by ``sdfrbpq_1`` outputs. Every slew, load and
+fanout limit is met (sign-off's electrical check). The worst slacks of each
+group in ``func`` on the release 1.2 layout, from OpenSTA with the SPEF of
+each corner (``make eco-paths``, run 015), are given below in ns.
+
+============================= ============ ============ ============ ============
+Path                          Setup, slow  Setup, typ   Setup, fast  Hold, fast
+============================= ============ ============ ============ ============
+Decode to the shadow bit      5.939        6.931        7.499        0.473
+Shadow to active bit          6.807        7.449        7.806        0.470
+Select to the chroma bits     6.370        7.191        7.650        0.406
+============================= ============ ============ ============ ============
+
+The paths of the block that bind are those of release 1.1, so the block's
+worst slacks do not move (Ossipee-DMS README, Release 1.2).
+
+18 Release
 ==========
 
 Release 1.0 of Ossipee-DMS is commit 8b58a6c. On a clean checkout of it,
@@ -1241,4 +1405,14 @@ without time stamps, so that two builds of one commit give the same hand-off
 checksums. Run 012 signed it off with ``--record``, and run 013 with the
 release bars on the release commit that the README names. Release 1.0 stays
 buildable from its own commit.
+
+Release 1.2 is a metal-only ECO on release 1.1. It adds ``CHROMA_ORDER`` on
+spare cells (section 17), reuses release 1.1's base-layer masks, and changes
+the metal and via layers of section 17.3 only. The frozen RTL, testbench and
+layout scripts of release 1.1 stay as they are. The RTL change is a patch
+that the build applies to a copy of the frozen sources, and the ECO is a
+script on release 1.1's final database, which the build first compares with
+the committed checksums of release 1.1. Run 015 signed both releases off
+with ``--record``, and run 016 with the release bars on the release commit
+that the README names.
 

@@ -557,3 +557,135 @@ valid mask shows in ``reset`` seed 3 and ``random`` seed 5, and the stage
 gates' reset term in ``random`` seed 5 alone, so a change of those seeds must
 be checked against these faults.
 
+
+11 Release 1.2
+==============
+
+11.1 Bench
+----------
+
+Release 1.2 adds the register ``CHROMA_ORDER`` at 0x08, bit [0]
+(Ossipee-DMS Specification, section 17). The frozen testbench and model are
+not edited. Their change is a patch that the build applies to a copy, with
+the RTL patch, and sign-off's release 1.2 configuration names the copy.
+
+The model keeps the register with the others. A write reaches the shadow,
+the frame record takes the shadow when its start of frame is accepted, and a
+reset returns both copies to 0. With the frame's copy at 1, each chroma beat
+carries Cr in [9:0] and Cb in [19:10]. For each order the model counts the
+chroma beats whose Cb and Cr differ, and the run fails if either count is
+zero, because only those beats can show a wrong order. The model's own
+self-check takes 0x09 as its unlisted address. The configuration run still
+writes 0x7F7F to 0x08, which release 1.1 ignored, so its last three frames
+now leave in order 1, as the model expects.
+
+The sign-off command accepts twelve runs at most. The two reset runs are
+therefore merged into ``+test=reset +seed=3 +seeds=2``, which repeats the
+reset test with seeds 3 and 4 and sends the beats of the two former runs. The
+cases of the change are in one run, ``+test=chroma_order +seed=6``, of about
+6,700 cycles, and every check of section 1.2 applies in each of its sections.
+The sections are given in the table below.
+
+=============================== ===========================================================
+Section                         Content
+=============================== ===========================================================
+Each order                      Full frames of 16 x 4 and 48 x 6, order 0 from reset, then
+                                1, then 0
+Front and rear                  Four pairs of 32 x 4 (BAYER 0, order 0) and 24 x 6 (BAYER
+                                3, order 1), each frame with its own packet
+Write in a frame                Writes in line 1, in the last line ahead of the flush and
+                                three writes in one packet, then two frames ended by a
+                                start of frame that is held through the drain
+Packet ahead of a start         With and without TLAST in IDLE, after a whole line and
+                                inside a line of a frame that the start ends, with
+                                ``tuser`` 11, and after a frame of one line
+Ignored bits and addresses      0xFFFF, 0xFFFE, 0x0003 and 0x0002 to 0x08, then 0xFFFE and
+                                0xFFFF to 0x00, 0x09, 0x0A, 0x0C, 0x0F, 0x18, 0x28, 0x48
+                                and 0x88
+Reset in a frame                A one-cycle reset with order 1 active and in the shadow, a
+                                four-cycle reset with 1 in the shadow only, and frames
+                                after the reset without an order write
+Chroma sink alone               Chroma ready low in the last input line, while only the old
+                                frame's last chroma beats hold the drain, and after the
+                                first beats of the new frame; the next start of frame is
+                                taken in IDLE, then held
+Random chroma stalls            Six frames of 16 x 4 with alternating order, chroma ready
+                                on 40% of cycles
+=============================== ===========================================================
+
+On the RTL of release 1.1 the chroma order run fails at the first chroma
+beat of the first frame with order 1, and the configuration run fails on the
+72 chroma beats that follow its write to 0x08. Copies of the patched RTL with
+an active copy that follows the shadow at once, a shadow without its reset,
+a decode that also answers 0x09, a decode that ignores address bits [7:4], a
+value taken from another bit, and an active copy loaded when the start of
+frame is taken rather than after the drain each fail the chroma order run.
+
+The reset of the active copy cannot be seen at the ports, because every
+start of frame loads the active copy from the shadow before the frame's
+first chroma beat. A copy without that reset passes every run, so
+equivalence with the patched RTL's synthesis and the four-state reset check,
+which reads both bits of the release 1.2 netlist, cover it. ``m_chroma_tdata``
+is not checked while ``m_chroma_tvalid`` is low, because the interface leaves
+it undefined there.
+
+11.2 Coverage and mutants
+-------------------------
+
+On the patched copy, sign-off's coverage gives 100% of lines (412 of 412) and
+99.4% of branches (172 of 173). The missed branch is the one of release 1.1
+(section 8). The mutant score is 93.3% over all modules (28 of 30 caught,
+2 proved equal) and 95% on control (19 of 20). Two drawn mutants touch the
+change, ``load_pending`` held at 1 on the active copy and the reset line of
+the shadow Bayer field, and the chroma order run catches both. The three
+survivors are those of release 1.1 (mutants 1, 14 and 101), in code that the
+change does not touch.
+
+11.3 Checks of the release 1.2 layout
+-------------------------------------
+
+``make signoff`` runs the project checks of section 9 again on the release
+1.2 netlist and layout (``make eco-checks``): the gating share, the power
+ratios at both corners with the patched bench's activity, the scan flush
+through all 8 chains of the release 1.1 chain file, the four-state reset
+check with the two chroma order bits, the TopMetal2 and keep-out checks of
+the GDS, the antenna figures of the abstract, the scan enable check, the
+comparison of the views with sign-off, and the RAM schedule check on the
+patched RTL and bench. Four checks are new with the change, each with a
+failing case in CI.
+
+- The base check compares the rebuilt release 1.1 files with the SHA-256
+  sums of the release record and stops the ECO build on any difference. Its
+  failing cases change one byte of a GDS copy, remove a file, garble a line
+  and empty the record.
+- The mask check compares the release 1.1 and 1.2 GDS files layer by layer
+  and fails if a base layer, TopVia1 or TopMetal1 changed, or if a cell
+  instance differs. Its failing cases draw small pairs with a change on
+  TopMetal1, on Activ, on GatPoly and a moved cell, beside a Metal3 change
+  that passes.
+- The change list gives every pin that moved, and fails on an added,
+  removed, moved or resized cell. Its failing cases add a cell, move one and
+  change a master.
+- The spare list marks each spare as used or free. Its failing cases use a
+  mux, a flop's D and a tie net, and read a DEF without nets.
+
+The reset check's register list has its own failing case, a small netlist
+whose active chroma order holds its value through reset.
+
+11.4 Planted faults of the change
+---------------------------------
+
+Sign-off's release 1.2 configuration plants four faults of the change,
+listed in the table below with what catches each.
+
+=============================== ========================================= ==========================================
+Fault                           Hazard                                    Caught by
+=============================== ========================================= ==========================================
+``eco1_select_from_shadow``     The order follows the shadow at once, so  Bench, ``chroma_order``
+                                a write in a frame shows in that frame
+``eco1_decode_0x09``            The decode also answers 0x09              Bench, ``chroma_order``
+``eco1_bit3_inputs_swapped``    One selection mux's inputs swapped in     ``equiv`` on the layout drawn again
+                                the layout
+``eco1_active_without_reset``   The active bit's reset mux left out of    ``equiv`` on the layout drawn again
+                                the layout (E5)
+=============================== ========================================= ==========================================
