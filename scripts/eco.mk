@@ -100,7 +100,7 @@ ECO_MAKE    = $(MAKE) --no-print-directory FINAL_DIR=$(ECO_FINAL) HANDOFF=$(ECO_
   RAM_SCHEDULE_BENCH="$(addprefix $(ECO_SRC)/,tb/ossipee_model.sv tb/ossipee_ram_probe.sv tb/ossipee_tb.sv)" \
   RESET_REGISTERS=$(ECO_FINAL) VIEWS_DIR=$(ECO_FINAL) VIEWS_SIGNOFF=build/signoff-$(ECO) \
   ABSTRACT_LEF=$(ECO_FINAL)/$(TOP).lef ABSTRACT_DEF=$(ECO_FINAL)/$(TOP).def \
-  SPARE_LIST_OPTIONS=--use HANDOFF_EXTRA=--eco
+  SPARE_LIST_OPTIONS=--use HANDOFF_EXTRA=--eco LAYOUT_STAGE='ECO stage (eco/$(ECO)/layout.tcl)' 
 
 .PHONY: eco-handoff eco-checks eco-bench
 views: eco-handoff

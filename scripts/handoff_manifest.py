@@ -35,11 +35,22 @@ for run in ("idle", "one_stream", "workload"):
         EXPECTED.append((f"power/{run}_{corner}.rpt", POWER))
 
 
-# Release 1.2 adds the record of its metal-only change
+# Release 1.2 is drawn by the ECO stage and adds the record of its change
 ECO = [
     ("ossipee_masks.txt", "scripts/gds_masks.py, masks changed against release 1.1 (make gds-masks)"),
     ("ossipee_eco_changes.txt", "scripts/eco_change_list.py, pins moved against release 1.1 (make eco-change-list)"),
 ]
+ECO_TEXTS = [
+    (LAYOUT, "ECO stage (eco/eco1/layout.tcl) on release 1.1's final database"),
+    (VIEWS, "ECO stage, one session per corner (flow/final_view.tcl)"),
+    ("on the final DEF (make spare-list)", "--use on the ECO's DEF, each spare marked used or free (make spare-list)"),
+]
+
+
+def eco_text(generator):
+    for old, new in ECO_TEXTS:
+        generator = generator.replace(old, new)
+    return generator
 
 
 def sha256(path):
@@ -54,7 +65,7 @@ def main():
     arguments = sys.argv[1:]
     expected = list(EXPECTED)
     if arguments[2:] == ["--eco"]:
-        expected += ECO
+        expected = [(name, eco_text(generator)) for name, generator in expected] + ECO
         arguments = arguments[:2]
     if len(arguments) != 2:
         print("usage: handoff_manifest.py FOLDER COMMIT [--eco]", file=sys.stderr)

@@ -6,40 +6,105 @@ luma pixels per cycle and 4:2:0 chroma, 230 Mpixel/s at 115 MHz. It is a flat
 hard macro on IHP SG13G2: 27,941 cells after synthesis and four
 512 x 64 single-port SRAMs holding four raw lines, on a die of
 1,823.52 x 1,141.56 um with a 160 x 160 um keep-out at the north-east corner.
-Five islands of spare cells serve metal-only changes.
+Five islands of spare cells serve metal-only changes, and release 1.2 uses
+two of them to select the chroma order of each frame.
 
-![Layout of release 1.1 with the spare islands in yellow, the TopMetal1
-supply straps and the four RAMs; signal layers hidden (make picture, run
-012)](doc/ossipee_layout.png)
+![Layout of release 1.2 with the spare islands in yellow, the nets of the
+metal-only change in green, the TopMetal1 supply straps and the four RAMs;
+other signal wires hidden (make eco-picture, run 015)](doc/ossipee_layout.png)
 
 ## Status
 
-The block is signed off and released as 1.1, a layout release on the RTL of
-release 1.0. Release 1.1 is commit 89bdf5f. `make signoff` with
-`signoff run --release` on a clean checkout of it gave `SIGNOFF PASS ossipee`
-with every check passed or not applicable, the release bars and the record
-check included, and every project check passed (run 013, recorded in
-`runs/`). Run 012 (commit e0814d7) built the same layout and wrote the
-record. The figures below come from runs 012 and 013. Later commits change
-only documents and run records.
+The block is signed off and released as 1.2, a metal-only change on release
+1.1 that adds the `CHROMA_ORDER` register for interleaved NV12 and NV21 frame
+buffers. Release 1.2 is commit RELEASE_COMMIT. `make signoff` with
+`signoff run --release` on a clean checkout of it rebuilt release 1.1,
+checked it against the release record, drew the change on it and gave
+`SIGNOFF PASS` for both configurations, `ossipee` (release 1.1) and
+`ossipee_eco1` (release 1.2), with every check passed or not applicable, the
+release bars, the record check and the planted faults included, and every
+project check passed (run 016, recorded in `runs/`). Run 015 built the same
+layouts and wrote the record. The figures below come from runs 015 and 016.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Clock period, `func` | 8.70 ns | setup slack +1.528 ns (slow), hold +0.088 ns (fast) | 012, 013 |
-| Clock period, `shift` | 40 ns | setup slack +32.29 ns, hold +0.088 ns, `scan_en` timed | 012, 013 |
-| Throughput | 2.0 pixels per cycle | 2.000 | 012 (bench `workload`) |
-| Latency beyond the window's lines | at most 14 cycles | 11 | 012 (bench `workload`) |
-| Size | about 32,000 cells (ceiling 64,000) | 27,941 after synthesis (26,963 logic), TAPS 13; 32,026 placed, 240 spares, 49,780 decap | 012 |
-| Die area | 2,081,000 to 2,082,300 um2 | 2,081,657 um2 | 012 |
-| Static IR drop | at most 3% per rail | 0.10% | 012 |
-| Idle power, slow / typical corner | at most 15% of full load | 1.6% / 1.6% | 012 |
-| One 1080p30 stream, slow / typical | at most 42% of full load | 29.7% / 29.7% | 012 |
-| Flops behind clock gates | at least 90% | 99.2% (3,884 of 3,916, spare flops ungated) | 012 |
-| Port register skew | within 500 ps of the mean | 100 ps | 012 |
-| DRC, LVS | no marker, no waiver | 0 markers, LVS clean | 012 |
-| Planted faults | each caught | 10 of 10 | 012, 013 |
-| Hand-off set | repeatable | equal SHA-256 lists from two builds of one commit | 013 |
-| Utilization at placement start | 54% net of the keep-out | 53.88% | 012 |
+| Target | Specification | Release 1.1 | Release 1.2 | Run |
+|---|---|---|---|---|
+| Clock period, `func` | 8.70 ns | setup slack +1.528 ns (slow), hold +0.088 ns (fast) | setup +1.531 ns, hold +0.088 ns | 015, 016 |
+| Clock period, `shift` | 40 ns | setup slack +32.29 ns, `scan_en` timed | +32.25 ns | 015, 016 |
+| Throughput | 2.0 pixels per cycle | 2.000 | 2.000 | 015 (bench `workload`) |
+| Latency beyond the window's lines | at most 14 cycles | 11 | 11 | 015 (bench `workload`) |
+| Size | about 32,000 cells (ceiling 64,000) | 27,941 after synthesis (26,963 logic), TAPS 13; 32,026 placed, 240 spares, 49,780 decap | the same cells; 32 spares used, 208 free | 015 |
+| Metal-only change | no cell added, removed, moved or resized | | 0, 0, 0, 0; 87 nets routed again; 9 masks changed, Metal1 to Metal5 and Via1 to Via4 | 015 |
+| Die area | 2,081,000 to 2,082,300 um2 | 2,081,657 um2 | the same | 015 |
+| Static IR drop | at most 3% per rail | 0.10% | 0.10% | 015 |
+| Idle power, slow / typical corner | at most 15% of full load | 1.6% / 1.6% | 1.6% / 1.6% | 015 |
+| One 1080p30 stream, slow / typical | at most 42% of full load | 29.7% / 29.7% | 29.7% / 29.7% | 015 |
+| Flops behind clock gates | at least 90% | 99.2% (3,884 of 3,916, spare flops ungated) | 99.2% | 015 |
+| Port register skew | within 500 ps of the mean | 100 ps | 100 ps | 015 |
+| DRC, LVS | no marker, no waiver | 0 markers, LVS clean | 0 markers, LVS clean | 015 |
+| Planted faults | each caught | 10 of 10 | 4 of 4 | 016 |
+| Hand-off set | repeatable | equal to the release record | rebuilt from the ECO's layout | 015 |
+| Utilization at placement start | 54% net of the keep-out | 53.88% | the same | 015 |
+
+## Release 1.2
+
+Release 1.2 adds register 0x08, `CHROMA_ORDER`: with bit 0 at 1 the chroma
+stream carries Cr in `m_chroma_tdata[9:0]` and Cb in [19:10]. It has a
+shadow and an active copy like every other register, so the order changes
+only between frames (Ossipee-DMS Specification, section 17, and Interface,
+section 4). The change is made in metal only on the spare cells of release
+1.1:
+
+- The RTL, model and testbench changes are patches in `eco/eco1/` that make
+  applies to a copy under `build/`. The frozen RTL and bench are not edited.
+  The patched RTL is synthesized as the reference for equivalence.
+- `make signoff` rebuilds release 1.1 and compares its layout and hand-off
+  set with the SHA-256 sums of the release record (`eco/release-1.1.sha256`)
+  before anything else, and stops on a difference.
+- The ECO stage (`eco/eco1/layout.tcl`) finds the spares and the function
+  nets by query on release 1.1's final database, moves pins from the tie
+  cells to new nets, drops the touched nets' wires and routes them again. It
+  uses 32 spares of the input and configuration island and the output
+  island, adds no cell, and stops on any slew, fanout, hold, antenna or rule
+  miss.
+- The sign-off configuration `signoff/ossipee_eco1.toml` includes the
+  block's locked limits unchanged and holds a frozen table against release
+  1.1's final layout: ports, clock tree, base layers, pins, pin order and
+  outline are kept, and Metal1 to Metal5 and Via1 to Via4 change only on the
+  nets of the change and three neighbours that the router moved aside. Its
+  goals allow no cell added, removed, moved or resized.
+- A layer-by-layer comparison of the two GDS files lists the changed masks
+  and fails on a base layer, TopVia1 or TopMetal1. The hand-off set of
+  release 1.2 adds that list, the ECO's change list and the spare list
+  marked with the cells still free.
+
+The new paths keep over 5.9 ns of setup slack at the slow corner and
+0.40 ns of hold at the fast one (Ossipee-DMS Specification, section 17.4).
+
+Open, with the reason for each:
+
+- The kit's density rules were not run and the macro carries no metal fill,
+  so the SoC's fill must cover it (Ossipee-DMS Integration Notes, section 5).
+  The decap was sized by hand, and no dynamic drop analysis was run.
+- The slow and fast parasitics rest on one nominal extraction scaled by 1.12
+  and 0.88, as sign-off scales them, and the layout stages estimate wires with
+  one set of values for both corners, because the router's global-route
+  estimate misreads values set per corner (tool notes in `tools/`).
+- The Liberty views' delay arcs carry no OCV derate, so the SoC applies its
+  own to the macro.
+- The rtl check rests 782 of 12,882 compare points of release 1.2 (781 of
+  12,876 of release 1.1) on random cycles, and equivalence is judged with
+  `scan_en` at 0. Capture at speed, with `scan_en` switching at 8.70 ns, is
+  timed only by the layout stages.
+- Three mutants survive for reasons given in Ossipee-DMS Verification,
+  sections 8 and 11.2, in code that the change does not touch, and an extra
+  RAM read survives in sign-off's count because its bench must stay at the
+  ports. The project's RAM schedule check catches it.
+- The active chroma order bit's reset cannot be seen at the ports. It rests
+  on equivalence and the four-state reset check of the netlist.
+- A sign-off run of the release 1.2 configuration started by hand, outside
+  make, does not run the base check, and the frozen table's start is the
+  final DEF, because the sign-off command's OpenROAD cannot read the layout
+  tool's database.
 
 ## Release 1.1
 
@@ -66,32 +131,17 @@ changes the layout and its checks:
 - The GDS is streamed without time stamps, so two builds of one commit give
   the same `SHA256SUMS`.
 
-Open, with the reason for each:
-
-- The kit's density rules were not run and the macro carries no metal fill,
-  so the SoC's fill must cover it (Ossipee-DMS Integration Notes, section 5).
-  The decap was sized by hand, and no dynamic drop analysis was run.
-- The slow and fast parasitics rest on one nominal extraction scaled by 1.12
-  and 0.88, as sign-off scales them, and the layout stages estimate wires with
-  one set of values for both corners, because the router's global-route
-  estimate misreads values set per corner (tool notes in `tools/`).
-- The Liberty views' delay arcs carry no OCV derate, so the SoC applies its
-  own to the macro.
-- The rtl check rests 781 of 12,876 compare points on random cycles, and
-  equivalence is judged with `scan_en` at 0. Capture at speed, with `scan_en`
-  switching at 8.70 ns, is timed only by the layout stages.
-- Two mutants survive for reasons given in Ossipee-DMS Verification, section
-  8, and a third, an extra RAM read, survives in sign-off's count because its
-  bench must stay at the ports. The project's RAM schedule check catches it.
-- No metal-only change has been made on the spare cells.
-
-Release 1.0 is commit 8b58a6c and stays buildable from it. The hand-off set is
-rebuilt with `make views` from a clean checkout and is collected in
-`build/handoff/` with `MANIFEST.txt` and `SHA256SUMS`: GDS, LEF, a Liberty
-and SPEF file per corner, an SDC per mode, the scan-inserted netlist with its
-chains as text and as a DEF `SCANCHAINS` section, the spare cell list, and the
-power reports of the three runs at the typical and slow corners. The
-Ossipee-DMS Integration Notes describe each file and what the SoC must do.
+Release 1.1 is commit 89bdf5f and stays buildable and signed off in every
+`make signoff` of later commits. Release 1.0 is commit 8b58a6c and stays
+buildable from it. The hand-off sets are rebuilt with `make views` from a
+clean checkout: release 1.1's in `build/handoff/`, and release 1.2's in
+`build/eco1/handoff/`, each with `MANIFEST.txt` and `SHA256SUMS`. Each holds
+the GDS, LEF, a Liberty and SPEF file per corner, an SDC per mode, the
+scan-inserted netlist with its chains as text and as a DEF `SCANCHAINS`
+section, the spare cell list, and the power reports of the three runs at the
+typical and slow corners. Release 1.2's adds its mask list and change list,
+and marks each spare as used or free. The Ossipee-DMS Integration Notes
+describe each file and what the SoC must do.
 
 ## RTL freeze
 
@@ -106,23 +156,28 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks,
-synthesis and the layout through scan stitching, the equivalence proof of the
-stitched netlist against the RTL, the early sign-off run in both modes, the
-floorplan and scan rule check with its planted faults, the RAM schedule check,
-and the failing cases of the project's own checks, the scan enable check, the
-spare list and the hand-off scripts, in about seven minutes on a clean clone.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks
+for both releases (release 1.2's on the patched copy), synthesis and the
+layout through scan stitching, the equivalence proof of the stitched netlist
+against the RTL, the early sign-off run in both modes, the floorplan and scan
+rule check with its planted faults, the RAM schedule check, and the failing
+cases of the project's own checks, the scan enable check, the spare lists,
+the hand-off scripts, the base check, the mask comparison, the change list
+and the reset check's register list, in under 20 minutes on a clean clone.
 
 `make signoff` builds every result from a clean checkout: synthesis, the
-layout stages to GDS, the hand-off set of `make views`, then the full sign-off
-and the project's own checks, the scan enable check, the view comparison and
-the antenna check of the abstract. `SIGNOFF_FLAGS=--release` runs the release
-bars, and `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`. `THREADS` (default 4)
+layout stages of release 1.1 to GDS, both hand-off sets of `make views` (the
+base check and the ECO stage of release 1.2 among them), then the full
+sign-off of both configurations and the project's own checks of each, the
+scan enable check, the view comparison and the antenna check of the
+abstract. `SIGNOFF_FLAGS=--release` runs the release bars, and
+`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`. `THREADS` (default 4)
 pins the layout's thread count, and `SIGNOFF_JOBS` the sign-off command's.
-`make picture` draws the layout picture, `make wire-rc` fits the stages' wire
-values to a routed layout, `make correlation-after` compares each stage's
-slack with sign-off's, and `make decap-capacitance` measures the decap cells
-in ngspice. `build/` may be a link to a cache folder.
+`make picture` and `make eco-picture` draw the layout pictures, `make
+eco-paths` reports the new paths of release 1.2, `make wire-rc` fits the
+stages' wire values to a routed layout, `make correlation-after` compares
+each stage's slack with sign-off's, and `make decap-capacitance` measures the
+decap cells in ngspice. `build/` may be a link to a cache folder.
 
 ## Tools
 
@@ -139,11 +194,12 @@ the steps each runs, are described in the tool notes in `tools/`.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, top `ossipee` |
 | `tb/` | reference model, self-checking testbench and the RAM probe |
-| `tests/` | project check benches, `cases/` with planted bad inputs, `faults/` with the planted hazards |
+| `tests/` | project check benches, `cases/` with planted bad inputs, `faults/` with the planted hazards of both releases |
 | `constraints/` | SDC per mode (`func`, `shift`) and the layout flow's SDC |
 | `flow/` | layout stages from floorplan to final, with their settings |
 | `scripts/` | project checks, hand-off scripts, feed points and the layout picture |
-| `signoff/` | sign-off configuration and the locked limits |
+| `signoff/` | sign-off configurations of both releases and the locked limits |
+| `eco/` | release 1.1's record of checksums, and the patches and ECO stage of release 1.2 |
 | `doc/` | specification, interface, integration notes, verification, design review |
 | `runs/` | run table and a record of each run that decided something |
 | `tools/` | tool commands and notes |
