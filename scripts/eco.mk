@@ -145,3 +145,6 @@ eco-picture: $(ECO_FINAL)/$(TOP).def
 	  openroad -gui -no_init -no_splash scripts/layout_picture.tcl \
 	  > $(ECO_FINAL)/picture.log 2>&1 || { tail -n 20 $(ECO_FINAL)/picture.log; exit 1; }
 	tail -n 2 $(ECO_FINAL)/picture.log
+
+# Sign-off of release 1.2 compares its layout with the patched RTL's synthesis
+signoff: $(ECO_SYNTH_DIR)/$(TOP).v
