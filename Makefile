@@ -245,12 +245,19 @@ ci:
 # Release 1.1 from the netlist to GDS, the ECO of release 1.2 on it, the
 # sign-off command on each configuration, then the project's own checks of
 # each. No result stops the others: each is kept, and the target fails if any
-# failed. The two sign-off runs take turns, since a recording run rewrites
-# runs/signoff.csv.
+# failed. The two sign-off runs go side by side, each logged to build/, but
+# take turns when they record, since each then rewrites runs/signoff.csv.
 signoff: views build/final/$(TOP).def check
 	status=0; \
-	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff || status=1; \
-	$(ECO_SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff-$(ECO) || status=1; \
+	if [[ "$(SIGNOFF_FLAGS)" == *--record* ]]; then \
+	  $(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff || status=1; \
+	  $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff-$(ECO) || status=1; \
+	else \
+	  $(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff > build/signoff.log 2>&1 & base=$$!; \
+	  $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff-$(ECO) > build/signoff-$(ECO).log 2>&1 & eco=$$!; \
+	  wait $$base || status=1; cat build/signoff.log; \
+	  wait $$eco || status=1; cat build/signoff-$(ECO).log; \
+	fi; \
 	$(MAKE) own-checks scan-enable keepout-gds lef-antenna || status=1; \
 	$(MAKE) compare-views test-compare-views || status=1; \
 	$(MAKE) eco-checks || status=1; \
