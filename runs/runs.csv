@@ -21,3 +21,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 011,2026-12-25,8b58a6c,signoff,0.686,0.000,0.061,0,0,514223,release 1.0: SIGNOFF PASS with the release bars and the record check
 012,2026-12-26,e0814d7,signoff,1.528,0.000,0.088,0,0,516280,release 1.1 layout: SIGNOFF PASS with the record written; 240 spares; 1.6 nF decap; kit wire RC; scan_en timed in shift; idle 1.6%; one stream 29.7%; gating 99.2%
 013,2026-12-26,89bdf5f,signoff,1.528,0.000,0.088,0,0,516280,release 1.1: SIGNOFF PASS with the release bars and the record check; hand-off SHA-256 equal over two builds
+014,2026-12-26,1dfdce5,eco,1.544,0.000,0.096,,0,516280,release 1.2 change drawn on release 1.1's final database: 32 spares; 196 pins moved; 87 nets routed again; frozen table passes with the change's nets excepted
+015,2026-12-26,6782e5f,signoff,1.531,0.000,0.088,0,0,516280,release 1.1 and 1.2: SIGNOFF PASS for both with the record written; no cell added removed moved or resized; 9 masks changed; faults 10 of 10 and 4 of 4

@@ -15,3 +15,19 @@ ossipee,setup_slack_ns,1.52814
 ossipee,synth_cells,27941
 ossipee,timed_endpoints,20273
 ossipee,wire_length_um,1.56871e+06
+ossipee_eco1,bench_latency_cycles,11
+ossipee_eco1,bench_pixels_per_cycle,2
+ossipee_eco1,bench_power_from_ns,18378
+ossipee_eco1,bench_power_to_ns,89641
+ossipee_eco1,cell_area_um2,516280
+ossipee_eco1,core_area_um2,2.01774e+06
+ossipee_eco1,die_area_um2,2.08166e+06
+ossipee_eco1,excepted_endpoints,0
+ossipee_eco1,exceptions,1
+ossipee_eco1,hold_slack_ns,0.087829
+ossipee_eco1,period_ns,8.7
+ossipee_eco1,power_mw,42.7261
+ossipee_eco1,setup_slack_ns,1.53141
+ossipee_eco1,synth_cells,27986
+ossipee_eco1,timed_endpoints,20277
+ossipee_eco1,wire_length_um,1.57894e+06

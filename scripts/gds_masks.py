@@ -290,15 +290,16 @@ def main():
     say(f"FIGURE masks_changed {len(changed)}")
     say(f"FIGURE base_layers_changed {base_changed}")
     say(f"FIGURE instances_differing {instance_faults}")
-    seconds = time.time() - start
+    # The time goes to the log only, so that the report of one layout pair
+    # is the same from every build
+    print(f"compared in {time.time() - start:.0f} s")
     if base_changed or faults:
         say(f"gds masks: FAIL, {base_changed} layers outside Metal1 to Metal5 and Via1 to Via4 changed, "
-            f"{len(faults)} cell or instance faults ({seconds:.0f} s)")
+            f"{len(faults)} cell or instance faults")
         write_report(args.report)
         sys.exit(1)
-    say(f"gds masks: PASS, {len(changed)} masks changed, all on Metal1 to Metal5 and Via1 to Via4 ({seconds:.0f} s)")
+    say(f"gds masks: PASS, {len(changed)} masks changed, all on Metal1 to Metal5 and Via1 to Via4")
     write_report(args.report)
-
 
 if __name__ == "__main__":
     main()
