@@ -23,3 +23,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 013,2026-12-26,89bdf5f,signoff,1.528,0.000,0.088,0,0,516280,release 1.1: SIGNOFF PASS with the release bars and the record check; hand-off SHA-256 equal over two builds
 014,2026-12-26,1dfdce5,eco,1.544,0.000,0.096,,0,516280,release 1.2 change drawn on release 1.1's final database: 32 spares; 196 pins moved; 87 nets routed again; frozen table passes with the change's nets excepted
 015,2026-12-26,6782e5f,signoff,1.531,0.000,0.088,0,0,516280,release 1.1 and 1.2: SIGNOFF PASS for both with the record written; no cell added removed moved or resized; 9 masks changed; faults 10 of 10 and 4 of 4
+016,2026-12-26,9d7d3be,signoff,1.531,0.000,0.088,0,0,516280,release 1.2: SIGNOFF PASS for release 1.1 and 1.2 with the release bars and the record check; faults 10 of 10 and 4 of 4; hand-off SHA-256 equal over two builds

@@ -15,15 +15,17 @@ other signal wires hidden (make eco-picture, run 015)](doc/ossipee_layout.png)
 
 ## Status
 
-The block is signed off as release 1.2, a metal-only change on release 1.1
-that adds the `CHROMA_ORDER` register for interleaved NV12 and NV21 frame
-buffers. `make signoff` on a clean checkout rebuilt release 1.1, checked it
-against the release record, drew the change on it and gave `SIGNOFF PASS`
-for both configurations, `ossipee` (release 1.1, 30 passed) and
-`ossipee_eco1` (release 1.2, 31 passed), with the record written, the planted
-faults caught and every project check passed (run 015, recorded in `runs/`).
-The release run with the sign-off command's release bars is run 016. The
-figures below come from run 015.
+The block is signed off and released as 1.2, a metal-only change on release
+1.1 that adds the `CHROMA_ORDER` register for interleaved NV12 and NV21 frame
+buffers. Release 1.2 is commit 9d7d3be. `make signoff` with
+`signoff run --release` on a clean checkout of it rebuilt release 1.1,
+checked it against the release record, drew the change on it and gave
+`SIGNOFF PASS` for both configurations, `ossipee` (release 1.1, 31 passed)
+and `ossipee_eco1` (release 1.2, 32 passed), with the release bars, the
+record check and the planted faults included, and every project check of
+both passed (run 016, recorded in `runs/`). Run 015 built the same layouts
+and wrote the record. The figures below come from runs 015 and 016. Later
+commits change only documents and run records.
 
 | Target | Specification | Release 1.1 | Release 1.2 | Run |
 |---|---|---|---|---|
@@ -40,8 +42,8 @@ figures below come from run 015.
 | Flops behind clock gates | at least 90% | 99.2% (3,884 of 3,916, spare flops ungated) | 99.2% | 015 |
 | Port register skew | within 500 ps of the mean | 100 ps | 100 ps | 015 |
 | DRC, LVS | no marker, no waiver | 0 markers, LVS clean | 0 markers, LVS clean | 015 |
-| Planted faults | each caught | 10 of 10 | 4 of 4 | 015 |
-| Hand-off set | repeatable | equal to the release record | rebuilt from the ECO's layout | 015 |
+| Planted faults | each caught | 10 of 10 | 4 of 4 | 015, 016 |
+| Hand-off set | repeatable | equal to the release record | equal SHA-256 lists from two builds | 016 |
 | Utilization at placement start | 54% net of the keep-out | 53.88% | the same | 015 |
 
 ## Release 1.2
@@ -162,7 +164,8 @@ against the RTL, the early sign-off run in both modes, the floorplan and scan
 rule check with its planted faults, the RAM schedule check, and the failing
 cases of the project's own checks, the scan enable check, the spare lists,
 the hand-off scripts, the base check, the mask comparison, the change list
-and the reset check's register list, in under 20 minutes on a clean clone.
+and the reset check's register list. It passed on a clean clone of the
+release commit in 1,194 s (run 016).
 
 `make signoff` builds every result from a clean checkout: synthesis, the
 layout stages of release 1.1 to GDS, both hand-off sets of `make views` (the
