@@ -244,7 +244,7 @@ ci:
 
 # Release 1.1 from the netlist to GDS, the ECO of release 1.2 on it, the
 # sign-off command on each configuration, then the project's own checks of
-# each. No result stops the others: each is kept, and the target fails if any
+# each, and every release record against the build. No result stops the others: each is kept, and the target fails if any
 # failed. The two sign-off runs go side by side, each logged to build/, but
 # take turns when they record, since each then rewrites runs/signoff.csv.
 signoff: views build/final/$(TOP).def check
@@ -261,6 +261,7 @@ signoff: views build/final/$(TOP).def check
 	$(MAKE) own-checks scan-enable keepout-gds lef-antenna || status=1; \
 	$(MAKE) compare-views test-compare-views || status=1; \
 	$(MAKE) eco-checks || status=1; \
+	$(MAKE) release-checks test-release-record || status=1; \
 	exit $$status
 
 # Only the flow's own folders: build/ may hold other work beside them.

@@ -2,10 +2,18 @@
 # eco_checks.mk    Base, mask and connection checks of the ECO
 # =============================================================================
 
-RELEASE        := 1.1
-RELEASE_COMMIT := 89bdf5f
-RELEASE_RECORD := eco/release-$(RELEASE).sha256
+# The record that the ECO's base check reads is release 1.1's. make
+# release-record writes one record from a build; its defaults are release
+# 1.1's, and release 1.2's are given on the command line (see below).
+RELEASE        ?= 1.1
+RELEASE_COMMIT ?= 89bdf5f
+RELEASE_RECORD  = eco/release-$(RELEASE).sha256
 RELEASE_ROOT   ?= .
+RECORD_FINAL   ?= build/final
+RECORD_HANDOFF ?= build/handoff
+
+# Every release that make signoff holds to its record
+RELEASE_RECORDS := eco/release-1.1.sha256 eco/release-1.2.sha256
 
 ECO_CHECKS = $(ECO_DIR)/checks
 BASE_GDS  ?= build/final/$(TOP).gds
@@ -29,17 +37,51 @@ FLIP_BYTE        = $(PYTHON_EXE) -c 'import sys; f = open(sys.argv[1], "r+b"); f
 # The hand-off set is the one that the hand-off's own SHA256SUMS lists, and
 # those sums must still hold before they are recorded. The final GDS equals
 # the hand-off copy, and it is the file that the mask comparison reads.
+# Release 1.2: make release-record RELEASE=1.2 RELEASE_COMMIT=9d7d3be
+#   RECORD_FINAL=build/eco1/final RECORD_HANDOFF=build/eco1/handoff
 release-record:
-	test -s $(RELEASE_ROOT)/build/handoff/SHA256SUMS -a -s $(RELEASE_ROOT)/build/handoff/MANIFEST.txt
-	cd $(RELEASE_ROOT)/build/handoff && sha256sum --quiet --strict -c SHA256SUMS
-	commit=$$(sed -n 's/^# .* sources of commit \([^ ]*\)$$/\1/p' $(RELEASE_ROOT)/build/handoff/MANIFEST.txt); \
+	test -s $(RELEASE_ROOT)/$(RECORD_HANDOFF)/SHA256SUMS -a -s $(RELEASE_ROOT)/$(RECORD_HANDOFF)/MANIFEST.txt
+	cd $(RELEASE_ROOT)/$(RECORD_HANDOFF) && sha256sum --quiet --strict -c SHA256SUMS
+	commit=$$(sed -n 's/^# .* sources of commit \([^ ]*\)$$/\1/p' $(RELEASE_ROOT)/$(RECORD_HANDOFF)/MANIFEST.txt); \
 	test -n "$$commit"; \
 	{ echo "# Release $(RELEASE) record (release commit $(RELEASE_COMMIT)), written by make release-record from the build of commit $$commit"; \
 	  echo "# SHA-256 of the final GDS, DEF and database and of the hand-off set, paths from the project root"; \
-	  cd $(RELEASE_ROOT) && sha256sum build/final/$(TOP).gds build/final/$(TOP).def build/final/$(TOP).odb \
-	    $$(awk '{ print "build/handoff/" $$2 }' build/handoff/SHA256SUMS); } > $(RELEASE_RECORD).part
+	  cd $(RELEASE_ROOT) && sha256sum $(RECORD_FINAL)/$(TOP).gds $(RECORD_FINAL)/$(TOP).def $(RECORD_FINAL)/$(TOP).odb \
+	    $$(awk '{ print "$(RECORD_HANDOFF)/" $$2 }' $(RECORD_HANDOFF)/SHA256SUMS); } > $(RELEASE_RECORD).part
 	mv $(RELEASE_RECORD).part $(RELEASE_RECORD)
 	$(PYTHON_EXE) scripts/check_release_sums.py $(RELEASE_RECORD) --root $(RELEASE_ROOT)
+
+# Every release record against this build, each report kept; all are run
+# before the target fails
+.PHONY: release-checks test-release-record
+release-checks:
+	@mkdir -p $(CHECKS_DIR)
+	status=0; for record in $(RELEASE_RECORDS); do \
+	  $(PYTHON_EXE) scripts/check_release_sums.py $$record > $(CHECKS_DIR)/$$(basename $$record .sha256).txt \
+	    || status=1; tail -n 1 $(CHECKS_DIR)/$$(basename $$record .sha256).txt; done; exit $$status
+
+# Release 1.2's record against copies of its own files, equal and then with
+# one byte of the GDS changed, and against release 1.1's files in their place
+RECORD_CASE = $(CHECKS_DIR)/tests/release-record
+test-release-record:
+	rm -rf $(RECORD_CASE) && mkdir -p $(RECORD_CASE)/equal $(RECORD_CASE)/changed $(RECORD_CASE)/older
+	for file in $$(awk '!/^#/ { print $$2 }' eco/release-1.2.sha256); do \
+	  mkdir -p $(RECORD_CASE)/equal/$$(dirname $$file) && cp $$file $(RECORD_CASE)/equal/$$file; done
+	$(PYTHON_EXE) scripts/check_release_sums.py eco/release-1.2.sha256 --root $(RECORD_CASE)/equal \
+	  > $(RECORD_CASE)/equal.log
+	grep -x 'FIGURE release_files_differing 0' $(RECORD_CASE)/equal.log
+	cp -r $(RECORD_CASE)/equal/build $(RECORD_CASE)/changed/
+	$(FLIP_BYTE) $(RECORD_CASE)/changed/build/eco1/final/$(TOP).gds 4096
+	! $(PYTHON_EXE) scripts/check_release_sums.py eco/release-1.2.sha256 --root $(RECORD_CASE)/changed \
+	  > $(RECORD_CASE)/changed.log
+	grep -q -E '^FAIL  build/eco1/final/$(TOP).gds +recorded [0-9a-f]{12}  built [0-9a-f]{12}$$' $(RECORD_CASE)/changed.log
+	grep -x 'FIGURE release_files_differing 1' $(RECORD_CASE)/changed.log
+	cp -r $(RECORD_CASE)/equal/build $(RECORD_CASE)/older/
+	cp build/final/$(TOP).gds build/final/$(TOP).def build/final/$(TOP).odb $(RECORD_CASE)/older/build/eco1/final/
+	! $(PYTHON_EXE) scripts/check_release_sums.py eco/release-1.2.sha256 --root $(RECORD_CASE)/older \
+	  > $(RECORD_CASE)/older.log
+	grep -x 'FIGURE release_files_differing 3' $(RECORD_CASE)/older.log
+	@echo "test-release-record: equal copies pass, one changed byte and release 1.1's layout fail"
 
 base-check:
 	@mkdir -p $(ECO_CHECKS)
