@@ -30,8 +30,22 @@ TECH_LEF     := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 CELL_LEF     := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
 SDC_HELPERS := /opt/signoff
-SDC_FILES   := $(sort $(wildcard constraints/*.sdc))
-SYNTH_SDC   := constraints/$(TOP)_func.sdc
+
+# Constraints of each mode, the layout stages' repair constraints and the RAM
+# clock lead of the tree stage. The defaults are the released ones. The
+# released stages hash the four files of RELEASE_SDC_FILES by name, so that a
+# constraint file added beside them reruns nothing. flow/cts.tcl holds the
+# released lead as its own constant: editing it would rerun both releases,
+# so the tree stage of a release refuses any other value.
+FUNC_SDC          ?= constraints/$(TOP)_func.sdc
+SHIFT_SDC         ?= constraints/$(TOP)_shift.sdc
+FLOW_SDC          ?= constraints/$(TOP)_flow.sdc
+RELEASE_SDC_FILES := constraints/$(TOP)_common.sdc constraints/$(TOP)_flow.sdc \
+                     constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc
+SDC_FILES         ?= $(RELEASE_SDC_FILES)
+SYNTH_SDC         ?= $(FUNC_SDC)
+RAM_CLOCK_LEAD    ?= 0.50
+RELEASE_RAM_LEAD  := $(shell sed -n -E 's/^set ram_clock_lead +([0-9.]+).*/\1/p' flow/cts.tcl)
 
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF = signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS)
@@ -44,11 +58,14 @@ include tools/tools.mk
 # $(call update-stamp,FILES,SETTINGS)
 # A stamp lists the hash of every input and is rewritten only when one of them
 # changes, so a stage reruns on new content, never on a newer date alone.
+#
+# The lines run under make -n and make -q too ('+'), so that both tell which
+# stages are out of date, rather than taking every stamp as new.
 define update-stamp
-@mkdir -p $(@D)
-@sha256sum $(1) > $@.next
-@echo '$(2)' >> $@.next
-@cmp -s $@.next $@ && rm $@.next || mv $@.next $@
++@mkdir -p $(@D)
++@sha256sum $(1) > $@.next
++@echo '$(2)' >> $@.next
++@cmp -s $@.next $@ && rm $@.next || mv $@.next $@
 endef
 
 .PHONY: FORCE
@@ -73,23 +90,39 @@ $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha
 STAGES      := floorplan pdn place scan detail cts groute droute eco final
 FLOW_SHARED  = $(filter-out $(STAGES:%=flow/%.tcl) flow/handoff_sdc.tcl,$(shell find flow -type f 2>/dev/null | sort))
 
-# $(call stage,NAME,INPUT,VARIABLE)
-# Runs flow/NAME.tcl on INPUT, handed over in the environment as VARIABLE.
-define stage
-build/$(1)/inputs.sha: $(2) FORCE
-	$$(call update-stamp,flow/$(1).tcl $$(FLOW_SHARED) $$(SDC_FILES) $(2),THREADS=$$(THREADS) $$(PNR_VERSION))
+# $(call layout-stage,FOLDER,SCRIPT,INPUT,VARIABLE,HASHED,ENVIRONMENT)
+# Runs SCRIPT on INPUT, handed over in the environment as VARIABLE, with the
+# repair constraints and any other settings in ENVIRONMENT, and writes to
+# FOLDER. The stamp lists SCRIPT, the shared flow files, the files HASHED and
+# INPUT.
+define layout-stage
+$(1)/inputs.sha: $(3) FORCE
+	$$(call update-stamp,$(2) $$(FLOW_SHARED) $(5) $(3),THREADS=$$(THREADS) $$(PNR_VERSION))
 
-build/$(1)/$(TOP).odb: build/$(1)/inputs.sha
-	rm -f build/$(1)/$(TOP).*
-	THREADS=$$(THREADS) $(3)=$(2) OUT_DIR=build/$(1) $$(call pnr,flow/$(1).tcl)
+$(1)/$(TOP).odb: $(1)/inputs.sha
+	rm -f $(1)/$(TOP).*
+	THREADS=$$(THREADS) $(4)=$(3) OUT_DIR=$(1) $(6) $$(call pnr,$(2))
 	$$(pnr-log-check)
-	test -s build/$(1)/$(TOP).def
+	test -s $(1)/$(TOP).def
 
-build/$(1)/$(TOP).def: build/$(1)/$(TOP).odb ;
+$(1)/$(TOP).def: $(1)/$(TOP).odb ;
+endef
+
+# $(call stage,NAME,INPUT,VARIABLE)
+# A stage of the released flow: flow/NAME.tcl into build/NAME
+define stage
+$(call layout-stage,build/$(1),flow/$(1).tcl,$(2),$(3),$$(SDC_FILES),SDC_FILE=$$(FLOW_SDC) RAM_CLOCK_LEAD=$$(RAM_CLOCK_LEAD))
 
 .PHONY: $(1)
 $(1): build/$(1)/$(TOP).odb
 endef
+
+ifneq ($(RAM_CLOCK_LEAD),$(RELEASE_RAM_LEAD))
+build/cts/$(TOP).odb: release-lead-fault
+.PHONY: release-lead-fault
+release-lead-fault:
+	@echo "the released tree stage leads each RAM clock by $(RELEASE_RAM_LEAD) ns (flow/cts.tcl), not RAM_CLOCK_LEAD=$(RAM_CLOCK_LEAD)" >&2; exit 1
+endif
 
 $(eval $(call stage,floorplan,$(SYNTH_DIR)/$(TOP).v,NETLIST))
 $(eval $(call stage,pdn,build/floorplan/$(TOP).odb,IN_DB))
@@ -123,13 +156,21 @@ HANDOFF    := build/handoff
 CORNERS    := slow typ fast
 COMMIT     := $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)$(shell git diff --quiet HEAD 2>/dev/null || echo +changes)
 
-$(HANDOFF)/$(TOP)_%.sdc: $(FINAL_DIR)/$(TOP).odb constraints/$(TOP)_%.sdc $(SDC_FILES)
-	@mkdir -p $(@D)
-	THREADS=$(THREADS) IN_DB=$< MODE_SDC=constraints/$(TOP)_$*.sdc OUT_SDC=$@ \
-	  $(call pnr,flow/handoff_sdc.tcl)
-	test -s $@
+# $(call handoff-sdc,MODE_SDC)
+define handoff-sdc
+@mkdir -p $(@D)
+THREADS=$(THREADS) IN_DB=$< MODE_SDC=$(1) OUT_SDC=$@ $(call pnr,flow/handoff_sdc.tcl)
+test -s $@
+endef
 
-$(HANDOFF)/$(TOP)_%.sdc: PNR_LOG = $(HANDOFF)/$*.log
+$(HANDOFF)/$(TOP)_func.sdc: $(FINAL_DIR)/$(TOP).odb $(FUNC_SDC) $(SDC_FILES)
+	$(call handoff-sdc,$(FUNC_SDC))
+
+$(HANDOFF)/$(TOP)_shift.sdc: $(FINAL_DIR)/$(TOP).odb $(SHIFT_SDC) $(SDC_FILES)
+	$(call handoff-sdc,$(SHIFT_SDC))
+
+$(HANDOFF)/$(TOP)_func.sdc: PNR_LOG = $(HANDOFF)/func.log
+$(HANDOFF)/$(TOP)_shift.sdc: PNR_LOG = $(HANDOFF)/shift.log
 
 POWER_CORNERS  ?= typ slow
 HANDOFF_COPIES := $(TOP).gds $(TOP).lef $(CORNERS:%=$(TOP)_%.lib) $(CORNERS:%=$(TOP)_%.spef)
@@ -261,8 +302,43 @@ signoff: views build/final/$(TOP).def check
 	$(MAKE) own-checks scan-enable keepout-gds lef-antenna || status=1; \
 	$(MAKE) compare-views test-compare-views || status=1; \
 	$(MAKE) eco-checks || status=1; \
-	$(MAKE) release-checks test-release-record || status=1; \
+	$(MAKE) release-up-to-date release-checks test-release-record test-release-up-to-date || status=1; \
 	exit $$status
+
+# -----------------------------------------------------------------------------
+# Releases kept
+# -----------------------------------------------------------------------------
+# make -n over every stage of releases 1.1 and 1.2, from synthesis to release
+# 1.2's ECO stage: a stage that would run shows as its "rm" of the old
+# results, and any one fails the check. The stages after a stale one show
+# only once it has run, since their stamps hash its results. The failing case
+# adds a line to the tree stage's stamp, as a changed input would, and the
+# tree stage must be listed. The stamp is kept with its date and put back
+# afterwards, so nothing is rebuilt.
+RELEASE_STAGE_TARGETS = build/final/$(TOP).odb $(ECO_SYNTH_DIR)/$(TOP).v $(ECO_FINAL)/$(TOP).odb
+STALE_PATTERN         = ^rm -(f|rf) build/[a-z0-9/]+/($(TOP)\.\*|stages)( |$$)
+STALE_REPORT         ?= $(CHECKS_DIR)/release-stages.txt
+
+.PHONY: release-up-to-date test-release-up-to-date
+release-up-to-date:
+	@mkdir -p $(dir $(STALE_REPORT))
+	$(MAKE) --no-print-directory -n $(RELEASE_STAGE_TARGETS) > $(STALE_REPORT).make
+	{ grep -E '$(STALE_PATTERN)' $(STALE_REPORT).make | sed -E 's/^rm -r?f (build\/[a-z0-9/]+)\/.*/STALE  \1/' || true; \
+	  echo "FIGURE release_stages_stale $$(grep -c -E '$(STALE_PATTERN)' $(STALE_REPORT).make)"; } > $(STALE_REPORT)
+	cat $(STALE_REPORT)
+	grep -q -x 'FIGURE release_stages_stale 0' $(STALE_REPORT)
+	@echo "release-up-to-date: no stage of release 1.1 or 1.2 out of date"
+
+test-release-up-to-date: build/cts/inputs.sha
+	@mkdir -p $(CHECKS_DIR)/tests
+	cp -p build/cts/inputs.sha $(CHECKS_DIR)/tests/cts-inputs.sha.kept
+	echo 'changed input' >> build/cts/inputs.sha
+	status=0; $(MAKE) --no-print-directory release-up-to-date \
+	  STALE_REPORT=$(CHECKS_DIR)/tests/release-stages.txt > /dev/null 2>&1 || status=$$?; \
+	cp -p $(CHECKS_DIR)/tests/cts-inputs.sha.kept build/cts/inputs.sha; test $$status -ne 0
+	grep -x 'STALE  build/cts' $(CHECKS_DIR)/tests/release-stages.txt
+	grep -x 'FIGURE release_stages_stale 1' $(CHECKS_DIR)/tests/release-stages.txt
+	@echo "test-release-up-to-date: a changed tree stamp is listed"
 
 # Only the flow's own folders: build/ may hold other work beside them.
 clean:

@@ -11,7 +11,7 @@ FINAL_DEF     := $(FINAL_DIR)/$(TOP).def
 FINAL_GDS     := $(FINAL_DIR)/$(TOP).gds
 SCAN_NETLIST  := build/scan/$(TOP).v
 SCAN_CHAINS   := build/scan/chains.txt
-POWER_SDC     := constraints/$(TOP)_func.sdc
+POWER_SDC      = $(FUNC_SDC)
 
 # -----------------------------------------------------------------------------
 # Cell models

@@ -132,7 +132,7 @@ eco-paths: $(ECO_FINAL)/$(TOP).odb
 	@mkdir -p $(ECO_PATHS_DIR)
 	for corner in slow typ fast; do \
 	  CORNER=$$corner NETLIST=$(ECO_FINAL)/$(TOP).v SPEF=$(ECO_FINAL)/$(TOP)_$$corner.spef \
-	    SDC=constraints/$(TOP)_func.sdc PLATFORM_DIR=$(PLATFORM_DIR) REPORT=$(ECO_PATHS_DIR)/$$corner.rpt \
+	    SDC=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) REPORT=$(ECO_PATHS_DIR)/$$corner.rpt \
 	    $(STA) scripts/eco_paths.tcl > $(ECO_PATHS_DIR)/$$corner.log 2>&1 \
 	    || { tail -n 5 $(ECO_PATHS_DIR)/$$corner.log; exit 1; }; \
 	done

@@ -3,7 +3,7 @@
 # =============================================================================
 
 SCAN_ENABLE_DIR     = $(CHECKS_DIR)/scan-enable
-SCAN_ENABLE_SDC     = constraints/$(TOP)_shift.sdc
+SCAN_ENABLE_SDC     = $(SHIFT_SDC)
 SCAN_ENABLE_CORNERS = slow typ fast
 STA                 = sta -no_init -no_splash -exit -threads $(THREADS)
 
