@@ -90,14 +90,14 @@ $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha
 STAGES      := floorplan pdn place scan detail cts groute droute eco final
 FLOW_SHARED  = $(filter-out $(STAGES:%=flow/%.tcl) flow/handoff_sdc.tcl,$(shell find flow -type f 2>/dev/null | sort))
 
-# $(call layout-stage,FOLDER,SCRIPT,INPUT,VARIABLE,HASHED,ENVIRONMENT)
+# $(call layout-stage,FOLDER,SCRIPT,INPUT,VARIABLE,HASHED,ENVIRONMENT[,SETTINGS])
 # Runs SCRIPT on INPUT, handed over in the environment as VARIABLE, with the
 # repair constraints and any other settings in ENVIRONMENT, and writes to
 # FOLDER. The stamp lists SCRIPT, the shared flow files, the files HASHED and
-# INPUT.
+# INPUT, and SETTINGS, where given, beside the thread count and version.
 define layout-stage
 $(1)/inputs.sha: $(3) FORCE
-	$$(call update-stamp,$(2) $$(FLOW_SHARED) $(5) $(3),THREADS=$$(THREADS) $$(PNR_VERSION))
+	$$(call update-stamp,$(2) $$(FLOW_SHARED) $(5) $(3),THREADS=$$(THREADS) $$(PNR_VERSION)$(if $(7), $(7)))
 
 $(1)/$(TOP).odb: $(1)/inputs.sha
 	rm -f $(1)/$(TOP).*
@@ -353,3 +353,4 @@ include scripts/spares.mk
 include scripts/decap.mk
 include scripts/eco.mk
 include scripts/eco_checks.mk
+include scripts/grade148.mk

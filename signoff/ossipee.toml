@@ -5,6 +5,17 @@
 include = ["signoff/ossipee.limits.toml", "signoff/ossipee_common.toml"]
 design  = "design.json"
 
+# ------------------------------------------------------------------------------
+# Modes, each configuration its own: an included file cannot be overridden
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/ossipee_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ossipee_shift.sdc"]
+
 [files]
 synth = "build/synth/ossipee.v"
 def   = "build/final/ossipee.def"

@@ -1,20 +1,9 @@
 # ==============================================================================
-# ossipee_common.toml    Modes, scan and power of every Ossipee-DMS release
+# ossipee_common.toml    Scan and power of every Ossipee-DMS configuration
 # ==============================================================================
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-# ------------------------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/ossipee_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/ossipee_shift.sdc"]
 
 # ------------------------------------------------------------------------------
 # Scan, added after synthesis

@@ -5,6 +5,17 @@
 include = ["signoff/ossipee.limits.toml", "signoff/ossipee_common.toml"]
 design  = "build/eco1/src/design.json"
 
+# ------------------------------------------------------------------------------
+# Modes, each configuration its own: an included file cannot be overridden
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/ossipee_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ossipee_shift.sdc"]
+
 # The patched RTL's synthesis is the reference for equivalence, and the layout
 # is release 1.1's final database with the change drawn on its spares
 [files]

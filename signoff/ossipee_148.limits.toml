@@ -1,0 +1,93 @@
+# ==============================================================================
+# ossipee_148.limits.toml    Limits of the 148.5 MHz grade of Ossipee-DMS
+# ==============================================================================
+
+kind  = "block"
+kit   = "ihp-sg13g2"
+cells = 64000            # ceiling: twice the 32,000-cell estimate
+
+# ------------------------------------------------------------------------------
+# Bars
+# ------------------------------------------------------------------------------
+[limits]
+ir_drop_pct = 3.0        # static drop on each rail
+
+# ------------------------------------------------------------------------------
+# Routing layers: signals on Metal1 to Metal5, grid up to TopMetal1
+# ------------------------------------------------------------------------------
+[routing]
+top_layer        = "Metal5"
+top_supply_layer = "TopMetal1"   # TopMetal2 belongs to the SoC
+
+# ------------------------------------------------------------------------------
+# Clock
+# ------------------------------------------------------------------------------
+[[timing.clock]]
+name           = ["core_clk"]
+modes          = ["func"]
+period_ns      = 6.73            # 148.6 MHz, at or above the 148.5 MHz video clock
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name           = ["core_clk"]
+modes          = ["shift"]
+period_ns      = 40.0            # scan shift at 25 MHz
+uncertainty_ns = [0.05, 0.26]
+
+# ------------------------------------------------------------------------------
+# Port budgets, functional mode
+# ------------------------------------------------------------------------------
+[[timing.port]]
+name      = ["s_raw_*"]
+modes     = ["func"]
+input_ns  = [0.0, 3.9]
+output_ns = [0.0, 3.9]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = ["m_luma_*", "m_chroma_*"]
+modes     = ["func"]
+input_ns  = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = ["core_clk", "core_rst_n", "scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 4.35]
+output_ns = [0.0, 4.35]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+# ------------------------------------------------------------------------------
+# Port budgets, scan shift mode
+# ------------------------------------------------------------------------------
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.35]
+output_ns = [0.0, 4.35]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+# ------------------------------------------------------------------------------
+# Goals from the testbench's workload run
+# ------------------------------------------------------------------------------
+[[goal]]
+figure = "bench_pixels_per_cycle"     # FIGURE pixels_per_cycle
+min    = 2.0
+
+[[goal]]
+figure = "bench_latency_cycles"       # FIGURE latency_cycles
+max    = 14
+
+# ------------------------------------------------------------------------------
+# Outline of the released macro, so that the grade is a drop-in:
+# 1,823.52 x 1,141.56 um, 1.6:1 at 54% net of the keep-out
+# ------------------------------------------------------------------------------
+[[goal]]
+figure = "die_area_um2"               # 2,081,657 um2
+min    = 2081000
+max    = 2082300
