@@ -273,15 +273,40 @@ keepout-gds: $(FINAL_DIR)/$(TOP).gds
 test-keepout-gds:
 	$(PYTHON_EXE) tests/cases/keepout_gds_fault.py
 
-CI_STEPS := bench scan equiv early check check-faults own-checks-tests test-keepout-gds \
-            test-lef-antenna test-handoff ram-schedule test-scan-enable \
-            test-spare-list eco-bench test-reset-registers test-base-check test-gds-masks \
-            test-spare-list-used test-eco-change-list
+# The layouts through scan stitching and the patched sources come first, in
+# turn, since the lanes share them. Four lanes then run side by side, each
+# step of a lane in turn, at the pinned thread count: the two bench runs,
+# equivalence and early sign-off of release 1.1 and the grade, and the rule
+# checks and failing cases. Each lane writes build/ci/LANE.log, and all lanes
+# run to their end before the target fails on any.
+CI_FIRST      := scan eco-sources g148-scan
+CI_LANE_bench := bench
+CI_LANE_eco   := eco-bench
+CI_LANE_proof := equiv g148-equiv early g148-early
+CI_LANE_rules := check check-faults g148-check own-checks-tests test-keepout-gds test-lef-antenna \
+                 test-handoff ram-schedule test-scan-enable test-spare-list test-reset-registers \
+                 test-base-check test-gds-masks test-spare-list-used test-eco-change-list \
+                 test-sdc-period test-lef-compare
+CI_LANES      := bench eco proof rules
+CI_STEPS      := $(CI_FIRST) $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 
-# Each step stops the run on a failure, so reaching the end means all passed
 ci:
-	for step in $(CI_STEPS); do $(MAKE) $$step; done
-	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+	for step in $(CI_FIRST); do $(MAKE) $$step; done
+	rm -rf build/ci && mkdir -p build/ci
+	pids=(); for lane in $(CI_LANES); do \
+	  ( case $$lane in \
+	      bench) steps="$(CI_LANE_bench)";; eco) steps="$(CI_LANE_eco)";; \
+	      proof) steps="$(CI_LANE_proof)";; rules) steps="$(CI_LANE_rules)";; esac; \
+	    start=$$SECONDS; for step in $$steps; do \
+	      $(MAKE) --no-print-directory $$step || { echo "ci: $$step failed" ; exit 1; }; \
+	      echo "ci: $$step passed at $$((SECONDS - start)) s"; done ) > build/ci/$$lane.log 2>&1 & pids+=($$!); done; \
+	failed=0; index=0; for lane in $(CI_LANES); do \
+	  wait $${pids[$$index]} || failed=$$((failed + 1)); index=$$((index + 1)); \
+	  echo "== lane $$lane"; grep -E '^ci: |^SIGNOFF|Verdict' build/ci/$$lane.log; done; \
+	if [ $$failed -gt 0 ]; then for lane in $(CI_LANES); do \
+	  grep -q '^ci: .* failed$$' build/ci/$$lane.log && tail -n 60 build/ci/$$lane.log; done; \
+	  echo "ci: $$failed of $(words $(CI_LANES)) lanes failed"; exit 1; fi
+	@echo "ci: $(words $(CI_STEPS)) steps passed in $(words $(CI_LANES)) lanes, 0 failed"
 
 # Release 1.1 from the netlist to GDS, the ECO of release 1.2 on it, the
 # sign-off command on each configuration, then the project's own checks of
@@ -354,3 +379,4 @@ include scripts/decap.mk
 include scripts/eco.mk
 include scripts/eco_checks.mk
 include scripts/grade148.mk
+include scripts/grade148_checks.mk
