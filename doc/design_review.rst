@@ -391,3 +391,92 @@ The following figures were recomputed and hold:
   ahead of the reference edge.
 - The static IR drop with the planned grid and feed points is well within
   3%. Run 012 measured 0.10% on VDD (1.25 mV) and 0.09% on VSS (1.14 mV).
+
+4 Speed grade plan review
+=========================
+
+The plan of the 148.5 MHz grade (Ossipee-DMS Specification, section 19) was
+reviewed once, by one independent reader who had the requirements, the plan,
+its limits and the released project's documents, constraints and build
+files. The first plan targeted 7.40 ns. Finding G1 moved the target to
+6.73 ns, and the figures at 6.73 ns were recomputed from the same sources
+and were not read by the reviewer. The findings, their fixes as built and
+the tests that cover them are listed in the table below. Sign-off runs 018
+and 019 are the grade's recorded and release runs, and run 017 holds its
+layout trials.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 4 32 32 27
+
+   * - ID
+     - Sev
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - S
+     - At 7.40 ns release 1.2's layout already passes with +0.228 ns, the
+       RAM read included, because every setup slack falls by the period cut.
+       The grade needs no new layout, the planned RAM clock lead has no
+       basis, and a planted fault with release 1.1's lead cannot fail.
+     - Target 6.73 ns, where release 1.2's layout misses by 0.44 ns and the
+       RAM read needs a lead of at least 0.95 ns. The planted fault
+       ``tests/faults/g148_release_ram_lead.patch`` puts the lead back to
+       0.50 ns.
+     - Sign-off slack on the grade, which must catch the planted fault (runs
+       018 and 019). The RAM lead at both corners in the tree stage's report
+       (``build/g148/cts/clock.rpt``) and the record of run 018
+   * - G2
+     - S
+     - The plan named release 1.2's design description, whose clock is
+       8.70 ns, so the bench and the power runs use 8.70 ns against a faster
+       SDC. The sign-off file common to both releases fixes ``func`` to the
+       8.70 ns constraints, and included files cannot override each other.
+     - The grade has its own design description at 6.73 ns
+       (``grade148/design.json``) and its own modes. The ``[[mode]]``
+       entries move out of ``signoff/ossipee_common.toml`` into each
+       configuration.
+     - Sign-off ``power`` and ``sdc`` on the grade, and the power ratio
+       check run at 6.73 ns (runs 018 and 019)
+   * - G3
+     - S
+     - Every constraint and flow file is hashed into release 1.1's stamps,
+       so each grade iteration reruns release 1.1 from synthesis and redraws
+       release 1.2. The hand-off SDC is written from the released
+       constraints and would ship an 8.70 ns clock unchecked.
+     - Commit 2df3ca0 turns the constraint paths and the RAM lead into make
+       variables whose defaults are the released values. ``make
+       release-up-to-date`` runs ``make -n`` over every release stage. The
+       release records ``eco/release-1.1.sha256`` and
+       ``eco/release-1.2.sha256`` are checked in ``make signoff``. ``make
+       sdc-period`` holds the grade's hand-off SDC to its period.
+     - ``make release-up-to-date``, the release record check and ``make
+       sdc-period``, each with its failing cases (runs 018 and 019)
+   * - G4
+     - M
+     - The frozen table skips the supply pins. TopMetal1 straps moved by
+       37.8 um put VDD where VSS stood and still pass ``ports``, ``pins``,
+       ``pin_order``, ``outline`` and IR with feed points taken from the
+       grade's DEF, so the SoC's TopMetal2 vias would land on VSS.
+     - The feed points of release 1.2 are kept in the power table common
+       to every configuration. ``make lef-compare`` compares the grade's
+       LEF with release 1.2's and lets only the antenna figures differ.
+     - ``make lef-compare`` with its failing cases, a VDD strap moved by
+       37.8 um among them. Sign-off ``ir`` on the grade (runs 018 and 019)
+   * - G5
+     - M
+     - The grade's 3,918 flops give chains of 6 x 490 + 2 x 489 against
+       release 1.2's 4 x 490 + 4 x 489, so the SoC's chain definition and
+       scan patterns change.
+     - The integration notes say so (Ossipee-DMS Integration Notes, section
+       16), and the grade's hand-off set carries its chain definition.
+     - The scan flush through all 8 chains of the grade (runs 018 and 019)
+
+The reviewer also recomputed the following figures and found that they hold
+at 7.40 ns and carry over to the grade: the frame overhead of W + 13 cycles,
+the port register bound of 0.5 ns, the RAM inputs' setup and hold from the
+Liberty at moderate slews, the RAM's minimum pulse width against the high
+phase, the decap need of 1.56 nF, and the utilization bound of 54 +- 1%,
+which leaves about 22,000 um2 (4.7% of the cell area) for area that
+synthesis adds for speed.

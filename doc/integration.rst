@@ -607,7 +607,62 @@ island has no ``nor4_1`` left, so the next address decode takes ``and4_1`` or
 ``nand4_1`` cells with ``inv_2``. The output island has two ``mux2_1`` left,
 so a second 20-bit selection at an output stream no longer fits.
 
-16 Not checked or estimated
+16 148.5 MHz grade (release 1.3)
+================================
+
+Release 1.3 is the 148.5 MHz grade of the block. It runs the function of
+release 1.2 with ``core_clk`` at 6.73 ns (148.6 MHz), so that the SoC's
+148.5 MHz video pixel clock carries front and rear 1080p60 streams
+interleaved by frame (Ossipee-DMS Specification, section 19). The layout is
+new on every mask, but the SoC's floorplan and its use of the abstract stay
+as for release 1.2. What stays and what changes for the SoC is given below.
+
+======================================= ===========================================
+Item                                    Release 1.3 against release 1.2
+======================================= ===========================================
+Outline and keep-out corner             Same (sections 3 and 4)
+Signal pins, pin order and layers       Same (section 3)
+Supply pins and feed points             Same straps and feed points (section 5)
+Abstract                                Same, but for the antenna figures of the
+                                        pins (section 6)
+Ports, registers and function           Same (Ossipee-DMS Interface, section 7)
+Clock in ``func``                       6.73 ns, against 8.70 ns
+Clock in ``shift``                      40 ns, unchanged
+Port budgets outside the block          Same in nanoseconds, smaller share inside
+                                        (Ossipee-DMS Specification, section 19.2)
+Liberty and SDC views                   Timed at 6.73 ns
+Scan chains                             3,918 flops, 6 of 490 and 2 of 489
+Power at full load                      About 55 mW (estimate), against 42.7 mW
+Cells, places, routing and clock tree   New
+======================================= ===========================================
+
+The abstract is held to release 1.2's by ``make lef-compare``, which compares
+the size, every signal and supply pin and the obstructions of the two LEF
+files and lets only the antenna figures differ. The SoC's router must check
+its side of each pin's net again with the grade's figures. The hand-off SDC
+files give ``core_clk`` at the grade's period, which ``make sdc-period``
+checks. The clock tree is new, so the SoC's tree must be balanced against the
+clock tree path of the grade's Liberty models (section 7).
+
+The grade's hand-off set holds every file of release 1.1's set (section 2),
+each written from the grade's layout, so its chain definition is the grade's
+and not release 1.2's. The SoC's chain definition and scan patterns must be
+rebuilt from the grade's ``ossipee_chains.txt`` or ``ossipee_scan.def``
+(section 10). The chains are listed below.
+
+========= ======= ===================================
+Chains    Flops   Ports
+========= ======= ===================================
+0 to 5    490     ``scan_in[0:5]``, ``scan_out[0:5]``
+6 and 7   489     ``scan_in[6:7]``, ``scan_out[6:7]``
+========= ======= ===================================
+
+Full-load power is estimated to rise about with the frequency, and the SoC's
+supply budget should take the grade's power reports. The decap need per
+cycle does not change, and the block carries the 1.6 nF of release 1.1
+(Ossipee-DMS Specification, section 19.4).
+
+17 Not checked or estimated
 ===========================
 
 The following was not checked, or rests on an estimate:

@@ -326,3 +326,29 @@ valid bit.
 After the reset ends, a source may offer a beat in the first cycle. It is held
 by the AXI4-Stream rules until ``s_raw_tready`` rises, which happens within
 two cycles, and is then accepted.
+
+7 148.5 MHz grade
+=================
+
+The 148.5 MHz grade (release 1.3) runs ``core_clk`` at 6.73 ns (148.6 MHz) in
+functional mode and is a drop-in replacement for release 1.2. Everything that
+this document gives in cycles and bits holds for it, and only the clock and
+the share of the port budgets left inside the block differ, as listed below.
+
+=================================== ===========================================
+Item                                148.5 MHz grade against release 1.2
+=================================== ===========================================
+Ports, their order and function     Identical (section 1)
+Stream rules and bit-exact function Identical (sections 2, 3 and 5)
+Register map                        Identical, ``CHROMA_ORDER`` at 0x08
+                                    included (section 4)
+Reset                               Identical (section 6)
+Throughput                          2 pixels per cycle, 297 Mpixel/s at the
+                                    148.5 MHz video pixel clock
+Latency                             14 cycles at most (section 3.1)
+Clock period in functional mode     6.73 ns, against 8.70 ns
+Clock period in shift               40 ns, unchanged
+Port budgets outside the block      Unchanged in nanoseconds, so the share
+                                    inside shrinks (Ossipee-DMS Specification,
+                                    section 19.2)
+=================================== ===========================================

@@ -1416,3 +1416,210 @@ the committed checksums of release 1.1. Run 015 signed both releases off
 with ``--record``, and run 016 with the release bars on the release commit
 that the README names.
 
+
+19 148.5 MHz grade
+==================
+
+The 148.5 MHz grade, release 1.3, runs the function of release 1.2 with
+``core_clk`` at 6.73 ns. It is a new layout in the outline of release 1.1,
+and it replaces release 1.2 without a change to the SoC's floorplan.
+
+19.1 Purpose and limits
+-----------------------
+
+The SoC's premium camera module runs the front and the rear camera at 1080p60,
+interleaved by frame, and clocks the block from the 148.5 MHz video pixel
+clock that its display path already has. The grade runs ``core_clk`` at
+6.73 ns (148.6 MHz). At two pixels per cycle the pixel clock gives
+297 Mpixel/s, which carries both streams at their standard pixel rate,
+blanking included. The active pixels alone take 2 x 1920 x 1080 x 60 =
+248.8 Mpixel/s.
+
+The grade is a drop-in replacement for release 1.2. It has the same function,
+the ``CHROMA_ORDER`` register of section 17 included, and the same outline,
+keep-out, signal and supply pins, pin order, layers and chain ports. Release
+1.2's layout misses 6.73 ns (section 19.3), so the grade is a new layout on
+every mask. Releases 1.1 and 1.2 stay buildable and signed off, unchanged.
+
+The limits of the grade are given below beside those of releases 1.1 and 1.2.
+Only the functional period differs.
+
+=========================================== ======================== ========================
+Limit                                       Releases 1.1 and 1.2     148.5 MHz grade
+=========================================== ======================== ========================
+Clock period in ``func``                    8.70 ns                  6.73 ns
+Clock period in ``shift``                   40 ns                    40 ns
+Clock uncertainty, setup and hold           0.26 ns and 0.05 ns      0.26 ns and 0.05 ns
+OCV                                         5%                       5%
+Outside delay, ``s_raw_*``                  3.9 ns                   3.9 ns
+Outside delay, ``m_luma_*``, ``m_chroma_*`` 3.5 ns                   3.5 ns
+Outside delay, ``core_rst_n``, ``scan_*``   4.35 ns                  4.35 ns
+Static IR drop                              3% per rail              3% per rail
+Cells                                       64,000 at most           64,000 at most
+Throughput                                  2.0 pixels per cycle     2.0 pixels per cycle
+Latency                                     14 cycles at most        14 cycles at most
+Die area                                    2,081,000 to             2,081,000 to
+                                            2,082,300 um2            2,082,300 um2
+Utilization at the start of placement       54%, net of the          54 +- 1% in the same
+                                            keep-out (53.88%)        outline
+Standard-cell power, idle                   15% of full load         15% of full load
+Standard-cell power, one stream             42% of full load         42% of full load
+Flops behind clock gates                    90% at least             90% at least
+=========================================== ======================== ========================
+
+The port budgets stay in nanoseconds, because the channel to the bridge and
+the SoC's own registers do not get faster with the block. The share left
+inside the block shrinks instead (section 19.2).
+
+The one-stream run keeps pixels on 27% of cycles. One 1080p30 stream fills
+only 21% of the cycles at 148.6 MHz, so the 27% of section 11 is the stricter
+case and is kept.
+
+19.2 Port budgets
+-----------------
+
+The share of each port budget left inside the block is the period less the
+setup uncertainty of 0.26 ns and the outside delay, as in section 13.2. The
+shares at 6.73 ns are given below.
+
+====== =================================== ========== =================== ==========
+Mode   Ports                               Outside    Inside              At 8.70 ns
+====== =================================== ========== =================== ==========
+func   ``s_raw_*``, inputs and outputs     3.9 ns     6.73 - 0.26 - 3.90  4.54 ns
+                                                      = 2.57 ns
+func   ``m_luma_*``, ``m_chroma_*``        3.5 ns     6.73 - 0.26 - 3.50  4.94 ns
+                                                      = 2.97 ns
+func   ``core_rst_n``, ``scan_*``          4.35 ns    6.73 - 0.26 - 4.35  4.09 ns
+                                                      = 2.12 ns
+shift  Every port                          4.35 ns    40 - 0.26 - 4.35    35.39 ns
+                                                      = 35.39 ns
+====== =================================== ========== =================== ==========
+
+Each stream port is registered at its edge, so the inside share still holds
+one wire, the port buffer and the register, with the port registers within
+500 ps of the mean clock arrival (section 7).
+
+19.3 Binding paths and RAM clock lead
+-------------------------------------
+
+The budgets of the paths that bind at 6.73 ns are derived from release 1.1's
+layout (run 012) and the kit's slow Liberty. Every setup slack falls by the
+1.97 ns cut of the period. The budgets are given below.
+
+======================================== ======================== ================================
+Path                                     At 8.70 ns               At 6.73 ns
+======================================== ======================== ================================
+RAM read                                 RAM clock 0.564 to       RAM clock at least 0.95 ns
+                                         0.705 ns early           early, target 1.00 to 1.25 ns
+RAM inputs                               RAM clock 0.5 ns early   4.37 ns from flop to pin at the
+                                                                  largest lead
+Window to direction                      +1.528 ns, the worst     -0.44 ns on release 1.2's
+                                         path                     layout
+Stall and reset register to gate enables Over 5 ns                6.73 - 1.7 - 0.26 = 4.77 ns
+Reset and scan ports                     4.09 ns inside           2.12 ns inside
+``scan_en``                              40 ns in ``shift``, a    40 ns in ``shift``, a
+                                         functional input at      functional input at 6.73 ns
+                                         8.70 ns in the repair    in the repair constraints
+                                         constraints
+======================================== ======================== ================================
+
+The RAM's read data arrives up to 6.6 ns after its clock at the slow corner,
+6.93 ns with the 5% derate, and the capture flop needs 0.30 ns of setup. With
+no lead the read therefore misses by 6.73 - 0.26 - 6.93 - 0.30 = -0.76 ns.
+The OCV of the two clock paths on their unshared part takes about 0.15 ns
+more, and it grows with the lead, so each RAM clock must lead its capture
+flops by at least 0.95 ns at the slow corner. The target window is 1.00 to
+1.25 ns, set by ``RAM_CLOCK_LEAD`` = 1.125 ns with a tolerance of 0.125 ns.
+Its upper end is set by the RAM inputs, whose setup of up to 0.85 ns leaves
+6.73 - 0.26 - 1.25 - 0.85 = 4.37 ns from flop to pin at the largest lead. The
+larger lead gives the inputs' hold (up to 1.05 ns at the slow corner) more
+margin. The tree stage reports a lead below 0.95 ns and does not stop on it,
+so that the read path fails in sign-off's timing check.
+
+The window to direction path, the worst of release 1.2 at +1.528 ns, comes
+to -0.44 ns at 6.73 ns. Synthesis at 6.73 ns and the placement of the window
+array between the RAM rows must recover at least 0.45 ns. The region gates
+sit near the root, and their clock pins see the edge about 1.7 ns before the
+registers that drive their enables, which leaves 4.77 ns for the stall and
+reset paths.
+
+The lead is built in the grade's tree stage, which the released tree stage
+does not need. As in release 1.1 (section 7), each RAM's clock gate is
+moved up its branch after the tree is built. At this lead that puts all four
+RAM gates on the output of the line buffer's region clock gate, the kit's
+weakest clock gate (``sg13g2_slgcp_1``). In the first trial (run 017) its
+output slew rose to 1.2 ns, and the other registers of the line buffer
+received the clock 2.1 ns late. One ``sg13g2_buf_16`` is therefore placed
+beside the region gate and takes the clock pins of the four RAM gates (the
+RAM clock trunk).
+
+The leads then reached only 0.80 to 0.88 ns, because a RAM gate cannot move
+above its region gate without losing the region's gating. The rest of the
+lead is taken on the capture side. ``sg13g2_buf_2`` cells are put ahead of
+the clock pin of the capture flops' gate (``u_line_buffer.u_capture_gate``),
+one at a time, until every lead reaches the window. The capture flops launch
+into the window registers, whose paths kept over 2.5 ns of setup slack at
+6.73 ns. In the trial three buffers gave leads of 1.09 to 1.18 ns at the slow
+corner after the tree. The figures of the signed-off layout are given in the
+records of runs 018 and 019 and in the README.
+
+19.4 Utilization, decap, power and chains
+-----------------------------------------
+
+Release 1.2's RTL synthesized at 6.73 ns with TAPS = 13 is compared below
+with the netlists of the two releases.
+
+=================================== ========== ========== ==========
+Netlist                             Period     Cells      Registers
+=================================== ========== ========== ==========
+Release 1.1, frozen RTL             8.70 ns    27,941     3,894
+Release 1.2's RTL                   8.70 ns    27,990     3,896
+148.5 MHz grade, release 1.2's RTL  6.73 ns    28,103     3,896
+=================================== ========== ========== ==========
+
+At the start of placement the standard cells take 477,904 um2 and the RAMs
+600,410 um2 of the 1,995,456 um2 of core less the keep-out. Utilization
+starts at 54.04%, against 53.88% for release 1.1, inside 54 +- 1%.
+
+The decap need does not change. The charge drawn at each edge is power x
+period / supply, and power grows with the frequency while the period shrinks,
+so full load still draws 187.5 pC per cycle, which needs 1.56 nF at a droop
+of 120 mV (section 11.1). The grade carries 1.6 nF, placed as in release 1.1.
+
+Full-load power is estimated to rise about with the frequency, from the
+42.7 mW of release 1.1 at the typical corner to about 55 mW, and the static
+IR drop from 0.10% to about 0.13%.
+
+The two ``CHROMA_ORDER`` bits of release 1.2 are drawn on spare flops, while
+the grade synthesizes them as ordinary registers. Its chains therefore hold
+3,918 flops (3,896 registers and 22 spare flops) in place of 3,916, as given
+below. The SoC's chain definition and scan patterns change, and the grade's
+hand-off set carries its own chain definition.
+
+================= =============== ===============
+Chains            Release 1.2     148.5 MHz grade
+================= =============== ===============
+Flops             3,916           3,918
+Chains of 490     4               6
+Chains of 489     4               2
+================= =============== ===============
+
+The floorplan, RAM rows, keep-out, pins, power grid, feed points, spare
+islands and decap are placed by the same scripts as in release 1.1.
+
+19.5 Build
+----------
+
+The grade is built from its own design description (``grade148/design.json``),
+whose clock is 6.73 ns, with its own functional and repair constraints
+(``constraints/ossipee_148_func.sdc`` and ``constraints/ossipee_148_flow.sdc``)
+and the shift constraints of release 1.1 unchanged. Its results go to
+``build/g148``. The tree stage and the final stage are scripts of its own,
+and every other stage runs the released script. None of these files is
+hashed by a stage of release 1.1 or 1.2, so work on the grade reruns
+neither. ``make release-up-to-date`` lists any release stage that would run
+and fails on one.
+
+Sign-off reads ``signoff/ossipee_148.toml``, with the grade's limits and
+modes and a frozen table that holds the ports, pins, pin order and outline
+to release 1.2's final layout.

@@ -64,7 +64,7 @@ check_tree_spread $figures 0.30
 # 0.26 ns of uncertainty the read misses by 0.76 ns with no lead, and the
 # clock paths' OCV on their unshared part takes about 0.15 ns more. Each RAM
 # clock must lead its capture flops by at least 0.95 ns at the slow corner
-# (Ossipee-DMS Specification, section 18.3). The make variable RAM_CLOCK_LEAD
+# (Ossipee-DMS Specification, section 19.3). The make variable RAM_CLOCK_LEAD
 # gives the target, and the window is 1.00 to 1.25 ns: the upper end keeps
 # the RAM inputs' setup (up to 0.85 ns) within their 4.37 ns from flop to pin.
 set ram_clock_lead      $::env(RAM_CLOCK_LEAD)

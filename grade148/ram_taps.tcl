@@ -53,7 +53,7 @@ proc buffer_ram_taps {buffer_cell} {
 # clock gate takes buffers at its clock pin until every RAM leads by the
 # target less the tolerance. Those flops launch into the window registers,
 # paths that kept over 2.5 ns of setup slack at 6.73 ns in the first trial
-# (Ossipee-DMS Specification, section 18.3).
+# (Ossipee-DMS Specification, section 19.3).
 proc capture_clock_gates {} {
   set gates {}
   foreach ram [ram_instances] {
