@@ -59,13 +59,13 @@ include tools/tools.mk
 # A stamp lists the hash of every input and is rewritten only when one of them
 # changes, so a stage reruns on new content, never on a newer date alone.
 #
-# The lines run under make -n and make -q too ('+'), so that both tell which
-# stages are out of date, rather than taking every stamp as new.
+# The line runs under make -n and make -q too ('+'), so that both tell which
+# stages are out of date, rather than taking every stamp as new. Each make
+# writes its own next stamp and renames it into place, so that makes side by
+# side (the CI lanes) cannot rewrite a stamp with unchanged content.
 define update-stamp
-+@mkdir -p $(@D)
-+@sha256sum $(1) > $@.next
-+@echo '$(2)' >> $@.next
-+@cmp -s $@.next $@ && rm $@.next || mv $@.next $@
++@mkdir -p $(@D); next=$@.next.$$$$; sha256sum $(1) > $$next; echo '$(2)' >> $$next; \
+  cmp -s $$next $@ && rm $$next || mv $$next $@
 endef
 
 .PHONY: FORCE
@@ -169,8 +169,8 @@ $(HANDOFF)/$(TOP)_func.sdc: $(FINAL_DIR)/$(TOP).odb $(FUNC_SDC) $(SDC_FILES)
 $(HANDOFF)/$(TOP)_shift.sdc: $(FINAL_DIR)/$(TOP).odb $(SHIFT_SDC) $(SDC_FILES)
 	$(call handoff-sdc,$(SHIFT_SDC))
 
-$(HANDOFF)/$(TOP)_func.sdc: PNR_LOG = $(HANDOFF)/func.log
-$(HANDOFF)/$(TOP)_shift.sdc: PNR_LOG = $(HANDOFF)/shift.log
+$(HANDOFF)/$(TOP)_func.sdc: private PNR_LOG = $(HANDOFF)/func.log
+$(HANDOFF)/$(TOP)_shift.sdc: private PNR_LOG = $(HANDOFF)/shift.log
 
 POWER_CORNERS  ?= typ slow
 HANDOFF_COPIES := $(TOP).gds $(TOP).lef $(CORNERS:%=$(TOP)_%.lib) $(CORNERS:%=$(TOP)_%.spef)
@@ -263,7 +263,7 @@ check-faults: build/scan/$(TOP).def build/pdn/$(TOP).def build/scan/chains.txt
 	while read -r item; do grep -q "^FAIL  $$item" build/check-faults/check.log \
 	  || { echo "floorplan check missed: $$item" >&2; exit 1; }; done < build/check-faults/expected.txt
 
-check-faults: PNR_LOG = build/check-faults/faults.log
+check-faults: private PNR_LOG = build/check-faults/faults.log
 
 # Nothing of the block below TopMetal1 in the keep-out of the final GDS
 keepout-gds: $(FINAL_DIR)/$(TOP).gds

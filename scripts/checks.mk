@@ -46,11 +46,11 @@ DESIGN=$(1) PLATFORM_DIR=$(PLATFORM_DIR) REPORT=$(2)/gating_share.rpt $(call pnr
 @cat $(2)/gating_share.rpt
 endef
 
-gating-share: PNR_LOG = $(CHECKS_DIR)/gating-final/gating_share.log
+gating-share: private PNR_LOG = $(CHECKS_DIR)/gating-final/gating_share.log
 gating-share: $(FINAL_DEF)
 	$(call gating-share,$<,$(CHECKS_DIR)/gating-final)
 
-gating-share-synth: PNR_LOG = $(CHECKS_DIR)/gating-synth/gating_share.log
+gating-share-synth: private PNR_LOG = $(CHECKS_DIR)/gating-synth/gating_share.log
 gating-share-synth: $(SYNTH_DIR)/$(TOP).v
 	$(call gating-share,$<,$(CHECKS_DIR)/gating-synth)
 
@@ -172,7 +172,7 @@ topmetal2-spacing: $(FINAL_GDS)
 # with its own verdict, not with a crash.
 TESTS_DIR := $(CHECKS_DIR)/tests
 
-test-gating-share: PNR_LOG = $(TESTS_DIR)/gating_share.log
+test-gating-share: private PNR_LOG = $(TESTS_DIR)/gating_share.log
 test-gating-share:
 	@mkdir -p $(TESTS_DIR)
 	! DESIGN=tests/cases/gating_share_ungated.v PLATFORM_DIR=$(PLATFORM_DIR) \

@@ -106,7 +106,7 @@ $(G148_DIR)/check/done: $(G148_DIR)/pdn/$(TOP).def $(G148_DIR)/scan/$(TOP).def $
 	  CHAINS=$(G148_DIR)/scan/chains.txt SDC_FILE=$(G148_FLOW_SDC) OUT_DIR=$(@D) $(PNR) scripts/check_floorplan.tcl
 	touch $@
 
-$(G148_DIR)/check/done: PNR_LOG = $(G148_DIR)/check/check.log
+$(G148_DIR)/check/done: private PNR_LOG = $(G148_DIR)/check/check.log
 
 g148-check: $(G148_DIR)/check/done
 
@@ -127,7 +127,7 @@ G148_MAKE   = $(MAKE) --no-print-directory FINAL_DIR=$(G148_FINAL) HANDOFF=$(G14
   RAM_SCHEDULE_BENCH="$(addprefix $(ECO_SRC)/,tb/ossipee_model.sv tb/ossipee_ram_probe.sv tb/ossipee_tb.sv)" \
   RESET_REGISTERS=grade148 VIEWS_DIR=$(G148_FINAL) VIEWS_SIGNOFF=build/signoff-$(G148) \
   ABSTRACT_LEF=$(G148_FINAL)/$(TOP).lef ABSTRACT_DEF=$(G148_FINAL)/$(TOP).def \
-  LAYOUT_STAGE='final stage of the 148.5 MHz grade (grade148/final.tcl)'
+  HANDOFF_EXTRA=--grade LAYOUT_STAGE='final stage of the 148.5 MHz grade (grade148/final.tcl)'
 
 .PHONY: g148-handoff g148-checks g148-bench
 views: g148-handoff
@@ -151,3 +151,32 @@ g148-checks: $(G148_FINAL)/$(TOP).odb $(ECO_DESIGN)
 # The bench groups of sign-off at the grade's period, for CI
 g148-bench: $(ECO_DESIGN)
 	$(G148_SIGNOFF) --only $(BENCH_CHECKS) --out build/signoff-$(G148)-bench
+
+# -----------------------------------------------------------------------------
+# Path classes at each stage
+# -----------------------------------------------------------------------------
+# Worst setup (slow) and hold (fast) slack of each path class under the
+# grade's functional constraints, at each stage of the grade and on release
+# 1.2's final layout timed at 6.73 ns
+G148_CLASSES   = $(G148_DIR)/classes
+G148_CLASS_RUN = place:0:placement cts:1:placement groute:1:global_routing droute:1:extracted final:1:extracted
+
+# $(call path-classes,DATABASE,LABEL,TREE,WIRES)
+define path-classes
+THREADS=$(THREADS) IN_DB=$(1) OUT_DIR=$(G148_CLASSES)/$(2) SDC_FILE=$(G148_FUNC_SDC) STAGE_LABEL=$(2) \
+  TREE=$(3) WIRES=$(4) REPORT=$(G148_CLASSES)/$(2).rpt \
+  $(PNR) scripts/path_classes.tcl > $(G148_CLASSES)/$(2).log 2>&1 || { tail -n 20 $(G148_CLASSES)/$(2).log; exit 1; }
+endef
+
+.PHONY: g148-classes
+g148-classes: private PNR_LOG = /dev/null
+g148-classes: $(G148_FINAL)/$(TOP).odb $(ECO_FINAL)/$(TOP).odb
+	rm -rf $(G148_CLASSES) && mkdir -p $(G148_CLASSES)
+	$(call path-classes,$(ECO_FINAL)/$(TOP).odb,release-1.2,1,extracted)
+	for run in $(G148_CLASS_RUN); do IFS=: read -r stage tree wires <<< "$$run"; \
+	  $(call path-classes,$(G148_DIR)/$$stage/$(TOP).odb,$$stage,$$tree,$$wires); done
+	{ head -n 1 $(G148_CLASSES)/release-1.2.rpt; for label in release-1.2 place cts groute droute final; do \
+	  sed -n '2,/^$$/p' $(G148_CLASSES)/$$label.rpt | grep -v '^$$'; done; echo; \
+	  for label in release-1.2 cts groute droute final; do sed -n '/^$$/,$$p' $(G148_CLASSES)/$$label.rpt \
+	    | grep -v '^$$' | tail -n +2; done; } > $(G148_CLASSES)/classes.rpt
+	cat $(G148_CLASSES)/classes.rpt

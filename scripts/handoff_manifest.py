@@ -2,7 +2,7 @@
 # ==============================================================================
 # handoff_manifest.py    File list with SHA-256 of the hand-off set
 # ==============================================================================
-"""Usage: handoff_manifest.py FOLDER COMMIT [--eco]
+"""Usage: handoff_manifest.py FOLDER COMMIT [--eco | --grade]
 
 Writes FOLDER/MANIFEST.txt (file, size, SHA-256, what generated it) and
 FOLDER/SHA256SUMS for every expected file of the hand-off set, and fails if
@@ -47,8 +47,16 @@ ECO_TEXTS = [
 ]
 
 
-def eco_text(generator):
-    for old, new in ECO_TEXTS:
+# The 148.5 MHz grade has a final stage and functional constraints of its own
+GRADE_TEXTS = [
+    ("final layout stage (flow/final.tcl)", "final stage of the 148.5 MHz grade (grade148/final.tcl)"),
+    ("constraints/ossipee_func.sdc", "constraints/ossipee_148_func.sdc"),
+    ("chain text", "chain text of the grade"),
+]
+
+
+def eco_text(generator, texts=ECO_TEXTS):
+    for old, new in texts:
         generator = generator.replace(old, new)
     return generator
 
@@ -67,8 +75,11 @@ def main():
     if arguments[2:] == ["--eco"]:
         expected = [(name, eco_text(generator)) for name, generator in expected] + ECO
         arguments = arguments[:2]
+    elif arguments[2:] == ["--grade"]:
+        expected = [(name, eco_text(generator, GRADE_TEXTS)) for name, generator in expected]
+        arguments = arguments[:2]
     if len(arguments) != 2:
-        print("usage: handoff_manifest.py FOLDER COMMIT [--eco]", file=sys.stderr)
+        print("usage: handoff_manifest.py FOLDER COMMIT [--eco | --grade]", file=sys.stderr)
         sys.exit(1)
     folder, commit = arguments
 
