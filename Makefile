@@ -308,25 +308,30 @@ ci:
 	  echo "ci: $$failed of $(words $(CI_LANES)) lanes failed"; exit 1; fi
 	@echo "ci: $(words $(CI_STEPS)) steps passed in $(words $(CI_LANES)) lanes, 0 failed"
 
-# Release 1.1 from the netlist to GDS, the ECO of release 1.2 on it, the
-# sign-off command on each configuration, then the project's own checks of
-# each, and every release record against the build. No result stops the others: each is kept, and the target fails if any
-# failed. The two sign-off runs go side by side, each logged to build/, but
+# Release 1.1 from the netlist to GDS, the ECO of release 1.2 on it and the
+# 148.5 MHz grade, the sign-off command on each configuration, then the
+# project's own checks of each, and every release record against the build.
+# No result stops the others: each is kept, and the target fails if any
+# failed. The three sign-off runs go side by side, each logged to build/, but
 # take turns when they record, since each then rewrites runs/signoff.csv.
-signoff: views build/final/$(TOP).def check
+signoff: views build/final/$(TOP).def check $(G148_SYNTH_DIR)/$(TOP).v
 	status=0; \
 	if [[ "$(SIGNOFF_FLAGS)" == *--record* ]]; then \
 	  $(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff || status=1; \
 	  $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff-$(ECO) || status=1; \
+	  $(G148_SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff-$(G148) || status=1; \
 	else \
 	  $(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff > build/signoff.log 2>&1 & base=$$!; \
 	  $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff-$(ECO) > build/signoff-$(ECO).log 2>&1 & eco=$$!; \
+	  $(G148_SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff-$(G148) > build/signoff-$(G148).log 2>&1 & grade=$$!; \
 	  wait $$base || status=1; cat build/signoff.log; \
 	  wait $$eco || status=1; cat build/signoff-$(ECO).log; \
+	  wait $$grade || status=1; cat build/signoff-$(G148).log; \
 	fi; \
 	$(MAKE) own-checks scan-enable keepout-gds lef-antenna || status=1; \
 	$(MAKE) compare-views test-compare-views || status=1; \
 	$(MAKE) eco-checks || status=1; \
+	$(MAKE) g148-checks || status=1; \
 	$(MAKE) release-up-to-date release-checks test-release-record test-release-up-to-date || status=1; \
 	exit $$status
 

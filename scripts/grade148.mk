@@ -57,7 +57,7 @@ $(eval $(call g148-stage,detail,flow/detail.tcl,$(G148_DIR)/scan/$(TOP).odb,IN_D
 $(eval $(call g148-stage,cts,grade148/cts.tcl,$(G148_DIR)/detail/$(TOP).odb,IN_DB))
 $(eval $(call g148-stage,groute,flow/groute.tcl,$(G148_DIR)/cts/$(TOP).odb,IN_DB))
 $(eval $(call g148-stage,droute,flow/droute.tcl,$(G148_DIR)/groute/$(TOP).odb,IN_DB))
-$(eval $(call g148-stage,eco,flow/eco.tcl,$(G148_DIR)/droute/$(TOP).odb,IN_DB))
+$(eval $(call g148-stage,eco,grade148/eco.tcl,$(G148_DIR)/droute/$(TOP).odb,IN_DB))
 $(eval $(call g148-stage,final,grade148/final.tcl,$(G148_DIR)/eco/$(TOP).odb,IN_DB))
 
 $(G148_DIR)/scan/$(TOP).v $(G148_DIR)/scan/chains.txt: $(G148_DIR)/scan/$(TOP).odb
@@ -180,3 +180,17 @@ g148-classes: $(G148_FINAL)/$(TOP).odb $(ECO_FINAL)/$(TOP).odb
 	  for label in release-1.2 cts groute droute final; do sed -n '/^$$/,$$p' $(G148_CLASSES)/$$label.rpt \
 	    | grep -v '^$$' | tail -n +2; done; } > $(G148_CLASSES)/classes.rpt
 	cat $(G148_CLASSES)/classes.rpt
+
+# -----------------------------------------------------------------------------
+# Layout picture
+# -----------------------------------------------------------------------------
+# The grade's layout with the RAM clock trunk and the capture clock's delay
+# buffers highlighted
+G148_PICTURE ?= doc/ossipee_148_layout.png
+
+.PHONY: g148-picture
+g148-picture: $(G148_FINAL)/$(TOP).def
+	LAYOUT_DEF=$< PICTURE=$(G148_PICTURE) HIGHLIGHT_NETS='ram_clock_trunk* capture_clock_delay*' \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash scripts/layout_picture.tcl \
+	  > $(G148_FINAL)/picture.log 2>&1 || { tail -n 20 $(G148_FINAL)/picture.log; exit 1; }
+	tail -n 2 $(G148_FINAL)/picture.log
