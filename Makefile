@@ -372,7 +372,7 @@ test-release-up-to-date: build/cts/inputs.sha
 
 # Only the flow's own folders: build/ may hold other work beside them.
 clean:
-	rm -rf $(SYNTH_DIR) $(STAGES:%=build/%) build/equiv build/check build/signoff-* $(ECO_DIR)
+	rm -rf $(SYNTH_DIR) $(STAGES:%=build/%) build/equiv build/check build/signoff-* $(ECO_DIR) $(G148_DIR)
 
 include scripts/checks.mk
 include scripts/scan_enable.mk
