@@ -689,3 +689,67 @@ Fault                           Hazard                                    Caught
 ``eco1_active_without_reset``   The active bit's reset mux left out of    ``equiv`` on the layout drawn again
                                 the layout (E5)
 =============================== ========================================= ==========================================
+
+12 Release 1.3, 148.5 MHz grade
+===============================
+
+12.1 Bench and proofs
+---------------------
+
+The grade runs release 1.2's RTL, testbench and model unchanged, from the
+same patched copy. Its design description differs only in the clock, so the
+sign-off bench, the netlist simulations and the power runs use a period of
+6.73 ns (Ossipee-DMS Specification, section 19). The throughput of 2.0 pixels
+per cycle and the latency of 11 cycles are counted in cycles and do not
+change with the period.
+
+The sign-off groups of the grade are those of release 1.2, and their results
+on the grade's layout are given below (run 018).
+
+============== =====================================================================
+Group          Result
+============== =====================================================================
+bench          15 of 15 items, every run at 6.73 ns
+coverage       100% of lines, 99.4% of branches
+mutants        93.3% of all and 95.0% on control; survivors 1, 14 and 101, as in
+               release 1.2 (section 11.2)
+gatesim        24 of 24 items on the final netlist
+equiv          the final netlist against the grade's synthesis, ``scan_en`` at 0
+rtl            the final netlist against the RTL; 780 of 12,882 compare points rest
+               on random cycles
+============== =====================================================================
+
+CI runs the grade's flow through scan stitching, the equivalence proof of the
+stitched netlist against release 1.2's RTL, the grade's early sign-off run
+and its floorplan and scan rule check, which reads 54.04% at the start of
+placement.
+
+12.2 Checks of the grade's layout
+---------------------------------
+
+Every project check of release 1.1 runs on the grade's layout with release
+1.2's RTL and bench (``make g148-checks``). The gating share, power ratios at
+both corners, scan flush through all 8 chains, four-state reset with both
+chroma order bits, TopMetal2, keep-out, LEF antenna, scan enable at three
+corners, views against sign-off, RAM schedule, floorplan and scan rules and
+the spare list all pass. The reset check reads the chroma order bits under
+their synthesized names (``grade148/reset_registers.svh``), and a rename
+fails it.
+
+Two checks are the grade's own, and each has failing cases run in CI. The
+hand-off SDC's clock must have the period of the design description
+(``make sdc-period``). A stand-in at release 1.2's 8.70 ns, one without
+``create_clock``, one with two and an empty file fail. The grade's abstract
+must equal release 1.2's in size, every pin with VDD and VSS, and
+obstructions, with only antenna figures free (``make lef-compare``). A VDD
+strap moved by 37.8 um, a moved signal pin, a new size and a changed
+obstruction each fail.
+
+12.3 Planted faults
+-------------------
+
+Two faults are planted in the grade's configuration, and sign-off catches
+both. The first puts the RAM clock lead back to release 1.2's 0.50 ns, and
+the RAM reads then miss by 0.267 ns in the timing check. The second moves
+``s_raw_tdata[0]`` by 2.52 um along the west edge in the final DEF, and the
+frozen table's pin item fails on it.
