@@ -314,7 +314,7 @@ ci:
 # No result stops the others: each is kept, and the target fails if any
 # failed. The three sign-off runs go side by side, each logged to build/, but
 # take turns when they record, since each then rewrites runs/signoff.csv.
-signoff: views build/final/$(TOP).def check $(G148_SYNTH_DIR)/$(TOP).v
+signoff: views build/final/$(TOP).def check g148-synth
 	status=0; \
 	if [[ "$(SIGNOFF_FLAGS)" == *--record* ]]; then \
 	  $(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff || status=1; \

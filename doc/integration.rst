@@ -28,6 +28,13 @@ signed both releases off with the record of their figures, and run 016 with
 the sign-off command's release bars on the release commit that the README
 names.
 
+Release 1.3 is a 148.5 MHz grade of release 1.2 on a new layout, with
+``core_clk`` at 6.73 ns (section 16). It is a drop-in for release 1.2: the
+outline, keep-out, signal and supply pins, pin order, layers and feed points
+below hold for it unchanged, while its timing views, chain definition and
+power are its own and are given in section 16. Run 018 signed it off with the
+record of its figures, and run 019 with the release bars.
+
 Release 1.1 is a layout release on the RTL of release 1.0. Against release
 1.0 it carries spare cells for metal-only changes (section 13) and 1.6 nF of
 decap cells (section 5), its layout stages take the kit's wire and via
@@ -39,8 +46,10 @@ differ from release 1.0. Every figure below names the run that gave it.
 2 Hand-off views
 ================
 
-``make views`` collects the release 1.1 set in ``build/handoff/`` and the
-release 1.2 set, rebuilt from the ECO's layout, in ``build/eco1/handoff/``.
+``make views`` collects the release 1.1 set in ``build/handoff/``, the
+release 1.2 set, rebuilt from the ECO's layout, in ``build/eco1/handoff/``,
+and the release 1.3 set, with the same files from the grade's own layout, in
+``build/g148/handoff/``.
 The release 1.2 set adds ``ossipee_masks.txt`` and ``ossipee_eco_changes.txt``
 (section 15.1), and its ``ossipee_spares.txt`` marks each spare as used or
 free. The files are listed below. The
@@ -632,7 +641,7 @@ Port budgets outside the block          Same in nanoseconds, smaller share insid
                                         (Ossipee-DMS Specification, section 19.2)
 Liberty and SDC views                   Timed at 6.73 ns
 Scan chains                             3,918 flops, 6 of 490 and 2 of 489
-Power at full load                      About 55 mW (estimate), against 42.7 mW
+Power at full load                      56.0 mW, against 42.7 mW (run 018)
 Cells, places, routing and clock tree   New
 ======================================= ===========================================
 
@@ -657,10 +666,18 @@ Chains    Flops   Ports
 6 and 7   489     ``scan_in[6:7]``, ``scan_out[6:7]``
 ========= ======= ===================================
 
-Full-load power is estimated to rise about with the frequency, and the SoC's
+Full-load power rises about with the frequency, to 56.0 mW in sign-off's
+power check, and the static drop from 0.10% to 0.18% (run 018). The SoC's
 supply budget should take the grade's power reports. The decap need per
 cycle does not change, and the block carries the 1.6 nF of release 1.1
 (Ossipee-DMS Specification, section 19.4).
+
+Sign-off timed the grade at +0.126 ns of setup at the slow corner and
++0.070 ns of hold at the fast corner. The mean clock arrival at the registers
+is 1.699 ns at the slow corner and 0.740 ns at the fast corner, and the port
+registers lie within 460 ps of it (run 018). The latest is a RAM capture flop
+that ends a scan chain, whose clock comes behind the delay that makes the RAM
+clock lead.
 
 17 Not checked or estimated
 ===========================
