@@ -155,7 +155,7 @@ g148-bench: $(ECO_DESIGN)
 # -----------------------------------------------------------------------------
 # Path classes at each stage
 # -----------------------------------------------------------------------------
-# Worst setup (slow) and hold (fast) slack of each path class under the
+# Worst setup and hold slack of each path class at the slow and fast corners under the
 # grade's functional constraints, at each stage of the grade and on release
 # 1.2's final layout timed at 6.73 ns
 G148_CLASSES   = $(G148_DIR)/classes
@@ -177,6 +177,7 @@ g148-classes: $(G148_FINAL)/$(TOP).odb $(ECO_FINAL)/$(TOP).odb
 	  $(call path-classes,$(G148_DIR)/$$stage/$(TOP).odb,$$stage,$$tree,$$wires); done
 	{ head -n 1 $(G148_CLASSES)/release-1.2.rpt; for label in release-1.2 place cts groute droute final; do \
 	  sed -n '2,/^$$/p' $(G148_CLASSES)/$$label.rpt | grep -v '^$$'; done; echo; \
+	  sed -n '/^$$/,$$p' $(G148_CLASSES)/release-1.2.rpt | grep -v '^$$' | head -n 1; \
 	  for label in release-1.2 cts groute droute final; do sed -n '/^$$/,$$p' $(G148_CLASSES)/$$label.rpt \
 	    | grep -v '^$$' | tail -n +2; done; } > $(G148_CLASSES)/classes.rpt
 	cat $(G148_CLASSES)/classes.rpt
@@ -194,3 +195,15 @@ g148-picture: $(G148_FINAL)/$(TOP).def
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash scripts/layout_picture.tcl \
 	  > $(G148_FINAL)/picture.log 2>&1 || { tail -n 20 $(G148_FINAL)/picture.log; exit 1; }
 	tail -n 2 $(G148_FINAL)/picture.log
+
+# -----------------------------------------------------------------------------
+# Release 1.2's power at the grade's period
+# -----------------------------------------------------------------------------
+# The power runs of the project's check on release 1.2's final layout, with
+# the bench and the power analysis at 6.73 ns, for the before-and-after table
+# of the grade's release record. The check holds the ratios to their limits
+# as on every layout; the report goes to build/g148/before.
+.PHONY: g148-before
+g148-before: $(ECO_FINAL)/$(TOP).odb $(ECO_DESIGN)
+	$(ECO_MAKE) CHECKS_DIR=$(G148_DIR)/before FUNC_SDC=$(G148_FUNC_SDC) \
+	  SIM_PERIOD_NS=$(G148_PERIOD_NS) power-ratios

@@ -72,19 +72,20 @@ proc first_slack {text} {
   error "path classes: cannot read a slack from:\n$text"
 }
 
-set lines [list [format "%-22s %-20s %10s %10s" stage class setup_slow hold_fast]]
+set lines [list [format "%-22s %-20s %10s %10s %10s %10s" stage class \
+  setup_slow setup_fast hold_slow hold_fast]]
 foreach {class selection} $classes {
-  with_output_to_variable setup_text {
-    report_checks -path_delay max -corner slow {*}$selection -format end -digits 3
+  set slacks {}
+  foreach {delay corner} {max slow max fast min slow min fast} {
+    with_output_to_variable text {
+      report_checks -path_delay $delay -corner $corner {*}$selection -format end -digits 3
+    }
+    set slack [first_slack $text]
+    lappend slacks $slack
+    set check [expr {$delay eq "max" ? "setup" : "hold"}]
+    puts "FIGURE ${class}_${check}_$corner $slack"
   }
-  with_output_to_variable hold_text {
-    report_checks -path_delay min -corner fast {*}$selection -format end -digits 3
-  }
-  set setup [first_slack $setup_text]
-  set hold  [first_slack $hold_text]
-  lappend lines [format "%-22s %-20s %10s %10s" $stage_label $class $setup $hold]
-  puts "FIGURE ${class}_setup_slow $setup"
-  puts "FIGURE ${class}_hold_fast $hold"
+  lappend lines [format "%-22s %-20s %10s %10s %10s %10s" $stage_label $class {*}$slacks]
 }
 
 # ==============================================================================
