@@ -425,8 +425,9 @@ layout trials.
        ``tests/faults/g148_release_ram_lead.patch`` puts the lead back to
        0.50 ns.
      - Sign-off slack on the grade, which must catch the planted fault (runs
-       018 and 019). The RAM lead at both corners in the tree stage's report
-       (``build/g148/cts/clock.rpt``) and the record of run 018
+       018 and 019). The RAM lead at the slow corner in the tree stage's
+       report, and at both corners at every stage in ``make g148-classes``
+       (runs 017 and 018)
    * - G2
      - S
      - The plan named release 1.2's design description, whose clock is

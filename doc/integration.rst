@@ -675,7 +675,8 @@ cycle does not change, and the block carries the 1.6 nF of release 1.1
 Sign-off timed the grade at +0.126 ns of setup at the slow corner and
 +0.070 ns of hold at the fast corner. The mean clock arrival at the registers
 is 1.699 ns at the slow corner and 0.740 ns at the fast corner, and the port
-registers lie within 460 ps of it (run 018). The latest is a RAM capture flop
+registers lie within 434 ps of it in the functional mode and 460 ps in the
+shift mode (run 018). The latest is a RAM capture flop
 that ends a scan chain, whose clock comes behind the delay that makes the RAM
 clock lead.
 

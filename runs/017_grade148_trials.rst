@@ -175,5 +175,8 @@ The record group is written by run 018.
 
 The latest port register is ``u_line_buffer.capture[143]``, which ends a
 scan chain on ``scan_out``. Its clock comes behind the capture delay, 0.434 ns
-after the mean arrival at the slow corner, and sign-off's port skew reads
-0.460 ns against the limit of 0.5 ns. The margin is 40 ps.
+after the mean arrival at the slow corner. Sign-off's port skew in the
+functional mode reads the same 0.434 ns against the limit of 0.5 ns, a
+margin of 66 ps. Its figure ``port_skew_ns`` of 0.460 ns is the shift mode's,
+whose limit is 1.2 ns (run 018). An earlier version of this record took that
+figure for the functional mode's.

@@ -15,6 +15,22 @@ ossipee,setup_slack_ns,1.52814
 ossipee,synth_cells,27941
 ossipee,timed_endpoints,20273
 ossipee,wire_length_um,1.56871e+06
+ossipee_148,bench_latency_cycles,11
+ossipee_148,bench_pixels_per_cycle,2
+ossipee_148,bench_power_from_ns,14217
+ossipee_148,bench_power_to_ns,69343
+ossipee_148,cell_area_um2,526332
+ossipee_148,core_area_um2,2.01774e+06
+ossipee_148,die_area_um2,2.08166e+06
+ossipee_148,excepted_endpoints,0
+ossipee_148,exceptions,1
+ossipee_148,hold_slack_ns,0.069571
+ossipee_148,period_ns,6.73
+ossipee_148,power_mw,56.0135
+ossipee_148,setup_slack_ns,0.125963
+ossipee_148,synth_cells,28103
+ossipee_148,timed_endpoints,20283
+ossipee_148,wire_length_um,1.56213e+06
 ossipee_eco1,bench_latency_cycles,11
 ossipee_eco1,bench_pixels_per_cycle,2
 ossipee_eco1,bench_power_from_ns,18378

@@ -7,7 +7,9 @@ hard macro on IHP SG13G2: 27,941 cells after synthesis and four
 512 x 64 single-port SRAMs holding four raw lines, on a die of
 1,823.52 x 1,141.56 um with a 160 x 160 um keep-out at the north-east corner.
 Five islands of spare cells serve metal-only changes, and release 1.2 uses
-two of them to select the chroma order of each frame.
+two of them to select the chroma order of each frame. Release 1.3 is a
+148.5 MHz grade of release 1.2 at 6.73 ns on a new layout, a drop-in with the
+same outline, pins and function.
 
 ![Layout of release 1.2 with the spare islands in yellow, the nets of the
 metal-only change in green, the TopMetal1 supply straps and the four RAMs;
@@ -15,36 +17,90 @@ other signal wires hidden (make eco-picture, run 015)](doc/ossipee_layout.png)
 
 ## Status
 
-The block is signed off and released as 1.2, a metal-only change on release
-1.1 that adds the `CHROMA_ORDER` register for interleaved NV12 and NV21 frame
-buffers. Release 1.2 is commit 9d7d3be. `make signoff` with
-`signoff run --release` on a clean checkout of it rebuilt release 1.1,
-checked it against the release record, drew the change on it and gave
-`SIGNOFF PASS` for both configurations, `ossipee` (release 1.1, 31 passed)
-and `ossipee_eco1` (release 1.2, 32 passed), with the release bars, the
-record check and the planted faults included, and every project check of
-both passed (run 016, recorded in `runs/`). Run 015 built the same layouts
-and wrote the record. The figures below come from runs 015 and 016. Later
-commits change only documents and run records.
+The block is signed off in three releases: 1.1, the layout; 1.2, a
+metal-only change on it that adds the `CHROMA_ORDER` register for
+interleaved NV12 and NV21 frame buffers (commit 9d7d3be); and 1.3, a
+148.5 MHz grade of release 1.2 at 6.73 ns on a new layout. `make signoff`
+with `signoff run --record` on a clean clone of commit f0cfef5 built the
+three and gave `SIGNOFF PASS` for each configuration, `ossipee` (release
+1.1, 30 passed), `ossipee_eco1` (release 1.2, 31 passed) and `ossipee_148`
+(release 1.3, 31 passed), with the planted faults included. Releases 1.1
+and 1.2 matched their release records, and every project check of the three
+passed (run 018, recorded in `runs/`). The run with the release bars follows
+as run 019. The figures below come from runs 015 and 016 for releases 1.1
+and 1.2, and from run 018 for release 1.3.
 
-| Target | Specification | Release 1.1 | Release 1.2 | Run |
-|---|---|---|---|---|
-| Clock period, `func` | 8.70 ns | setup slack +1.528 ns (slow), hold +0.088 ns (fast) | setup +1.531 ns, hold +0.088 ns | 015 |
-| Clock period, `shift` | 40 ns | setup slack +32.29 ns, `scan_en` timed | +32.25 ns | 015 |
-| Throughput | 2.0 pixels per cycle | 2.000 | 2.000 | 015 (bench `workload`) |
-| Latency beyond the window's lines | at most 14 cycles | 11 | 11 | 015 (bench `workload`) |
-| Size | about 32,000 cells (ceiling 64,000) | 27,941 after synthesis (26,963 logic), TAPS 13; 32,026 placed, 240 spares, 49,780 decap | the same cells; 32 spares used, 208 free | 015 |
-| Metal-only change | no cell added, removed, moved or resized | | 0, 0, 0, 0; 87 nets routed again; 9 masks changed, Metal1 to Metal5 and Via1 to Via4 | 015 |
-| Die area | 2,081,000 to 2,082,300 um2 | 2,081,657 um2 | the same | 015 |
-| Static IR drop | at most 3% per rail | 0.10% | 0.10% | 015 |
-| Idle power, slow / typical corner | at most 15% of full load | 1.6% / 1.6% | 1.6% / 1.6% | 015 |
-| One 1080p30 stream, slow / typical | at most 42% of full load | 29.7% / 29.7% | 29.7% / 29.7% | 015 |
-| Flops behind clock gates | at least 90% | 99.2% (3,884 of 3,916, spare flops ungated) | 99.2% | 015 |
-| Port register skew | within 500 ps of the mean | 100 ps | 100 ps | 015 |
-| DRC, LVS | no marker, no waiver | 0 markers, LVS clean | 0 markers, LVS clean | 015 |
-| Planted faults | each caught | 10 of 10 | 4 of 4 | 015, 016 |
-| Hand-off set | repeatable | equal to the release record | equal SHA-256 lists from two builds | 016 |
-| Utilization at placement start | 54% net of the keep-out | 53.88% | the same | 015 |
+| Target | Specification | Release 1.1 | Release 1.2 | Release 1.3, 148.5 MHz | Run |
+|---|---|---|---|---|---|
+| Clock period, `func` | 8.70 ns; 6.73 ns for release 1.3 | setup slack +1.528 ns (slow), hold +0.088 ns (fast) | setup +1.531 ns, hold +0.088 ns | setup +0.126 ns, hold +0.070 ns | 015, 018 |
+| Clock period, `shift` | 40 ns | setup slack +32.29 ns, `scan_en` timed | +32.25 ns | +32.95 ns | 015, 018 |
+| Throughput | 2.0 pixels per cycle | 2.000 | 2.000 | 2.000 | 015, 018 (bench `workload`) |
+| Latency beyond the window's lines | at most 14 cycles | 11 | 11 | 11 | 015, 018 (bench `workload`) |
+| Size | about 32,000 cells (ceiling 64,000) | 27,941 after synthesis (26,963 logic), TAPS 13; 32,026 placed, 240 spares, 49,780 decap | the same cells; 32 spares used, 208 free | 28,103 after synthesis (27,180 logic), TAPS 13; 33,134 placed, 240 spares, 49,690 decap | 015, 018 |
+| Metal-only change | no cell added, removed, moved or resized | | 0, 0, 0, 0; 87 nets routed again; 9 masks changed, Metal1 to Metal5 and Via1 to Via4 | new layout on every mask; ports, pins, pin order and outline of release 1.2 | 015, 018 |
+| Die area | 2,081,000 to 2,082,300 um2 | 2,081,657 um2 | the same | the same | 015, 018 |
+| Static IR drop | at most 3% per rail | 0.10% | 0.10% | 0.18% | 015, 018 |
+| Idle power, slow / typical corner | at most 15% of full load | 1.6% / 1.6% | 1.6% / 1.6% | 1.7% / 1.8% | 015, 018 |
+| One 1080p30 stream, slow / typical | at most 42% of full load | 29.7% / 29.7% | 29.7% / 29.7% | 29.9% / 29.8% | 015, 018 |
+| Flops behind clock gates | at least 90% | 99.2% (3,884 of 3,916, spare flops ungated) | 99.2% | 99.1% (3,884 of 3,918) | 015, 018 |
+| Port register skew | within 500 ps of the mean | 100 ps | 100 ps | 434 ps | 015, 018 |
+| DRC, LVS | no marker, no waiver | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 015, 018 |
+| Planted faults | each caught | 10 of 10 | 4 of 4 | 2 of 2 | 015, 016, 018 |
+| Hand-off set | repeatable | equal to the release record | equal to the release record | equal SHA-256 lists from two builds | 016, 018 |
+| Utilization at placement start | 54% net of the keep-out; 54 +/- 1% for release 1.3 | 53.88% | the same | 54.04% | 015, 018 |
+
+## Release 1.3
+
+Release 1.3 is a 148.5 MHz grade of release 1.2. It runs `core_clk` at
+6.73 ns from the SoC's video pixel clock, which carries front and rear
+1080p60 streams interleaved by frame at two pixels per cycle (Ossipee-DMS
+Specification, section 19). The function is release 1.2's, with the chroma
+order register, and the macro is a drop-in for it: outline, keep-out, signal
+and supply pins, pin order and layers are release 1.2's, and only the
+timing views, the chain definition and the power differ (Ossipee-DMS
+Integration Notes, section 16).
+
+![Layout of release 1.3 with the spare islands in yellow and the RAM clock
+trunk and the capture clock's delay buffers in green; other signal wires
+hidden (make g148-picture, run 017)](doc/ossipee_148_layout.png)
+
+- Release 1.2's layout misses 6.73 ns, by 0.426 ns on the window to
+  direction detector, by 0.135 ns on the RAM reads and by up to 0.164 ns on
+  the gate enables and ports. The grade is a new layout on every mask.
+- Release 1.2's RTL (the frozen sources with the chroma order patch) is
+  synthesized at 6.73 ns with TAPS 13 under its own design description
+  (`grade148/design.json`) and constraints
+  (`constraints/ossipee_148_func.sdc`, `constraints/ossipee_148_flow.sdc`),
+  and laid out in `build/g148` by the released stage scripts. Floorplan,
+  pins, grid, feed points, spare islands and decap are those of release 1.1.
+- The RAM read needs each RAM clock at least 0.95 ns ahead of its capture
+  flops. The grade's tree stage (`grade148/cts.tcl`) aims at 1.00 to
+  1.25 ns: the RAM gates move up to the line buffer's region gate, a strong
+  buffer beside it carries their clock (the RAM clock trunk), and buffers
+  ahead of the capture flops' gate make up the rest. The leads are 1.062 to
+  1.164 ns at the slow corner and 0.398 to 0.481 ns at the fast corner.
+- Every path class meets 6.73 ns from the tree stage on, and the ECO stage
+  finds nothing to repair (`make g148-classes`, run 017).
+- `signoff/ossipee_148.toml` includes the grade's locked limits unchanged,
+  with its own modes and a frozen table that keeps release 1.2's ports, pins,
+  pin order and outline. Two planted faults are caught: the released RAM
+  clock lead of 0.50 ns by the timing check, and a moved pin by the frozen
+  table.
+- The project's checks of release 1.1 run on the grade's layout, the power
+  runs at 6.73 ns. Two more hold the grade to its release: the hand-off SDC's
+  period against the design description (`make sdc-period`), and the
+  abstract against release 1.2's, size, every pin with VDD and VSS, and
+  obstructions, with only antenna figures free (`make lef-compare`). Both
+  have failing cases.
+- Before the grade was added, release 1.2 got a release record like release
+  1.1's (`eco/release-1.2.sha256`), and the constraint paths and RAM clock
+  lead became make variables in a commit of their own. The grade's files lie
+  outside every set that a release's stage hashes, which `make
+  release-up-to-date` shows from `make -n`. `make signoff` checks both
+  records.
+- Full-load power is 56.0 mW at 6.73 ns against 42.7 mW at 8.70 ns, and the
+  chains hold 3,918 flops, 6 of 490 and 2 of 489, so the SoC's chain
+  definition and scan patterns change.
 
 ## Release 1.2
 
@@ -106,6 +162,18 @@ Open, with the reason for each:
   make, does not run the base check, and the frozen table's start is the
   final DEF, because the sign-off command's OpenROAD cannot read the layout
   tool's database.
+- Release 1.3's port register skew is 434 ps against the limit of 500 ps
+  in the functional mode (460 ps in the shift mode, whose limit is 1.2 ns).
+  The latest port register is a RAM capture flop that ends a scan chain on
+  `scan_out`, and its clock comes behind the capture delay of the RAM clock
+  lead (run 017).
+- Release 1.3's margins are thin: +0.126 ns of setup at the slow corner and
+  +0.070 ns of hold at the fast corner. Its ECO stage leaves a setup miss
+  that it cannot repair to sign-off's timing check, so that the planted fault
+  of the released RAM lead reaches it, where the released ECO stage stops.
+- Release 1.3's supply pins and obstructions are held to release 1.2's by
+  the project's abstract comparison, not by the sign-off command's frozen
+  table, whose `pins` item covers signal pins only.
 
 ## Release 1.1
 
@@ -157,26 +225,32 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks
-for both releases (release 1.2's on the patched copy), synthesis and the
-layout through scan stitching, the equivalence proof of the stitched netlist
-against the RTL, the early sign-off run in both modes, the floorplan and scan
-rule check with its planted faults, the RAM schedule check, and the failing
-cases of the project's own checks, the scan enable check, the spare lists,
-the hand-off scripts, the base check, the mask comparison, the change list
-and the reset check's register list. It passed on a clean clone of the
-release commit in 1,194 s (run 016).
+It first runs synthesis and the layout through scan stitching of release 1.1
+and of the 148.5 MHz grade, and patches the sources of release 1.2. Four
+lanes then run side by side at the pinned thread count: the sign-off
+command's lock, design, bench, coverage and mutant checks of release 1.1;
+the same of release 1.2 on the patched copy; the equivalence proofs of both
+stitched netlists against their RTL and the early sign-off runs of both; and
+the floorplan and scan rule checks of both with the planted faults, the RAM
+schedule check, and the failing cases of the project's own checks, the scan
+enable check, the spare lists, the hand-off scripts, the base check, the
+mask comparison, the change list, the reset check's register list, the
+hand-off SDC period check and the abstract comparison. Each lane logs to
+`build/ci/`. Its time on a clean clone of the release commit is measured in
+run 019.
 
 `make signoff` builds every result from a clean checkout: synthesis, the
-layout stages of release 1.1 to GDS, both hand-off sets of `make views` (the
-base check and the ECO stage of release 1.2 among them), then the full
-sign-off of both configurations and the project's own checks of each, the
-scan enable check, the view comparison and the antenna check of the
-abstract. `SIGNOFF_FLAGS=--release` runs the release bars, and
+layout stages of release 1.1 and of the grade to GDS, the three hand-off
+sets of `make views` (the base check and the ECO stage of release 1.2 among
+them), then the full sign-off of the three configurations and the project's
+own checks of each, the scan enable check, the view comparison, the antenna
+check of the abstract, the grade's two own checks, `make release-up-to-date`
+and both release records. `SIGNOFF_FLAGS=--release` runs the release bars, and
 `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`. `THREADS` (default 4)
 pins the layout's thread count, and `SIGNOFF_JOBS` the sign-off command's.
-`make picture` and `make eco-picture` draw the layout pictures, `make
-eco-paths` reports the new paths of release 1.2, `make wire-rc` fits the
+`make picture`, `make eco-picture` and `make g148-picture` draw the layout
+pictures, `make eco-paths` reports the new paths of release 1.2, `make
+g148-classes` the slack of each path class at each stage of the grade, `make wire-rc` fits the
 stages' wire values to a routed layout, `make correlation-after` compares
 each stage's slack with sign-off's, and `make decap-capacitance` measures the
 decap cells in ngspice. `build/` may be a link to a cache folder.
@@ -200,8 +274,9 @@ the steps each runs, are described in the tool notes in `tools/`.
 | `constraints/` | SDC per mode (`func`, `shift`) and the layout flow's SDC |
 | `flow/` | layout stages from floorplan to final, with their settings |
 | `scripts/` | project checks, hand-off scripts, feed points and the layout picture |
-| `signoff/` | sign-off configurations of both releases and the locked limits |
-| `eco/` | release 1.1's record of checksums, and the patches and ECO stage of release 1.2 |
+| `signoff/` | sign-off configurations of the three releases and the locked limits |
+| `eco/` | the release records of releases 1.1 and 1.2, and the patches and ECO stage of release 1.2 |
+| `grade148/` | release 1.3's design description, tree, ECO and final stage scripts, and reset register list |
 | `doc/` | specification, interface, integration notes, verification, design review |
 | `runs/` | run table and a record of each run that decided something |
 | `tools/` | tool commands and notes |
