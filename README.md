@@ -20,15 +20,19 @@ other signal wires hidden (make eco-picture, run 015)](doc/ossipee_layout.png)
 The block is signed off in three releases: 1.1, the layout; 1.2, a
 metal-only change on it that adds the `CHROMA_ORDER` register for
 interleaved NV12 and NV21 frame buffers (commit 9d7d3be); and 1.3, a
-148.5 MHz grade of release 1.2 at 6.73 ns on a new layout. `make signoff`
-with `signoff run --record` on a clean clone of commit f0cfef5 built the
-three and gave `SIGNOFF PASS` for each configuration, `ossipee` (release
-1.1, 30 passed), `ossipee_eco1` (release 1.2, 31 passed) and `ossipee_148`
-(release 1.3, 31 passed), with the planted faults included. Releases 1.1
-and 1.2 matched their release records, and every project check of the three
-passed (run 018, recorded in `runs/`). The run with the release bars follows
-as run 019. The figures below come from runs 015 and 016 for releases 1.1
-and 1.2, and from run 018 for release 1.3.
+148.5 MHz grade of release 1.2 at 6.73 ns on a new layout. Release 1.3 is
+commit d2e9d57. `make signoff` with `signoff run --release` on a clean
+checkout of it built the three and gave `SIGNOFF PASS` for each
+configuration, `ossipee` (release 1.1, 31 passed), `ossipee_eco1` (release
+1.2, 32 passed) and `ossipee_148` (release 1.3, 32 passed), with the release
+bars, the record check and the planted faults included. Releases 1.1 and
+1.2 matched their release records, and every project check of the three
+passed (run 019, recorded in `runs/`). Run 018 built the same layouts and
+wrote the record. Release 1.3's own record (`eco/release-1.3.sha256`) was
+written from a second build of d2e9d57 and now stands beside the other two.
+The figures below come from runs 015 and 016 for releases 1.1 and 1.2, and
+from runs 018 and 019 for release 1.3. Later commits change only documents,
+run records and the release 1.3 record with its checks.
 
 | Target | Specification | Release 1.1 | Release 1.2 | Release 1.3, 148.5 MHz | Run |
 |---|---|---|---|---|---|
@@ -45,8 +49,8 @@ and 1.2, and from run 018 for release 1.3.
 | Flops behind clock gates | at least 90% | 99.2% (3,884 of 3,916, spare flops ungated) | 99.2% | 99.1% (3,884 of 3,918) | 015, 018 |
 | Port register skew | within 500 ps of the mean | 100 ps | 100 ps | 434 ps | 015, 018 |
 | DRC, LVS | no marker, no waiver | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 015, 018 |
-| Planted faults | each caught | 10 of 10 | 4 of 4 | 2 of 2 | 015, 016, 018 |
-| Hand-off set | repeatable | equal to the release record | equal to the release record | equal SHA-256 lists from two builds | 016, 018 |
+| Planted faults | each caught | 10 of 10 | 4 of 4 | 2 of 2 | 015, 016, 018, 019 |
+| Hand-off set | repeatable | equal to the release record | equal to the release record | equal SHA-256 lists from two builds; equal to its release record | 016, 018, 019 |
 | Utilization at placement start | 54% net of the keep-out; 54 +/- 1% for release 1.3 | 53.88% | the same | 54.04% | 015, 018 |
 
 ## Release 1.3
@@ -97,7 +101,8 @@ hidden (make g148-picture, run 017)](doc/ossipee_148_layout.png)
   lead became make variables in a commit of their own. The grade's files lie
   outside every set that a release's stage hashes, which `make
   release-up-to-date` shows from `make -n`. `make signoff` checks both
-  records.
+  records, and since run 019 also release 1.3's (`eco/release-1.3.sha256`),
+  whose stages `make release-up-to-date` now takes in as well.
 - Full-load power is 56.0 mW at 6.73 ns against 42.7 mW at 8.70 ns, and the
   chains hold 3,918 flops, 6 of 490 and 2 of 489, so the SoC's chain
   definition and scan patterns change.
@@ -236,8 +241,8 @@ schedule check, and the failing cases of the project's own checks, the scan
 enable check, the spare lists, the hand-off scripts, the base check, the
 mask comparison, the change list, the reset check's register list, the
 hand-off SDC period check and the abstract comparison. Each lane logs to
-`build/ci/`. Its time on a clean clone of the release commit is measured in
-run 019.
+`build/ci/`. It passed on a clean clone of the release commit d2e9d57 in
+555 s, with the release run's layout stages beside it (run 019).
 
 `make signoff` builds every result from a clean checkout: synthesis, the
 layout stages of release 1.1 and of the grade to GDS, the three hand-off
@@ -245,7 +250,7 @@ sets of `make views` (the base check and the ECO stage of release 1.2 among
 them), then the full sign-off of the three configurations and the project's
 own checks of each, the scan enable check, the view comparison, the antenna
 check of the abstract, the grade's two own checks, `make release-up-to-date`
-and both release records. `SIGNOFF_FLAGS=--release` runs the release bars, and
+and the three release records. `SIGNOFF_FLAGS=--release` runs the release bars, and
 `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`. `THREADS` (default 4)
 pins the layout's thread count, and `SIGNOFF_JOBS` the sign-off command's.
 `make picture`, `make eco-picture` and `make g148-picture` draw the layout
@@ -275,7 +280,7 @@ the steps each runs, are described in the tool notes in `tools/`.
 | `flow/` | layout stages from floorplan to final, with their settings |
 | `scripts/` | project checks, hand-off scripts, feed points and the layout picture |
 | `signoff/` | sign-off configurations of the three releases and the locked limits |
-| `eco/` | the release records of releases 1.1 and 1.2, and the patches and ECO stage of release 1.2 |
+| `eco/` | the release records of releases 1.1, 1.2 and 1.3, and the patches and ECO stage of release 1.2 |
 | `grade148/` | release 1.3's design description, tree, ECO and final stage scripts, and reset register list |
 | `doc/` | specification, interface, integration notes, verification, design review |
 | `runs/` | run table and a record of each run that decided something |
