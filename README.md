@@ -66,7 +66,8 @@ Integration Notes, section 16).
 
 ![Layout of release 1.3 with the spare islands in yellow and the RAM clock
 trunk and the capture clock's delay buffers in green; other signal wires
-hidden (make g148-picture, run 017)](doc/ossipee_148_layout.png)
+hidden (make g148-picture, run 017; drawn again from run 019's build, byte for
+byte the same)](doc/ossipee_148_layout.png)
 
 - Release 1.2's layout misses 6.73 ns, by 0.426 ns on the window to
   direction detector, by 0.135 ns on the RAM reads and by up to 0.164 ns on
