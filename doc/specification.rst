@@ -1623,3 +1623,113 @@ and fails on one.
 Sign-off reads ``signoff/ossipee_148.toml``, with the grade's limits and
 modes and a frozen table that holds the ports, pins, pin order and outline
 to release 1.2's final layout.
+
+20 Wide-line derivative
+=======================
+
+The wide-line derivative, release 1.4, runs the function of release 1.2 on
+lines of up to 4,096 pixels. It is a new hard macro with a larger outline of
+its own, and it keeps release 1.2's ports, pin edges and pin order.
+
+20.1 Purpose and limits
+-----------------------
+
+A second dashcam SoC pairs a 2560 x 1440 front camera at 30 frames/s with a
+1080p30 rear camera, interleaved by frame. Its lines of 2,560 pixels do not
+fit the released line buffer, whose four 512 x 64 RAMs hold 2,048 pixels
+each. The derivative widens the line store to four 1024 x 64 single-port
+RAMs, four pixels per word in the low 48 bits as before, so that a line holds
+up to 4,096 pixels. It runs ``core_clk`` at 8.70 ns and two pixels per cycle,
+230 Mpixel/s. The two cameras need 2560 x 1440 x 30 + 1920 x 1080 x 30 =
+172.8 Mpixel/s of active pixels, which leaves a quarter of the cycles for
+blanking. Releases 1.1, 1.2 and 1.3 stay buildable and signed off,
+unchanged. The derivative cannot run at the 148.5 MHz grade: the larger
+RAM's read alone takes 7.2 to 7.6 ns at the slow corner (section 20.2).
+
+The limits of the derivative equal the block's (section 1) except for the
+items below. Clocks, modes, uncertainty, port budgets, IR drop, cell
+ceiling, layers, throughput, latency and the power and gating ratios are the
+block's.
+
+=========================================== ======================== ========================
+Limit                                       Releases 1.1 and 1.2     Wide-line derivative
+=========================================== ======================== ========================
+Line width                                  16 to 2,048 pixels       16 to 4,096 pixels
+RAMs                                        four 512 x 64            four 1024 x 64
+Die area                                    2,081,000 to             2,889,000 to
+                                            2,082,300 um2            2,989,000 um2
+Widest line that the bench checks                                    4,096 pixels at least
+Line width of the ``workload`` run          2,048 pixels             2,560 pixels at least
+=========================================== ======================== ========================
+
+Every bench run that checks a frame prints ``FIGURE line_pixels N``, with N
+the widest line of that run. Sign-off takes the widest over all runs as the
+widest line checked, and the ``workload`` run's as its line width.
+
+20.2 RAM
+--------
+
+The RAM is the kit's ``RM_IHPSG13_1P_1024x64_c2_bm_bist``, 784.48 x 336.46 um
+(the 512 x 64 part is 784.48 x 191.34 um). Its pins lie along one long edge
+where the 512 x 64 part has them, with one more address bit, and its input
+setup and hold tables are the same. The read time from ``A_CLK`` to
+``A_DOUT`` over the whole of the kit's Liberty tables (input slew and output
+load) is given below.
+
+========= ======================= =======================
+Corner    512 x 64 (ns)           1024 x 64 (ns)
+========= ======================= =======================
+Slow      6.31 to 6.73            7.17 to 7.58
+Typical   3.77 to 4.03            4.28 to 4.55
+Fast      2.32 to 2.48            2.64 to 2.80
+========= ======================= =======================
+
+At the derivative's working point (a clock slew under 0.3 ns and the capture
+flop's pin as the load) the slow read takes 7.27 to 7.41 ns, and 7.78 ns with
+the 5% derate.
+
+20.3 Position signals
+---------------------
+
+Every signal of release 1.2's RTL that carries a beat, word or pixel
+position is listed below with its width in the release and in the
+derivative. A beat is two pixels and a RAM word four, so a 4,096-pixel line
+has 2,048 beats (indices 0 to 2,047) and 1,024 words (addresses 0 to 1,023).
+Line counts (``line_count``, ``beat_line``, ``final_line``) and the
+threshold carry no position along a line and keep their 12 bits, as the
+height is unchanged.
+
+================================= =================== ========= =========== =============================================
+Signal                            Unit                Release   Derivative  Use
+================================= =================== ========= =========== =============================================
+``state.beat_count``              ``ossipee_input``   10        11          beat counter of the line being received
+``beat_index``                    input, window,      10        11          beat index that travels with each beat
+                                  line buffer, top
+``last_beat``                     config, input, top  10        11          index of the last beat of a line, W/2 - 1
+``near_beat``                     config, input, top  10        11          first beat that reads ahead for the next
+                                                                            line, W/2 - 3
+``shadow_last_beat``              ``ossipee_config``  10        11          value written, loaded at start of frame
+``shadow_near_beat``              ``ossipee_config``  10        11          value written, loaded at start of frame
+``RESET_LAST_BEAT``, ``..NEAR..`` ``ossipee_config``  10        11          959 and 957, for the reset width of 1920
+width decode                      ``ossipee_config``  10        11          ``write_value[10:1]`` becomes ``[11:1]``, W/2
+width range                       ``ossipee_config``  16        16          upper bound 2,048 becomes 4,096
+``read_address``                  line buffer         9         10          next word read, ``beat_index[10:1] + 1``
+``address``                       line buffer, RAM    9         10          word address of every RAM operation
+``A_ADDR``, ``A_BIST_ADDR``       line RAM            9         10          RAM address pins (BIST tied to 0)
+window step test                  ``ossipee_window``  9         10          ``beat_index[10:1] != 0``: no step on beats
+                                                                            0 and 1 only
+window first step                 ``ossipee_window``  10        11          ``beat_index == 1``
+map step                          line buffer         10        11          ``beat_index == 0``
+short-frame test                  ``ossipee_input``   10        11          ``beat_count == 0`` on line 2
+================================= =================== ========= =========== =============================================
+
+The list was made by reading every unit of release 1.2's sources for
+counters, compares and constants that take a beat or word index. The filter,
+direction, chroma and output units carry no position: the window reflects
+at column W-1 on the last-beat flag, not on a count. A 4,096-pixel line
+overflows every 10-bit beat and 9-bit word signal above, so each is widened.
+The configuration's ``write_value`` register is 16 bits in both. Latency
+stays 11 cycles, the read and write slots alternate as before (section 5.2),
+and ``TAPS`` stays 13. ``WIDTH`` accepts even values from 16 to 4,096, and
+its reset value stays 1920; a value outside that range is ignored, as in the
+release. ``HEIGHT`` is unchanged.
