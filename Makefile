@@ -25,7 +25,11 @@ FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 export PDK_ROOT FLOW_HOME PLATFORM_DIR
 CELL_LIB     := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-RAM_LIB      := $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+# The line store's RAM master, its slow Liberty and its LEF. The defaults are
+# the released 512 x 64 part; a derivative sets its own for its own targets.
+RAM_MASTER   ?= RM_IHPSG13_1P_512x64_c2_bm_bist
+RAM_LIB      ?= $(PLATFORM_DIR)/lib/$(RAM_MASTER)_slow_1p08V_125C.lib
+RAM_LEF      ?= $(PLATFORM_DIR)/lef/$(RAM_MASTER).lef
 TECH_LEF     := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 CELL_LEF     := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 

@@ -12,7 +12,11 @@ if {[info exists ::env(PLATFORM_DIR)]} {
 } else {
   set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 }
-set ram_master RM_IHPSG13_1P_512x64_c2_bm_bist
+if {[info exists ::env(RAM_MASTER)]} {
+  set ram_master $::env(RAM_MASTER)
+} else {
+  set ram_master RM_IHPSG13_1P_512x64_c2_bm_bist
+}
 
 # ==============================================================================
 # Libraries of the corner

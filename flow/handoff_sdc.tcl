@@ -12,7 +12,12 @@ if {[info exists ::env(PLATFORM_DIR)]} {
 }
 
 read_liberty $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $platform_dir/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+if {[info exists ::env(RAM_MASTER)]} {
+  set ram_master $::env(RAM_MASTER)
+} else {
+  set ram_master RM_IHPSG13_1P_512x64_c2_bm_bist
+}
+read_liberty $platform_dir/lib/${ram_master}_slow_1p08V_125C.lib
 read_db $::env(IN_DB)
 
 # The mode's own constraints, read on the built tree, so that every port

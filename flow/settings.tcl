@@ -15,7 +15,17 @@ if {[info exists ::env(PLATFORM_DIR)]} {
 } else {
   set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 }
-set ram_master   RM_IHPSG13_1P_512x64_c2_bm_bist
+# The line store's RAM master and its views. The defaults are the released
+# 512 x 64 part; a derivative names its own master in the environment.
+if {[info exists ::env(RAM_MASTER)]} {
+  set ram_master $::env(RAM_MASTER)
+} else {
+  set ram_master RM_IHPSG13_1P_512x64_c2_bm_bist
+}
+set ram_lef      $platform_dir/lef/$ram_master.lef
+set ram_liberty  [dict create \
+  slow $platform_dir/lib/${ram_master}_slow_1p08V_125C.lib \
+  fast $platform_dir/lib/${ram_master}_fast_1p32V_m55C.lib]
 set site_name    CoreSite
 set site_width   0.48
 set row_height   3.78
@@ -29,15 +39,16 @@ read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 # value of the 0.064 pF that ends the pin's own load table. Repair would put a
 # buffer between every read pin and its capture flop, so each stage reads a
 # copy with the limit in pF.
-foreach {corner view} [list slow ${ram_master}_slow_1p08V_125C fast ${ram_master}_fast_1p32V_m55C] {
-  set channel [open $platform_dir/lib/$view.lib r]
+dict for {corner view} $ram_liberty {
+  set channel [open $view r]
   set text [read $channel]
   close $channel
   regsub -all {max_capacitance\s*:\s*"6\.4e-14"} $text {max_capacitance : 0.064} text
-  set channel [open $out_dir/$view.lib w]
+  set copy $out_dir/[file tail $view]
+  set channel [open $copy w]
   puts -nonewline $channel $text
   close $channel
-  read_liberty -corner $corner $out_dir/$view.lib
+  read_liberty -corner $corner $copy
 }
 
 # ==============================================================================
@@ -48,7 +59,7 @@ source flow/checks.tcl
 if {[info exists ::env(NETLIST)]} {
   read_lef $platform_dir/lef/sg13g2_tech.lef
   read_lef $platform_dir/lef/sg13g2_stdcell.lef
-  read_lef $platform_dir/lef/$ram_master.lef
+  read_lef $ram_lef
   read_verilog $::env(NETLIST)
   link_design $design_name
 } else {
@@ -73,9 +84,15 @@ set keepout_size         160.0
 set keepout_clearance    20.0
 set ram_halo             5.0
 # Outline frozen with the RTL: core 1,803.36 x 1,118.88 um, die 1,823.52 x
-# 1,141.56 um, from 27,941 cells at 54% net of the keep-out
-set frozen_core_sites    3757
-set frozen_core_rows     296
+# 1,141.56 um, from 27,941 cells at 54% net of the keep-out. A derivative
+# gives its own outline, fixed from its own synthesis, in the environment.
+if {[info exists ::env(CORE_SITES)]} {
+  set frozen_core_sites  $::env(CORE_SITES)
+  set frozen_core_rows   $::env(CORE_ROWS)
+} else {
+  set frozen_core_sites  3757
+  set frozen_core_rows   296
+}
 # The kit's RAM puts Metal1 and NWell too close to its edge for two RAMs to
 # abut (M1.b and NW.b1 fire along the shared edge), so the RAMs of a row stand
 # 21 sites apart
@@ -119,9 +136,14 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # Capacitance of each decap cell at the slow corner, the lowest of the three
 # in ngspice (make decap-capacitance), and the total that the specification
-# sizes from the switched charge per cycle at full load
+# sizes from the switched charge per cycle at full load. A derivative sizes
+# its own total from its own power.
 set decap_cells     {sg13g2_decap_8 0.0338 sg13g2_decap_4 0.0171}
-set decap_target_pf 1600.0
+if {[info exists ::env(DECAP_TARGET_PF)]} {
+  set decap_target_pf $::env(DECAP_TARGET_PF)
+} else {
+  set decap_target_pf 1600.0
+}
 
 # ==============================================================================
 # Scan

@@ -16,7 +16,7 @@ set ram_gap               10.08
 set capture_distance      30.0
 set chain_count           8
 set ram_count             4
-set ram_master            RM_IHPSG13_1P_512x64_c2_bm_bist
+set ram_master            [expr {[info exists ::env(RAM_MASTER)] ? $::env(RAM_MASTER) : "RM_IHPSG13_1P_512x64_c2_bm_bist"}]
 set blocked_layers        {Metal1 Metal2 Metal3 Metal4 Metal5}
 set scan_enable_port      scan_en
 set scan_masters          {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2}

@@ -18,7 +18,7 @@ POWER_SDC      = $(FUNC_SDC)
 # -----------------------------------------------------------------------------
 KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 RAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-RAM_MODELS  := $(RAM_VERILOG)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+RAM_MODELS   = $(RAM_VERILOG)/$(RAM_MASTER).v \
                $(RAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 # The simulator records no activity inside cells marked as cell definitions,

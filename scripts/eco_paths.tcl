@@ -3,7 +3,7 @@
 # ==============================================================================
 
 set top        ossipee
-set ram_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set ram_master [expr {[info exists ::env(RAM_MASTER)] ? $::env(RAM_MASTER) : "RM_IHPSG13_1P_512x64_c2_bm_bist"}]
 
 set views {
   slow {sg13g2_stdcell_slow_1p08V_125C ${ram_master}_slow_1p08V_125C}

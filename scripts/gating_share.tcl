@@ -29,7 +29,7 @@ if {[file extension $design] eq ".odb"} {
 } else {
   read_lef $platform_dir/lef/sg13g2_tech.lef
   read_lef $platform_dir/lef/sg13g2_stdcell.lef
-  read_lef $platform_dir/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+  read_lef $platform_dir/lef/[expr {[info exists ::env(RAM_MASTER)] ? $::env(RAM_MASTER) : "RM_IHPSG13_1P_512x64_c2_bm_bist"}].lef
   if {[file extension $design] eq ".def"} {
     read_def $design
   } else {

@@ -21,7 +21,7 @@ if {[info exists ::env(PLATFORM_DIR)]} {
 
 read_lef $platform_dir/lef/sg13g2_tech.lef
 read_lef $platform_dir/lef/sg13g2_stdcell.lef
-read_lef $platform_dir/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+read_lef $platform_dir/lef/[expr {[info exists ::env(RAM_MASTER)] ? $::env(RAM_MASTER) : "RM_IHPSG13_1P_512x64_c2_bm_bist"}].lef
 read_def $layout_def
 
 # Spare islands in the second highlight colour

@@ -3,7 +3,7 @@
 # ==============================================================================
 
 set top         ossipee
-set ram_master  RM_IHPSG13_1P_512x64_c2_bm_bist
+set ram_master  [expr {[info exists ::env(RAM_MASTER)] ? $::env(RAM_MASTER) : "RM_IHPSG13_1P_512x64_c2_bm_bist"}]
 set enable_port [expr {[info exists ::env(SCAN_ENABLE_PORT)] ? $::env(SCAN_ENABLE_PORT) : "scan_en"}]
 
 # Cell view and RAM view of each corner
