@@ -21,7 +21,7 @@ SIM_SEED    ?= 1
 RUN         ?= +test=workload
 
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-SIM_MODELS   = $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+SIM_MODELS   = $(SRAM_MODELS)/$(RAM_MASTER).v \
                $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                tb/cells/sg13g2_slgcp_1.v
 SIM_SOURCES  = $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES)
