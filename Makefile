@@ -390,3 +390,4 @@ include scripts/eco.mk
 include scripts/eco_checks.mk
 include scripts/grade148.mk
 include scripts/grade148_checks.mk
+include scripts/wide.mk

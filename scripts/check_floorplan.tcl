@@ -6,7 +6,8 @@
 # Targets
 # ------------------------------------------------------------------------------
 set target_utilization    54.0
-set utilization_tolerance 1.0
+set utilization_tolerance [expr {[info exists ::env(UTILIZATION_TOLERANCE)] ? $::env(UTILIZATION_TOLERANCE) : 1.0}]
+set flow_margin_limit     1.0
 set aspect_ratio          1.6
 set aspect_tolerance      0.01
 set core_margin           10.0
@@ -20,7 +21,7 @@ set ram_master            [expr {[info exists ::env(RAM_MASTER)] ? $::env(RAM_MA
 set blocked_layers        {Metal1 Metal2 Metal3 Metal4 Metal5}
 set scan_enable_port      scan_en
 set scan_masters          {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2}
-set limits_file           signoff/ossipee.limits.toml
+set limits_file           [expr {[info exists ::env(LIMITS_FILE)] ? $::env(LIMITS_FILE) : "signoff/ossipee.limits.toml"}]
 
 # ------------------------------------------------------------------------------
 # Inputs
@@ -125,9 +126,11 @@ dict for {name value} $expected {
     lappend faults "$name is $actual, not $value"
   }
 }
+# The flow's own guard may be looser than a derivative's tolerance, which the
+# utilization item below holds
 if {![dict exists $settings utilization_margin] \
-    || [dict get $settings utilization_margin] > $utilization_tolerance} {
-  lappend faults "utilization_margin exceeds $utilization_tolerance"
+    || [dict get $settings utilization_margin] > $flow_margin_limit} {
+  lappend faults "utilization_margin exceeds $flow_margin_limit"
 }
 verdict "flow settings" $faults "targets as specified"
 

@@ -2,7 +2,7 @@
 # ==============================================================================
 # handoff_manifest.py    File list with SHA-256 of the hand-off set
 # ==============================================================================
-"""Usage: handoff_manifest.py FOLDER COMMIT [--eco | --grade]
+"""Usage: handoff_manifest.py FOLDER COMMIT [--eco | --grade | --wide]
 
 Writes FOLDER/MANIFEST.txt (file, size, SHA-256, what generated it) and
 FOLDER/SHA256SUMS for every expected file of the hand-off set, and fails if
@@ -55,6 +55,13 @@ GRADE_TEXTS = [
 ]
 
 
+# The wide-line derivative runs the released stages on its own outline and RAM
+WIDE_TEXTS = [
+    ("final layout stage (flow/final.tcl)", "final layout stage (flow/final.tcl) of the wide-line derivative"),
+    ("chain text", "chain text of the derivative"),
+]
+
+
 def eco_text(generator, texts=ECO_TEXTS):
     for old, new in texts:
         generator = generator.replace(old, new)
@@ -78,8 +85,11 @@ def main():
     elif arguments[2:] == ["--grade"]:
         expected = [(name, eco_text(generator, GRADE_TEXTS)) for name, generator in expected]
         arguments = arguments[:2]
+    elif arguments[2:] == ["--wide"]:
+        expected = [(name, eco_text(generator, WIDE_TEXTS)) for name, generator in expected]
+        arguments = arguments[:2]
     if len(arguments) != 2:
-        print("usage: handoff_manifest.py FOLDER COMMIT [--eco | --grade]", file=sys.stderr)
+        print("usage: handoff_manifest.py FOLDER COMMIT [--eco | --grade | --wide]", file=sys.stderr)
         sys.exit(1)
     folder, commit = arguments
 
