@@ -1733,3 +1733,83 @@ stays 11 cycles, the read and write slots alternate as before (section 5.2),
 and ``TAPS`` stays 13. ``WIDTH`` accepts even values from 16 to 4,096, and
 its reset value stays 1920; a value outside that range is ignored, as in the
 release. ``HEIGHT`` is unchanged.
+
+20.4 Outline and floorplan
+--------------------------
+
+The outline follows the rule of section 12.1 on the derivative's own
+synthesis at 8.70 ns and ``TAPS`` 13, which gives the figures below.
+
+======================================== ============ ============
+Item                                     Plan (um2)   Derived (um2)
+======================================== ============ ============
+Standard cells as synthesized (27,918)                    420,253
+Scan twins of the 3,902 flops                              56,638
+Standard cells at the start of placement      476,014     476,891
+Four RAMs of 784.48 x 336.46 um             1,055,785   1,055,785
+Cells and RAMs                              1,531,799   1,532,676
+Core less the keep-out at 54%               2,836,665   2,838,289
+Keep-out inside the core                       22,287      22,287
+Core needed                                 2,858,952   2,860,576
+======================================== ============ ============
+
+With a die width of 1.6 h, (1.6 h - 20.16)(h - 22.68) = 2,860,576 um2 gives a
+die of 2,167.6 x 1,354.8 um. The core is rounded up to 4,474 sites and 353
+rows, which is 2,147.52 x 1,334.34 um, so the die is 2,167.68 x 1,357.02 um
+(1.597:1, 2,941,585 um2). The core less the keep-out is 2,843,235 um2, and
+utilization starts at 1,532,676 / 2,843,235 = 53.91%. The floorplan check
+holds it to 54 +- 0.5%.
+
+The RAM rows keep the arrangement of section 12.2. They stand north and south,
+flush with the west margin, with their pins towards the central channel and
+10.08 um between the two RAMs of a row. A row is 1,579.04 um wide, so the
+channel is 1,334.34 - 2 x 336.46 = 661.42 um high (736.20 um in release 1.1),
+and the core east of the RAM rows is free over its full height for
+2,147.52 - 1,579.04 = 568.48 um, less the 160 x 160 um keep-out at the
+north-east corner. The die is wider than the 1,769.12 um that section 12.1
+needs, so both north RAMs stand in the top row.
+
+The pins keep release 1.2's edges and their order along each edge, placed by
+the released pin script on the new edges: the raw input port on the west
+edge and both output ports on the east edge, each spread over the channel,
+and clock, reset and scan on the south edge east of the south-east RAM. The
+units are placed by the tool along the data flow from the west pins to the
+east pins. The input and configuration registers spread over the channel
+between the RAM pins (their centre lies at x = 1,144 um, against the input
+pins at x = 0), the window array where the RAM outputs of both rows meet,
+then the filter lanes and the chroma unit, and the output formatter in the
+free east region below the keep-out, by the output pins. The five spare
+islands are placed by the released script at the centres of their units'
+registers.
+
+The power grid keeps its layers and pitch (Metal5 and TopMetal1), and the
+feed points are written for the new outline by the released script, 513
+points where the SoC's TopMetal2 straps cross the block's TopMetal1 straps.
+
+20.5 Timing budgets at 8.70 ns
+------------------------------
+
+The modes and constraints are the released ones (section 13). The budgets
+that the larger RAM and die change are given below.
+
+=================== ============================================================
+Path                Budget
+=================== ============================================================
+RAM read            8.70 - 0.26 - 7.78 - 0.30 = +0.36 ns with no lead. Release
+                    1.1's lead of 0.5 ns, less about 0.1 ns of OCV on the
+                    unshared clock, gives about +0.75 ns.
+RAM inputs          8.70 - 0.26 - 0.5 - 0.85 = 7.09 ns from flop to pin at a
+                    lead of 0.5 ns
+Window to direction +1.528 ns in release 1.1, less the longer wires of the
+                    larger die
+Raw input ports     8.70 - 3.9 - 0.26 = 4.54 ns inside, from the west pins to
+                    the input unit
+Output ports        8.70 - 3.5 - 0.26 = 4.94 ns inside, to the east pins
+=================== ============================================================
+
+The tree stage keeps release 1.1's RAM clock lead (0.50 ns with a tolerance
+of 0.10 ns at the slow corner) and stops on a lead below 0.30 ns, so that the
+read keeps about 0.5 ns after OCV. The taps of the tree stage move each
+RAM's clock gate up its branch one buffer at a time, so the lead comes out in
+steps of about 0.1 to 0.3 ns. A larger lead costs the RAM input paths, which
+have several nanoseconds to spare.
