@@ -197,11 +197,14 @@ puts [format "      %-22s %.2f %% with placement buffers (%d cells)" "utilizatio
 # ==============================================================================
 # Keep-out
 # ==============================================================================
+# The keep-out's corner is the die's less 160 um in floating point, so the
+# comparison allows half a database unit
 proc covers_keepout {box} {
   global keepout_x1 keepout_y1 keepout_x2 keepout_y2
   lassign [rect_microns $box] x1 y1 x2 y2
-  return [expr {$x1 <= $keepout_x1 && $y1 <= $keepout_y1 && $x2 >= $keepout_x2 \
-    && $y2 >= $keepout_y2}]
+  set slack 0.0005
+  return [expr {$x1 <= $keepout_x1 + $slack && $y1 <= $keepout_y1 + $slack \
+    && $x2 >= $keepout_x2 - $slack && $y2 >= $keepout_y2 - $slack}]
 }
 
 set faults [list "no placement blockage covers it"]
