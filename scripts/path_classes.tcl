@@ -51,7 +51,9 @@ switch $wires {
 set rams  [get_cells -filter "ref_name == $ram_master"]
 set gates [get_cells -filter "ref_name == sg13g2_slgcp_1"]
 set classes [list \
+  ram_to_window       [list -from [get_cells u_line_buffer.*] -to [get_cells u_window.*]] \
   window_to_direction [list -from [get_cells u_window.*] -to [get_cells u_direction.*]] \
+  filter_lanes        [list -to [get_cells u_luma_filter.*]] \
   ram_read            [list -from $rams] \
   ram_inputs          [list -to $rams] \
   gate_enables        [list -to $gates] \
