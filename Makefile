@@ -279,15 +279,16 @@ test-keepout-gds:
 
 # The layouts through scan stitching and the patched sources come first, in
 # turn, since the lanes share them. Four lanes then run side by side, each
-# step of a lane in turn, at the pinned thread count: the two bench runs,
-# equivalence and early sign-off of release 1.1 and the grade, and the rule
-# checks and failing cases. Each lane writes build/ci/LANE.log, and all lanes
+# step of a lane in turn, at the pinned thread count: the bench runs of
+# releases 1.1 and 1.2, equivalence and early sign-off of release 1.1, the
+# grade and the wide-line derivative with the derivative's bench, and the
+# rule checks and failing cases. Each lane writes build/ci/LANE.log, and all lanes
 # run to their end before the target fails on any.
-CI_FIRST      := scan eco-sources g148-scan
+CI_FIRST      := scan eco-sources g148-scan wide-scan
 CI_LANE_bench := bench
 CI_LANE_eco   := eco-bench
-CI_LANE_proof := equiv g148-equiv early g148-early
-CI_LANE_rules := check check-faults g148-check own-checks-tests test-keepout-gds test-lef-antenna \
+CI_LANE_proof := equiv g148-equiv wide-equiv early g148-early wide-early wide-bench
+CI_LANE_rules := check check-faults g148-check wide-check own-checks-tests test-keepout-gds test-lef-antenna \
                  test-handoff ram-schedule test-scan-enable test-spare-list test-reset-registers \
                  test-base-check test-gds-masks test-spare-list-used test-eco-change-list \
                  test-sdc-period test-lef-compare
@@ -312,30 +313,35 @@ ci:
 	  echo "ci: $$failed of $(words $(CI_LANES)) lanes failed"; exit 1; fi
 	@echo "ci: $(words $(CI_STEPS)) steps passed in $(words $(CI_LANES)) lanes, 0 failed"
 
-# Release 1.1 from the netlist to GDS, the ECO of release 1.2 on it and the
-# 148.5 MHz grade, the sign-off command on each configuration, then the
-# project's own checks of each, and every release record against the build.
-# No result stops the others: each is kept, and the target fails if any
-# failed. The three sign-off runs go side by side, each logged to build/, but
-# take turns when they record, since each then rewrites runs/signoff.csv.
-signoff: views build/final/$(TOP).def check g148-synth
+# Release 1.1 from the netlist to GDS, the ECO of release 1.2 on it, the
+# 148.5 MHz grade and the wide-line derivative, the sign-off command on each
+# configuration, then the project's own checks of each, and every release
+# record against the build. No result stops the others: each is kept, and
+# the target fails if any failed. The four sign-off runs go side by side,
+# each logged to build/, but take turns when they record, since each then
+# rewrites runs/signoff.csv.
+signoff: views build/final/$(TOP).def check g148-synth wide-synth
 	status=0; \
 	if [[ "$(SIGNOFF_FLAGS)" == *--record* ]]; then \
 	  $(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff || status=1; \
 	  $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff-$(ECO) || status=1; \
 	  $(G148_SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff-$(G148) || status=1; \
+	  $(WIDE_SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff-$(WIDE) || status=1; \
 	else \
 	  $(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff > build/signoff.log 2>&1 & base=$$!; \
 	  $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff-$(ECO) > build/signoff-$(ECO).log 2>&1 & eco=$$!; \
 	  $(G148_SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff-$(G148) > build/signoff-$(G148).log 2>&1 & grade=$$!; \
+	  $(WIDE_SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff-$(WIDE) > build/signoff-$(WIDE).log 2>&1 & wide=$$!; \
 	  wait $$base || status=1; cat build/signoff.log; \
 	  wait $$eco || status=1; cat build/signoff-$(ECO).log; \
 	  wait $$grade || status=1; cat build/signoff-$(G148).log; \
+	  wait $$wide || status=1; cat build/signoff-$(WIDE).log; \
 	fi; \
 	$(MAKE) own-checks scan-enable keepout-gds lef-antenna || status=1; \
 	$(MAKE) compare-views test-compare-views || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) g148-checks || status=1; \
+	$(MAKE) wide-checks || status=1; \
 	$(MAKE) release-up-to-date release-checks test-release-record test-release-up-to-date || status=1; \
 	exit $$status
 
@@ -377,7 +383,7 @@ test-release-up-to-date: build/cts/inputs.sha
 
 # Only the flow's own folders: build/ may hold other work beside them.
 clean:
-	rm -rf $(SYNTH_DIR) $(STAGES:%=build/%) build/equiv build/check build/signoff-* $(ECO_DIR) $(G148_DIR)
+	rm -rf $(SYNTH_DIR) $(STAGES:%=build/%) build/equiv build/check build/signoff-* $(ECO_DIR) $(G148_DIR) $(WIDE_DIR)
 
 include scripts/checks.mk
 include scripts/scan_enable.mk

@@ -78,7 +78,10 @@ wide-synth: $(WIDE_SYNTH_DIR)/$(TOP).v
 # and the decap total from its own power (section 20.6).
 WIDE_CORE_SITES   ?= 4474
 WIDE_CORE_ROWS    ?= 353
-WIDE_DECAP_PF     ?= 1600.0
+# Clock tree and registers draw 26.60 mW at full load (typical corner), so a
+# cycle of 8.70 ns takes 192.8 pC at the edge, and 120 mV of droop needs
+# 1.607 nF (section 20.6)
+WIDE_DECAP_PF     ?= 1610.0
 WIDE_RAM_LEAD     := $(RELEASE_RAM_LEAD)
 WIDE_STAGE_ENV     = SDC_FILE=$(WIDE_FLOW_SDC) RAM_CLOCK_LEAD=$(WIDE_RAM_LEAD) RAM_MASTER=$(WIDE_RAM_MASTER) \
                      CORE_SITES=$(WIDE_CORE_SITES) CORE_ROWS=$(WIDE_CORE_ROWS) DECAP_TARGET_PF=$(WIDE_DECAP_PF)
@@ -188,13 +191,13 @@ wide-handoff: $(WIDE_FINAL)/$(TOP).odb $(WIDE_SRC)/done
 wide-ram-schedule: $(WIDE_SRC)/done
 	$(WIDE_MAKE) ram-schedule
 
-# Every check of release 1.1 on the derivative's layout, and the hand-off
-# SDC's period
+# Every check of release 1.1 on the derivative's layout, the failing case of
+# the tree stage's lead floor, and the hand-off SDC's period
 wide-checks: $(WIDE_FINAL)/$(TOP).odb $(WIDE_SRC)/done
 	status=0; \
 	$(WIDE_MAKE) own-checks scan-enable keepout-gds lef-antenna spare-list || status=1; \
 	$(WIDE_MAKE) compare-views || status=1; \
-	$(MAKE) --no-print-directory wide-check || status=1; \
+	$(MAKE) --no-print-directory wide-check test-wide-lead-floor || status=1; \
 	$(WIDE_MAKE) sdc-period SDC_PERIOD_FILE=$(WIDE_DIR)/handoff/$(TOP)_func.sdc \
 	  SDC_PERIOD_NS=$(WIDE_PERIOD_NS) || status=1; \
 	exit $$status
@@ -217,3 +220,46 @@ test-wide-lead-floor: $(WIDE_DIR)/detail/$(TOP).odb
 	grep -E 'RAM clock .* leads its capture flops by 0\.[0-2][0-9]{2} ns after the taps, below 0\.30 ns' $(PNR_LOG)
 	test ! -e $(WIDE_LEAD_CASE)/$(TOP).odb
 	@echo "test-wide-lead-floor: a lead target of 0.05 ns stops the tree stage"
+
+# -----------------------------------------------------------------------------
+# Path classes at each stage
+# -----------------------------------------------------------------------------
+# Worst setup and hold slack of each path class at the slow and fast corners
+# under the released functional constraints, at each stage of the derivative
+# and on release 1.2's final layout
+WIDE_CLASSES   = $(WIDE_DIR)/classes
+WIDE_CLASS_RUN = place:0:placement cts:1:placement groute:1:global_routing droute:1:extracted final:1:extracted
+
+# $(call wide-path-classes,DATABASE,LABEL,TREE,WIRES,RAM)
+define wide-path-classes
+THREADS=$(THREADS) IN_DB=$(1) OUT_DIR=$(WIDE_CLASSES)/$(2) SDC_FILE=$(WIDE_FUNC_SDC) STAGE_LABEL=$(2) \
+  TREE=$(3) WIRES=$(4) REPORT=$(WIDE_CLASSES)/$(2).rpt RAM_MASTER=$(5) \
+  $(PNR) scripts/path_classes.tcl > $(WIDE_CLASSES)/$(2).log 2>&1 || { tail -n 20 $(WIDE_CLASSES)/$(2).log; exit 1; }
+endef
+
+.PHONY: wide-classes
+wide-classes: private PNR_LOG = /dev/null
+wide-classes: $(WIDE_FINAL)/$(TOP).odb $(ECO_FINAL)/$(TOP).odb
+	rm -rf $(WIDE_CLASSES) && mkdir -p $(WIDE_CLASSES)
+	$(call wide-path-classes,$(ECO_FINAL)/$(TOP).odb,release-1.2,1,extracted,$(RAM_MASTER))
+	for run in $(WIDE_CLASS_RUN); do IFS=: read -r stage tree wires <<< "$$run"; \
+	  $(call wide-path-classes,$(WIDE_DIR)/$$stage/$(TOP).odb,$$stage,$$tree,$$wires,$(WIDE_RAM_MASTER)); done
+	{ head -n 1 $(WIDE_CLASSES)/release-1.2.rpt; for label in release-1.2 place cts groute droute final; do \
+	  sed -n '2,/^$$/p' $(WIDE_CLASSES)/$$label.rpt | grep -v '^$$'; done; echo; \
+	  sed -n '/^$$/,$$p' $(WIDE_CLASSES)/release-1.2.rpt | grep -v '^$$' | head -n 1; \
+	  for label in release-1.2 cts groute droute final; do sed -n '/^$$/,$$p' $(WIDE_CLASSES)/$$label.rpt \
+	    | grep -v '^$$' | tail -n +2; done; } > $(WIDE_CLASSES)/classes.rpt
+	cat $(WIDE_CLASSES)/classes.rpt
+
+# -----------------------------------------------------------------------------
+# Layout picture
+# -----------------------------------------------------------------------------
+# The derivative's layout with the RAM clock taps highlighted
+WIDE_PICTURE ?= doc/ossipee_wide_layout.png
+
+.PHONY: wide-picture
+wide-picture: $(WIDE_FINAL)/$(TOP).def
+	LAYOUT_DEF=$< PICTURE=$(WIDE_PICTURE) HIGHLIGHT_NETS='ram_clock_delay*' RAM_MASTER=$(WIDE_RAM_MASTER) \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash scripts/layout_picture.tcl \
+	  > $(WIDE_FINAL)/picture.log 2>&1 || { tail -n 20 $(WIDE_FINAL)/picture.log; exit 1; }
+	tail -n 2 $(WIDE_FINAL)/picture.log

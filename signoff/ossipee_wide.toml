@@ -173,9 +173,10 @@ sources.VSS = [
 # ------------------------------------------------------------------------------
 # A larger outline with release 1.2's ports and their order along each edge.
 # The outline and the pin shapes differ by design, and the floorplan check
-# holds each pin to its edge.
+# holds each pin to its edge. The start is release 1.2's final database,
+# which carries its own 512 x 64 RAM master.
 [frozen]
-start = "build/eco1/final/ossipee.def"
+start = "build/eco1/final/ossipee.odb"
 keep  = ["ports", "pin_order"]
 
 # ------------------------------------------------------------------------------
@@ -205,4 +206,4 @@ fails = "bench"
 patch = "tests/faults/wide_west_pins_swapped.patch"
 build = "make wide-layout"
 fails = "frozen"
-needs = ["build/eco1/final/ossipee.def"]
+needs = ["build/eco1/final/ossipee.odb"]
