@@ -481,3 +481,86 @@ Liberty at moderate slews, the RAM's minimum pulse width against the high
 phase, the decap need of 1.56 nF, and the utilization bound of 54 +- 1%,
 which leaves about 22,000 um2 (4.7% of the cell area) for area that
 synthesis adds for speed.
+
+5 Wide-line derivative plan review
+==================================
+
+The plan of the wide-line derivative (Ossipee-DMS Specification, section 20)
+was reviewed once, by one independent reader who had the requirements, the
+plan, the released project's documents, RTL, bench, build files and
+sign-off configurations, and the kit's RAM views. The reader worked a
+4,096-pixel line through the released RTL, the outline and timing
+arithmetic, the sign-off arrangement and the bench's run limit. The outline,
+the RAM read budget with no lead, fast-corner hold, the ``[frozen]`` pin
+order item, the bench figure names and the interleaved 1440p30 and 1080p30
+case were recomputed and found to hold. The findings, their fixes as built
+and the tests that cover them are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 4 32 32 27
+
+   * - ID
+     - Sev
+     - Failing case
+     - Fix
+     - Covered by
+   * - W1
+     - S
+     - The layout settings fix the RAM master to the 512 x 64 part, read only
+       its views and fix the core at 3,757 sites by 296 rows, so the
+       floorplan stage cannot link the 1024 x 64 RAMs. Every file of the
+       layout flow's folder is hashed into every layout stage of releases
+       1.1 to 1.3, so editing it or adding a derivative file there reruns
+       all three.
+     - A refactor commit of its own turns the RAM master, its views, the
+       outline and the decap total into variables with the released values
+       as defaults. Every release stage ran again on it and rebuilt byte for
+       byte. The derivative's design description, tree stage and reset
+       register list stand in ``wide/``, its make rules in
+       ``scripts/wide.mk``, and its results under ``build/wide``.
+     - ``make release-up-to-date`` and the three release records in ``make
+       signoff``
+   * - W2
+     - S
+     - The window steps on ``beat_index[9:1] != 0``, so with the port
+       widened beats 1,024 and 1,025 take no step and a 2,560-pixel line
+       loses two output pairs and shifts every later one. The configuration
+       unit derives the last beat from ``write_value[10:1] - 1``, so a width
+       of 2,560 ends lines at 512 pixels.
+     - The specification lists every position signal of release 1.2 with
+       its width in both (section 20.3), and the RTL patch widens each, the
+       step test and the width decode included.
+     - Bench ``sizes`` at 2,050, 2,560, 4,094 and 4,096 pixels, crossing
+       beats 1,023 to 1,025; the planted fault with the released step test,
+       caught by the bench
+   * - W3
+     - M
+     - The model's width limit is 2,048, with a self test and a ``config``
+       case that expect 2,050 to be ignored. On the derivative 2,050 is
+       legal, and the upper bound would go untested.
+     - The bench patch moves the model's limit and self test to 4,096, adds
+       an accepted 4,096 and an ignored 4,098, turns 2,050 into an accepted
+       case, and raises the cycle limits of ``config`` and ``line_rules``.
+     - Bench ``config`` and the model's self test on the derivative
+   * - W4
+     - M
+     - The RAM schedule probe binds by the 512 x 64 module name and compares
+       9-bit addresses, so on the derivative it finds no probe, and with only
+       the bind renamed a 9-bit address fault passes it.
+     - The probe moves into the bench patch with a 10-bit address and
+       comparison.
+     - The planted 9-bit address fault, caught by the bench and by ``make
+       wide-ram-schedule``
+   * - W5
+     - M
+     - Release 1.1's register spread was 0.218 ns against the tree stage's
+       0.30 ns, and release 1.3's port register skew reached 434 of 500 ps.
+       The derivative's die is 19% larger on each side, and the RAM read
+       keeps only +0.36 ns without its lead.
+     - The derivative's tree stage stops on a RAM lead below 0.30 ns, and
+       the spread and port register skew are measured at its first trial
+       tree.
+     - The tree stage's report and its failing case ``make
+       test-wide-lead-floor``; port register skew in the derivative's
+       sign-off

@@ -206,7 +206,8 @@ filter taps, 13 in this design.
 ================= ================ ======== ========= =========================================
 Address           Register         Bits     Reset     Range and use
 ================= ================ ======== ========= =========================================
-0x00              ``WIDTH``        [15:0]   1920      Line width in pixels, even, 16 to 2048
+0x00              ``WIDTH``        [15:0]   1920      Line width in pixels, even, 16 to 2048;
+                                                      16 to 4096 in release 1.4
 0x01              ``HEIGHT``       [15:0]   1080      Frame height in lines, even, 4 to 4094
 0x02              ``BAYER``        [1:0]    0         Colour of pixel (0,0): 0 RGGB, 1 GRBG,
                                                       2 GBRG, 3 BGGR; value bits [15:2] ignored
@@ -224,6 +225,16 @@ Address           Register         Bits     Reset     Range and use
 
 ``CHROMA_ORDER`` exists from release 1.2 on. Release 1.1 ignores a write to
 0x08, as to any address not listed, and sends every frame in order 0.
+
+The ``WIDTH`` range of each release is given below. A write outside the range
+is ignored.
+
+=========================================== =================
+Release                                     ``WIDTH``
+=========================================== =================
+1.1, 1.2 and 1.3 (148.5 MHz grade)          16 to 2,048, even
+1.4 (wide-line derivative)                  16 to 4,096, even
+=========================================== =================
 
 Coefficient writes use value bits [7:0] as a two's complement number and
 ignore bits [15:8]. Addresses ``0x10 + k`` to ``0x3F`` with ``k`` of TAPS or
