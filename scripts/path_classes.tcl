@@ -86,6 +86,11 @@ foreach {class selection} $classes {
     lappend slacks $slack
     set check [expr {$delay eq "max" ? "setup" : "hold"}]
     puts "FIGURE ${class}_${check}_$corner $slack"
+    if {$slack ne "none"} {
+      set worst [find_timing_paths -path_delay $delay -corner $corner {*}$selection]
+      puts [format "worst %-20s %-5s %-4s %8s  %s -> %s" $class $check $corner $slack \
+        [get_full_name [[lindex $worst 0] startpoint]] [get_full_name [[lindex $worst 0] endpoint]]]
+    }
   }
   lappend lines [format "%-22s %-20s %10s %10s %10s %10s" $stage_label $class {*}$slacks]
 }
