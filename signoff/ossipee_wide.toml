@@ -22,9 +22,13 @@ synth = "build/wide/synth/ossipee.v"
 def   = "build/wide/final/ossipee.def"
 gds   = "build/wide/final/ossipee.gds"
 
-# The line store's RAM
+# The line store's RAM, and release 1.2's, which only the frozen table's
+# start layout holds
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 # ------------------------------------------------------------------------------
 # Power and IR drop
@@ -173,10 +177,10 @@ sources.VSS = [
 # ------------------------------------------------------------------------------
 # A larger outline with release 1.2's ports and their order along each edge.
 # The outline and the pin shapes differ by design, and the floorplan check
-# holds each pin to its edge. The start is release 1.2's final database,
-# which carries its own 512 x 64 RAM master.
+# holds each pin to its edge. The table reads release 1.2's final DEF with
+# the views of every [[macro]] above, so release 1.2's RAM is listed too.
 [frozen]
-start = "build/eco1/final/ossipee.odb"
+start = "build/eco1/final/ossipee.def"
 keep  = ["ports", "pin_order"]
 
 # ------------------------------------------------------------------------------
@@ -206,4 +210,4 @@ fails = "bench"
 patch = "tests/faults/wide_west_pins_swapped.patch"
 build = "make wide-layout"
 fails = "frozen"
-needs = ["build/eco1/final/ossipee.odb"]
+needs = ["build/eco1/final/ossipee.def"]
