@@ -1813,3 +1813,76 @@ read keeps about 0.5 ns after OCV. The taps of the tree stage move each
 RAM's clock gate up its branch one buffer at a time, so the lead comes out in
 steps of about 0.1 to 0.3 ns. A larger lead costs the RAM input paths, which
 have several nanoseconds to spare.
+
+20.6 Decap, power and chains
+----------------------------
+
+The derivative's synthesis is compared below with the netlists of the
+releases at the same period.
+
+=================================== ========== ========== ==========
+Netlist                             Period     Cells      Registers
+=================================== ========== ========== ==========
+Release 1.1, frozen RTL             8.70 ns    27,941     3,894
+Release 1.2's RTL                   8.70 ns    27,990     3,896
+Wide-line derivative                8.70 ns    27,918     3,902
+=================================== ========== ========== ==========
+
+The six more registers are the wider beat counter, beat index, last and near
+beat limits and their shadows. Synthesis shares some of the wider compare
+logic, so the cell count falls by 72 against release 1.2's RTL.
+
+The decap is sized by the rule of section 11.1 from the derivative's own
+power at full load. The clock tree and the registers take 7.70 and 18.90 mW
+at the typical corner (run 020 layout, ``workload`` run with lines of 2,560
+pixels), so each cycle of 8.70 ns draws (7.70 + 18.90) mW x 8.70 ns / 1.20 V
+= 192.8 pC at the edge. At a droop of 120 mV that needs 1.607 nF, and the
+derivative carries 1.61 nF (release 1.1, 1.6 nF).
+
+The power check of run 020 gives the figures below. The RAM figures are
+estimates, as in section 11, since the activity names no RAM pin.
+
+============= ================= ============ ================= ============
+Run           Cells, typ        RAMs, typ    Cells, slow       RAMs, slow
+============= ================= ============ ================= ============
+Full load     33.84 mW          12.38 mW     28.18 mW          9.28 mW
+One stream    10.11 mW (29.9%)               8.43 mW (29.9%)
+Idle          0.61 mW (1.8%)                 0.50 mW (1.8%)
+============= ================= ============ ================= ============
+
+Release 1.2 draws 33.40 mW of cells and 9.58 mW of RAMs at full load at the
+typical corner. The larger RAMs draw about 30% more, and the cells about the
+same.
+
+The two ``CHROMA_ORDER`` bits are synthesized as ordinary registers, as in
+the 148.5 MHz grade. The chains hold 3,924 flops (3,902 registers and 22
+spare flops), so the SoC's chain definition and scan patterns change, and the
+derivative's hand-off set carries its own chain definition.
+
+================= =============== =====================
+Chains            Release 1.2     Wide-line derivative
+================= =============== =====================
+Flops             3,916           3,924
+Chains of 491                     4
+Chains of 490     4               4
+Chains of 489     4
+================= =============== =====================
+
+20.7 Build
+----------
+
+The derivative is built from its own design description
+(``wide/design.json``), whose sources are release 1.2's patched copy with
+the derivative's RTL and bench patches on top, and whose clock is 8.70 ns.
+Its modes use the released constraints. Its results go to ``build/wide``.
+Every stage runs the released script, which takes the RAM master, the
+outline and the decap total from the environment, except the tree stage,
+whose script of its own adds the lead floor of section 20.5. None of the
+derivative's files is hashed by a stage of releases 1.1 to 1.3, so work on
+the derivative reruns none of them, and ``make release-up-to-date`` lists any
+release stage that would run and fails on one.
+
+Sign-off reads ``signoff/ossipee_wide.toml``, with the derivative's limits,
+the released modes, the 1024 x 64 RAM and its own feed points, and a frozen
+table that holds the ports and their order along each edge to release 1.2's
+final layout.
