@@ -753,3 +753,98 @@ both. The first puts the RAM clock lead back to release 1.2's 0.50 ns, and
 the RAM reads then miss by 0.267 ns in the timing check. The second moves
 ``s_raw_tdata[0]`` by 2.52 um along the west edge in the final DEF, and the
 frozen table's pin item fails on it.
+
+13 Release 1.4, wide-line derivative
+====================================
+
+13.1 Bench
+----------
+
+The derivative's bench is release 1.2's with one patch, written from the
+specification apart from the RTL patch (Ossipee-DMS Specification, section
+20). It keeps the twelve runs and every released case, and changes the
+following.
+
+=============================== ==========================================================
+Part                            Change
+=============================== ==========================================================
+Model                           Width limit 4,096; the self test accepts 2,050 and 4,096
+                                and ignores 4,098, 17 and 14 (61 cases)
+RAM schedule probe              Bound to ``RM_IHPSG13_1P_1024x64_c2_bm_bist``, 10-bit
+                                addresses and comparison
+``workload``                    Two frames of 2560 x 8, every other setting as released
+``sizes``                       Frames of 2,050, 2,560, 4,094 and 4,096 pixels x 4 lines
+                                after the released three, crossing beats 1,023 to 1,025
+                                and RAM word 1,023; cycle limit 120,000
+``config``                      The released packet now sets a width of 2,050, which is
+                                accepted, and a last packet writes 4,096 and then 4,098,
+                                which is ignored, before a 4096 x 4 frame; cycle limit
+                                40,000
+``line_rules``                  The released rules again at 4,096 pixels: early TLAST
+                                after 1,023, 1, 2,047 and 1,024 beats, late TLAST with 3
+                                and 1 dropped beats, a line without TLAST, a line after
+                                the height, and starts of frame inside a line; cycle
+                                limit 80,000
+Every run that checks a frame   ``FIGURE line_pixels N``, the widest line of the run
+=============================== ==========================================================
+
+The widest line checked is 4,096 pixels (``sizes``, ``config`` and
+``line_rules``), and the ``workload`` run's lines are 2,560 pixels. The
+``idle`` run checks no frame and prints no ``line_pixels``. The largest run,
+``sizes``, takes 77,550 cycles (675 us of the 1 s limit).
+
+Sign-off's bench groups on the derivative pass (run 020): bench 15 of 15
+items, coverage 3 of 3, mutants 2 of 2. The survivors are the three of
+release 1.2 (section 11.2), on lines that the RTL patch does not change.
+
+13.2 Checks of the derivative's layout
+--------------------------------------
+
+Every project check of release 1.1 runs on the derivative's layout with its
+own RTL, bench and RAM (``make wide-checks``): the gating share, the power
+ratios at both corners, the scan flush through all 8 chains, the four-state
+reset with both chroma order bits, TopMetal2, keep-out, LEF antenna, scan
+enable at three corners, views against sign-off, the RAM schedule with the
+10-bit probe, the floorplan and scan rules at 54 +- 0.5% and the spare list.
+The hand-off SDC's period is held to 8.70 ns. The tree stage stops on a RAM
+clock lead below 0.30 ns, and its failing case (``make
+test-wide-lead-floor``) asks for a lead of 0.05 ns and must see the stage
+stop and write no database.
+
+13.3 Planted faults
+-------------------
+
+Four faults are planted in the derivative's configuration.
+
+=============================== ========================================= ============================
+Fault                           Hazard                                    Caught by
+=============================== ========================================= ============================
+9-bit RAM address               Lines over 2,048 pixels overwrite their   bench (``workload``,
+                                start                                     ``sizes``, ``config``,
+                                                                          ``line_rules``)
+9-bit RAM address, schedule     The same, at the RAM pins                 ``make wide-ram-schedule``
+Released window step test       Beats 1,024 and 1,025 take no step (W2)   bench
+Two west pins swapped           The SoC's routing to the macro changes    ``frozen`` (pin order)
+=============================== ========================================= ============================
+
+13.4 Weaknesses
+---------------
+
+- The RAM schedule check runs ``config``, ``line_rules``, ``frames`` and
+  ``random``. The 2,560 and 4,094-pixel lines of ``sizes``, with the tail of a
+  4k+2 line at word 1,022, are checked at the ports only, and RAM words 512
+  to 1,023 are checked at the pins only through the 4,096-pixel frames.
+- A 2,050-pixel line never reaches RAM word 512, since its last pair goes to
+  the tail register, so the 9-bit address fault is caught only by the lines
+  of 2,560 pixels and more.
+- Every line over 2,048 pixels runs with both sinks always ready. No run has
+  stalls, bursts, resets or a start of frame held under backpressure at
+  those widths, and ``random`` draws widths of 16 to 96 only.
+- The only width tried above 4,096 is 4,098.
+- ``FIGURE line_pixels`` is the configured width of any frame with at least
+  one line checked to its last beat, padded lines included.
+- ``one_stream`` keeps lines of 2,048 pixels, so its power ratio compares
+  them with a workload of 2,560-pixel lines.
+- The released bench on the two faulty RTL copies passes every run except
+  ``config``, which fails before any wide line, so only the new cases catch
+  these faults.
