@@ -35,6 +35,12 @@ below hold for it unchanged, while its timing views, chain definition and
 power are its own and are given in section 16. Run 018 signed it off with the
 record of its figures, and run 019 with the release bars.
 
+Release 1.4 is a wide-line derivative of release 1.2, with four 1024 x 64
+RAMs for lines of up to 4,096 pixels, on a larger outline of its own
+(section 17). Its ports, their edges and their order along each edge, its
+clocks and its port budgets are release 1.2's, while its outline, pin
+positions, supply straps, views, chain definition and power are its own.
+
 Release 1.1 is a layout release on the RTL of release 1.0. Against release
 1.0 it carries spare cells for metal-only changes (section 13) and 1.6 nF of
 decap cells (section 5), its layout stages take the kit's wire and via
@@ -680,7 +686,69 @@ shift mode (run 018). The latest is a RAM capture flop
 that ends a scan chain, whose clock comes behind the delay that makes the RAM
 clock lead.
 
-17 Not checked or estimated
+17 Wide-line derivative (release 1.4)
+=====================================
+
+Release 1.4 is the wide-line derivative of the block. It runs the function
+of release 1.2 on lines of up to 4,096 pixels, with four 1024 x 64 RAMs,
+``core_clk`` at 8.70 ns and two pixels per cycle, for an SoC that pairs a
+2560 x 1440 front camera with a 1080p30 rear camera, interleaved by frame
+(Ossipee-DMS Specification, section 20). It is a new hard macro with a larger
+outline. What the SoC keeps and what changes is given below.
+
+======================================= ===========================================
+Item                                    Release 1.4 against release 1.2
+======================================= ===========================================
+Ports, registers and function           Same, with ``WIDTH`` from 16 to 4,096
+                                        (Ossipee-DMS Interface, section 7)
+Pin edges, pin order and pin layers     Same (section 3): raw input on the west
+                                        edge, both output streams on the east edge,
+                                        clock, reset and scan on the south edge
+Keep-out corner                         Same size and rules, at the north-east
+                                        corner of the new outline (section 4)
+Clocks and modes                        Same: 8.70 ns in ``func``, 40 ns in
+                                        ``shift``
+Port budgets outside the block          Same (section 8)
+Outline                                 2,167.68 x 1,357.02 um (2,941,585 um2),
+                                        against 1,823.52 x 1,141.56 um
+Pin positions                           Spread by the released pin script over the
+                                        new edges, so every centre moves
+Supply straps and feed points           Same layers, width and pitch, 28 VDD and
+                                        29 VSS straps to x = 2,140.48 um; 252 VDD
+                                        and 261 VSS feed points with the SoC straps
+                                        of section 5
+Abstract, Liberty and SDC views         New, written from the derivative's layout
+Scan chains                             3,924 flops, 4 of 491 and 4 of 490
+Power at full load                      46.0 mW in sign-off's check, against
+                                        42.7 mW
+Cells, places, routing and clock tree   New
+======================================= ===========================================
+
+The SoC's routing to the macro keeps its topology, since every port stays on
+its edge and in its order, which sign-off's frozen table holds to release
+1.2's final layout (pin order) and the floorplan check holds to the edges.
+The SoC's floorplan must make room for the larger outline, and its
+TopMetal2 straps must cross the block's TopMetal1 straps as in section 5 for
+the drop figure to hold. The SoC's chain definition and scan patterns must
+be rebuilt from the derivative's ``ossipee_chains.txt`` or
+``ossipee_scan.def``, as listed below.
+
+========= ======= ===================================
+Chains    Flops   Ports
+========= ======= ===================================
+0 to 3    491     ``scan_in[0:3]``, ``scan_out[0:3]``
+4 to 7    490     ``scan_in[4:7]``, ``scan_out[4:7]``
+========= ======= ===================================
+
+Sign-off timed the derivative at +0.979 ns of setup at the slow corner and
++0.071 ns of hold at the fast corner. The mean clock arrival at the registers
+is 1.716 ns at the slow corner and 0.745 ns at the fast corner, and the port
+registers lie within 267 ps of it. Full-load power is 46.0 mW, of which the
+RAMs take 12.4 mW, and the static drop is 0.11% (run 020). The block carries
+1.61 nF of decap, sized from its own power (Ossipee-DMS Specification,
+section 20.6).
+
+18 Not checked or estimated
 ===========================
 
 The following was not checked, or rests on an estimate:
