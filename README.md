@@ -9,7 +9,9 @@ hard macro on IHP SG13G2: 27,941 cells after synthesis and four
 Five islands of spare cells serve metal-only changes, and release 1.2 uses
 two of them to select the chroma order of each frame. Release 1.3 is a
 148.5 MHz grade of release 1.2 at 6.73 ns on a new layout, a drop-in with the
-same outline, pins and function.
+same outline, pins and function. Release 1.4 is a wide-line derivative of
+release 1.2 with four 1024 x 64 RAMs for lines of up to 4,096 pixels, on a
+larger outline of its own with release 1.2's ports and pin order.
 
 ![Layout of release 1.2 with the spare islands in yellow, the nets of the
 metal-only change in green, the TopMetal1 supply straps and the four RAMs;
@@ -34,24 +36,81 @@ The figures below come from runs 015 and 016 for releases 1.1 and 1.2, and
 from runs 018 and 019 for release 1.3. Later commits change only documents,
 run records and the release 1.3 record with its checks.
 
-| Target | Specification | Release 1.1 | Release 1.2 | Release 1.3, 148.5 MHz | Run |
-|---|---|---|---|---|---|
-| Clock period, `func` | 8.70 ns; 6.73 ns for release 1.3 | setup slack +1.528 ns (slow), hold +0.088 ns (fast) | setup +1.531 ns, hold +0.088 ns | setup +0.126 ns, hold +0.070 ns | 015, 018 |
-| Clock period, `shift` | 40 ns | setup slack +32.29 ns, `scan_en` timed | +32.25 ns | +32.95 ns | 015, 018 |
-| Throughput | 2.0 pixels per cycle | 2.000 | 2.000 | 2.000 | 015, 018 (bench `workload`) |
-| Latency beyond the window's lines | at most 14 cycles | 11 | 11 | 11 | 015, 018 (bench `workload`) |
-| Size | about 32,000 cells (ceiling 64,000) | 27,941 after synthesis (26,963 logic), TAPS 13; 32,026 placed, 240 spares, 49,780 decap | the same cells; 32 spares used, 208 free | 28,103 after synthesis (27,180 logic), TAPS 13; 33,134 placed, 240 spares, 49,690 decap | 015, 018 |
-| Metal-only change | no cell added, removed, moved or resized | | 0, 0, 0, 0; 87 nets routed again; 9 masks changed, Metal1 to Metal5 and Via1 to Via4 | new layout on every mask; ports, pins, pin order and outline of release 1.2 | 015, 018 |
-| Die area | 2,081,000 to 2,082,300 um2 | 2,081,657 um2 | the same | the same | 015, 018 |
-| Static IR drop | at most 3% per rail | 0.10% | 0.10% | 0.18% | 015, 018 |
-| Idle power, slow / typical corner | at most 15% of full load | 1.6% / 1.6% | 1.6% / 1.6% | 1.7% / 1.8% | 015, 018 |
-| One 1080p30 stream, slow / typical | at most 42% of full load | 29.7% / 29.7% | 29.7% / 29.7% | 29.9% / 29.8% | 015, 018 |
-| Flops behind clock gates | at least 90% | 99.2% (3,884 of 3,916, spare flops ungated) | 99.2% | 99.1% (3,884 of 3,918) | 015, 018 |
-| Port register skew | within 500 ps of the mean | 100 ps | 100 ps | 434 ps | 015, 018 |
-| DRC, LVS | no marker, no waiver | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 015, 018 |
-| Planted faults | each caught | 10 of 10 | 4 of 4 | 2 of 2 | 015, 016, 018, 019 |
-| Hand-off set | repeatable | equal to the release record | equal to the release record | equal SHA-256 lists from two builds; equal to its release record | 016, 018, 019 |
-| Utilization at placement start | 54% net of the keep-out; 54 +/- 1% for release 1.3 | 53.88% | the same | 54.04% | 015, 018 |
+| Target | Specification | Release 1.1 | Release 1.2 | Release 1.3, 148.5 MHz | Release 1.4, wide-line | Run |
+|---|---|---|---|---|---|---|
+| Clock period, `func` | 8.70 ns; 6.73 ns for release 1.3 | setup slack +1.528 ns (slow), hold +0.088 ns (fast) | setup +1.531 ns, hold +0.088 ns | setup +0.126 ns, hold +0.070 ns | setup +0.979 ns, hold +0.071 ns | 015, 018, 020 |
+| Clock period, `shift` | 40 ns | setup slack +32.29 ns, `scan_en` timed | +32.25 ns | +32.95 ns | +32.16 ns | 015, 018, 020 |
+| Throughput | 2.0 pixels per cycle | 2.000 | 2.000 | 2.000 | 2.000, lines of 2,560 pixels | 015, 018, 020 (bench `workload`) |
+| Latency beyond the window's lines | at most 14 cycles | 11 | 11 | 11 | 11 | 015, 018, 020 (bench `workload`) |
+| Size | about 32,000 cells (ceiling 64,000) | 27,941 after synthesis (26,963 logic), TAPS 13; 32,026 placed, 240 spares, 49,780 decap | the same cells; 32 spares used, 208 free | 28,103 after synthesis (27,180 logic), TAPS 13; 33,134 placed, 240 spares, 49,690 decap | 27,918 after synthesis (26,913 logic), TAPS 13; 32,386 placed, 240 spares, 49,764 decap | 015, 018, 020 |
+| Metal-only change | no cell added, removed, moved or resized | | 0, 0, 0, 0; 87 nets routed again; 9 masks changed, Metal1 to Metal5 and Via1 to Via4 | new layout on every mask; ports, pins, pin order and outline of release 1.2 | new layout and outline; ports and pin order of release 1.2 | 015, 018, 020 |
+| Die area | 2,081,000 to 2,082,300 um2; 2,889,000 to 2,989,000 um2 for release 1.4 | 2,081,657 um2 | the same | the same | 2,941,585 um2 | 015, 018, 020 |
+| Static IR drop | at most 3% per rail | 0.10% | 0.10% | 0.18% | 0.11% | 015, 018, 020 |
+| Idle power, slow / typical corner | at most 15% of full load | 1.6% / 1.6% | 1.6% / 1.6% | 1.7% / 1.8% | 1.8% / 1.8% | 015, 018, 020 |
+| One 1080p30 stream, slow / typical | at most 42% of full load | 29.7% / 29.7% | 29.7% / 29.7% | 29.9% / 29.8% | 29.9% / 29.9% | 015, 018, 020 |
+| Flops behind clock gates | at least 90% | 99.2% (3,884 of 3,916, spare flops ungated) | 99.2% | 99.1% (3,884 of 3,918) | 99.1% (3,890 of 3,924) | 015, 018, 020 |
+| Port register skew | within 500 ps of the mean | 100 ps | 100 ps | 434 ps | 267 ps | 015, 018, 020 |
+| DRC, LVS | no marker, no waiver | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 015, 018, 020 |
+| Planted faults | each caught | 10 of 10 | 4 of 4 | 2 of 2 | 4 of 4 | 015, 016, 018, 019, 020 |
+| Widest line checked, workload line | 4,096 and 2,560 pixels for release 1.4 | | | | 4,096 and 2,560 | 020 (bench) |
+| Hand-off set | repeatable | equal to the release record | equal to the release record | equal SHA-256 lists from two builds; equal to its release record | not yet recorded | 016, 018, 019 |
+| Utilization at placement start | 54% net of the keep-out; 54 +/- 1% for release 1.3, +/- 0.5% for release 1.4 | 53.88% | the same | 54.04% | 53.91% | 015, 018, 020 |
+
+## Release 1.4
+
+Release 1.4 is a wide-line derivative of release 1.2 for an SoC that pairs a
+2560 x 1440 front camera at 30 frames/s with a 1080p30 rear camera,
+interleaved by frame. It keeps release 1.2's function and widens the line
+store to four 1024 x 64 single-port RAMs, so that a line holds up to 4,096
+pixels, at 8.70 ns and two pixels per cycle (Ossipee-DMS Specification,
+section 20). It is a new hard macro on a larger outline, with release 1.2's
+ports, pin edges and pin order (Ossipee-DMS Integration Notes, section 17).
+
+![Layout of release 1.4 with the spare islands in yellow and the RAM clock
+taps' delay buffers in green; the RAM rows north and south, the channel
+between them and the free east region below the keep-out; other signal wires
+hidden (make wide-picture, run 020)](doc/ossipee_wide_layout.png)
+
+- Every signal of release 1.2's RTL that carries a beat, word or pixel
+  position is listed with its width in both (section 20.3), and the RTL
+  patch (`wide/rtl.patch`) widens each by one bit, the window's step test and
+  the width decode included. `WIDTH` accepts even values from 16 to 4,096.
+  Latency stays 11 cycles and TAPS 13.
+- The bench patch (`wide/bench.patch`), written from the specification,
+  moves the model's limit and the RAM schedule probe to 4,096 pixels and
+  10-bit addresses, adds lines of 2,050 to 4,096 pixels to `sizes`, 4,096
+  accepted and 4,098 ignored to `config`, the line rules at 4,096 pixels, and
+  a `workload` of 2,560-pixel lines, and prints `FIGURE line_pixels` in every
+  run that checks a frame. Its weaknesses are listed in Ossipee-DMS
+  Verification, section 13.4.
+- A refactor commit of its own made the RAM master, its views, the outline
+  and the decap total layout variables with the released values as
+  defaults. Every stage of releases 1.1 to 1.3 ran again on it and rebuilt
+  byte for byte, and `make release-up-to-date` shows that the derivative's
+  files (`wide/`, `scripts/wide.mk`) rerun none of them.
+- Synthesis at 8.70 ns gave 27,918 cells, and the outline follows from it by
+  the rule of section 12.1: 4,474 sites by 353 rows, a die of 2,167.68 x
+  1,357.02 um and 53.91% at the start of placement. The RAM rows stand north
+  and south with a 661 um channel between them, and the core east of them is
+  free over its full height. Decap is 1.61 nF, from the derivative's own
+  power.
+- The tree stage (`wide/cts.tcl`) keeps release 1.1's RAM clock lead and
+  stops on a lead below 0.30 ns, with a failing case. The leads are 0.63 to
+  0.97 ns at the slow corner, the read keeps +0.970 ns, and every path class
+  meets the period from the tree stage on, with no overflow at global
+  routing and nothing for the ECO stage to repair (`make wide-classes`, run
+  020).
+- `signoff/ossipee_wide.toml` includes the derivative's locked limits, its
+  own design description, the released modes, the 1024 x 64 RAM and its
+  feed points, and a frozen table that holds release 1.2's ports and pin
+  order. Release 1.2's RAM is listed as a second macro, so that the table
+  can read release 1.2's final DEF. Four planted faults are caught: a 9-bit
+  RAM address by the bench and by the RAM schedule check, the released step
+  test by the bench, and two swapped west pins by the frozen table.
+- The `[[macro]]` and `[power]` entries moved out of the shared sign-off file
+  into each configuration.
+- Every project check of release 1.1 runs on the derivative's layout
+  (`make wide-checks`), with the floorplan check at 54 +/- 0.5%.
 
 ## Release 1.3
 
@@ -231,32 +290,35 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It first runs synthesis and the layout through scan stitching of release 1.1
-and of the 148.5 MHz grade, and patches the sources of release 1.2. Four
-lanes then run side by side at the pinned thread count: the sign-off
-command's lock, design, bench, coverage and mutant checks of release 1.1;
-the same of release 1.2 on the patched copy; the equivalence proofs of both
-stitched netlists against their RTL and the early sign-off runs of both; and
-the floorplan and scan rule checks of both with the planted faults, the RAM
-schedule check, and the failing cases of the project's own checks, the scan
-enable check, the spare lists, the hand-off scripts, the base check, the
-mask comparison, the change list, the reset check's register list, the
-hand-off SDC period check and the abstract comparison. Each lane logs to
-`build/ci/`. It passed on a clean clone of the release commit d2e9d57 in
-555 s, with the release run's layout stages beside it (run 019).
+It first runs synthesis and the layout through scan stitching of release
+1.1, of the 148.5 MHz grade and of the wide-line derivative, and patches the
+sources of releases 1.2 and 1.4. Four lanes then run side by side at the
+pinned thread count: the sign-off command's lock, design, bench, coverage
+and mutant checks of release 1.1; the same of release 1.2 on the patched
+copy; the equivalence proofs of the three stitched netlists against their
+RTL, the early sign-off runs of the three and the bench checks of the
+derivative; and the floorplan and scan rule checks of the three with the
+planted faults, the RAM schedule check, and the failing cases of the
+project's own checks, the scan enable check, the spare lists, the hand-off
+scripts, the base check, the mask comparison, the change list, the reset
+check's register list, the hand-off SDC period check and the abstract
+comparison. Each lane logs to `build/ci/`. It passed on a clean clone of
+commit c433fe9 in 670 s (31 steps).
 
 `make signoff` builds every result from a clean checkout: synthesis, the
-layout stages of release 1.1 and of the grade to GDS, the three hand-off
-sets of `make views` (the base check and the ECO stage of release 1.2 among
-them), then the full sign-off of the three configurations and the project's
-own checks of each, the scan enable check, the view comparison, the antenna
-check of the abstract, the grade's two own checks, `make release-up-to-date`
-and the three release records. `SIGNOFF_FLAGS=--release` runs the release bars, and
+layout stages of release 1.1, of the grade and of the derivative to GDS, the
+four hand-off sets of `make views` (the base check and the ECO stage of
+release 1.2 among them), then the full sign-off of the four configurations
+and the project's own checks of each, the scan enable check, the view
+comparison, the antenna check of the abstract, the grade's two own checks,
+the derivative's checks with the failing case of its tree stage's lead
+floor, `make release-up-to-date` and the release records. `SIGNOFF_FLAGS=--release` runs the release bars, and
 `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`. `THREADS` (default 4)
 pins the layout's thread count, and `SIGNOFF_JOBS` the sign-off command's.
-`make picture`, `make eco-picture` and `make g148-picture` draw the layout
-pictures, `make eco-paths` reports the new paths of release 1.2, `make
-g148-classes` the slack of each path class at each stage of the grade, `make wire-rc` fits the
+`make picture`, `make eco-picture`, `make g148-picture` and `make
+wide-picture` draw the layout pictures, `make eco-paths` reports the new
+paths of release 1.2, `make g148-classes` and `make wide-classes` the slack
+of each path class at each stage of the grade and of the derivative, `make wire-rc` fits the
 stages' wire values to a routed layout, `make correlation-after` compares
 each stage's slack with sign-off's, and `make decap-capacitance` measures the
 decap cells in ngspice. `build/` may be a link to a cache folder.
@@ -280,9 +342,10 @@ the steps each runs, are described in the tool notes in `tools/`.
 | `constraints/` | SDC per mode (`func`, `shift`) and the layout flow's SDC |
 | `flow/` | layout stages from floorplan to final, with their settings |
 | `scripts/` | project checks, hand-off scripts, feed points and the layout picture |
-| `signoff/` | sign-off configurations of the three releases and the locked limits |
+| `signoff/` | sign-off configurations of the four releases and the locked limits |
 | `eco/` | the release records of releases 1.1, 1.2 and 1.3, and the patches and ECO stage of release 1.2 |
 | `grade148/` | release 1.3's design description, tree, ECO and final stage scripts, and reset register list |
+| `wide/` | release 1.4's RTL and bench patches, design description, tree stage script and reset register list |
 | `doc/` | specification, interface, integration notes, verification, design review |
 | `runs/` | run table and a record of each run that decided something |
 | `tools/` | tool commands and notes |
