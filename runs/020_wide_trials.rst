@@ -193,7 +193,36 @@ this level.
 The released bench on the derivative's RTL passed ``sizes`` (lines of up to
 2,048 pixels), and the derivative's own bench was added before sign-off.
 
-5 Left open
+5 Sign-off of trial 2
+=====================
+
+``signoff run signoff/ossipee_wide.toml -j 5`` on the layout of trial 2 (the
+files of commit d824efc) passed 31 groups, with rebuilt and levels not
+applicable, and failed only ``record``, since ``runs/signoff.csv`` had no row
+for the derivative yet. Its main figures are given below.
+
+.. code-block:: text
+
+   setup_slack_ns      0.979   (func, slow corner)
+   hold_slack_ns       0.071   (func and shift, fast corner)
+   port_skew_ns        0.267
+   clock_latency_ns    1.716   (slow), 0.745 (fast)
+   power_mw           45.957   (12.398 in the RAMs)
+   ir_drop_pct         0.111
+   die_area_um2    2,941,585
+   placed_cells       32,386
+   wire_length_um  1,577,323
+   drc_violations          0
+   faults              4 of 4
+   bench_max_line_pixels  4,096, bench_line_pixels 2,560
+
+The bench groups passed with lines of up to 4,096 pixels, coverage at 100%
+of lines and 99.4% of branches, and mutants at 93.3% of all and 95.0% on
+control, with the three survivors of release 1.2. The rtl group rests 777 of
+12,908 compare points on random cycles. DRC treats the RAM as a black box,
+and density was not checked.
+
+6 Left open
 ===========
 
 - The leads exceed the target by up to 0.53 ns, and the register spread at
