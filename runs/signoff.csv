@@ -47,3 +47,20 @@ ossipee_eco1,setup_slack_ns,1.53141
 ossipee_eco1,synth_cells,27986
 ossipee_eco1,timed_endpoints,20277
 ossipee_eco1,wire_length_um,1.57894e+06
+ossipee_wide,bench_latency_cycles,11
+ossipee_wide,bench_line_pixels,2560
+ossipee_wide,bench_pixels_per_cycle,2
+ossipee_wide,bench_power_from_ns,22833
+ossipee_wide,bench_power_to_ns,111913
+ossipee_wide,cell_area_um2,518973
+ossipee_wide,core_area_um2,2.86552e+06
+ossipee_wide,die_area_um2,2.94159e+06
+ossipee_wide,excepted_endpoints,0
+ossipee_wide,exceptions,1
+ossipee_wide,hold_slack_ns,0.071405
+ossipee_wide,period_ns,8.7
+ossipee_wide,power_mw,45.9573
+ossipee_wide,setup_slack_ns,0.978991
+ossipee_wide,synth_cells,27918
+ossipee_wide,timed_endpoints,20321
+ossipee_wide,wire_length_um,1.57732e+06
