@@ -318,7 +318,7 @@ project's own checks, the scan enable check, the spare lists, the hand-off
 scripts, the base check, the mask comparison, the change list, the reset
 check's register list, the hand-off SDC period check and the abstract
 comparison. Each lane logs to `build/ci/`. It passed on a clean clone of
-commit c433fe9 in 670 s (31 steps).
+commit 6d607d7 in 705 s (31 steps), with run 022's layout stages beside it.
 
 `make signoff` builds every result from a clean checkout: synthesis, the
 layout stages of release 1.1, of the grade and of the derivative to GDS, the
