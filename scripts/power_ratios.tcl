@@ -5,7 +5,7 @@
 set idle_limit_pct       15.0
 set one_stream_limit_pct 42.0
 set annotated_min_pct    95.0
-set parasitics_min_pct   99.0
+set parasitics_min_pct   [expr {[info exists ::env(PARASITICS_MIN_PCT)] ? $::env(PARASITICS_MIN_PCT) : 99.0}]
 set top                  ossipee
 set ram_master           [expr {[info exists ::env(RAM_MASTER)] ? $::env(RAM_MASTER) : "RM_IHPSG13_1P_512x64_c2_bm_bist"}]
 set decap_cells          sg13g2_decap_*
