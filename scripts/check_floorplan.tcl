@@ -7,6 +7,10 @@
 # ------------------------------------------------------------------------------
 set target_utilization    54.0
 set utilization_tolerance [expr {[info exists ::env(UTILIZATION_TOLERANCE)] ? $::env(UTILIZATION_TOLERANCE) : 1.0}]
+# A release that removes cells from a frozen outline holds only an upper bound
+# on utilization, and the die to that outline
+set utilization_max       [expr {[info exists ::env(UTILIZATION_MAX)] ? $::env(UTILIZATION_MAX) : ""}]
+set frozen_die            [expr {[info exists ::env(DIE_SIZE)] ? $::env(DIE_SIZE) : ""}]
 set flow_margin_limit     1.0
 set aspect_ratio          1.6
 set aspect_tolerance      0.01
@@ -148,6 +152,17 @@ if {abs($ratio - $aspect_ratio) > $aspect_tolerance} {
 }
 verdict "aspect ratio" $faults $outline
 
+if {$frozen_die ne ""} {
+  lassign $frozen_die frozen_width frozen_height
+  set die_text [format "die %.2f x %.2f um, frozen at %.2f x %.2f um" $die_width $die_height \
+    $frozen_width $frozen_height]
+  set faults {}
+  if {abs($die_width - $frozen_width) > 0.005 || abs($die_height - $frozen_height) > 0.005} {
+    lappend faults $die_text
+  }
+  verdict "frozen outline" $faults $die_text
+}
+
 # Margins are rounded up to whole sites and rows
 set margins [list [expr {$core_x1 - $die_x1}] [expr {$core_y1 - $die_y1}] \
   [expr {$die_x2 - $core_x2}] [expr {$die_y2 - $core_y2}]]
@@ -180,12 +195,21 @@ foreach {line master_name} [regexp -all -inline -line {^\s*-\s+\S+\s+(\S+)} $com
 }
 set usable            [usable_core_area]
 set start_utilization [expr {100.0 * ($start_area + $start_ram_area) / $usable}]
-set utilization_text  [format "%.2f %% (%.1f +- %.1f): %d cells %.0f um2, RAMs %.0f um2,\
-  core less keep-out %.0f um2" $start_utilization $target_utilization $utilization_tolerance \
-  $start_cells $start_area $start_ram_area $usable]
 set faults {}
-if {abs($start_utilization - $target_utilization) > $utilization_tolerance} {
-  lappend faults $utilization_text
+if {$utilization_max ne ""} {
+  set utilization_text  [format "%.2f %% (at most %.1f): %d cells %.0f um2, RAMs %.0f um2,\
+    core less keep-out %.0f um2" $start_utilization $utilization_max \
+    $start_cells $start_area $start_ram_area $usable]
+  if {$start_utilization > $utilization_max} {
+    lappend faults $utilization_text
+  }
+} else {
+  set utilization_text  [format "%.2f %% (%.1f +- %.1f): %d cells %.0f um2, RAMs %.0f um2,\
+    core less keep-out %.0f um2" $start_utilization $target_utilization $utilization_tolerance \
+    $start_cells $start_area $start_ram_area $usable]
+  if {abs($start_utilization - $target_utilization) > $utilization_tolerance} {
+    lappend faults $utilization_text
+  }
 }
 verdict "utilization at start" $faults $utilization_text
 
