@@ -313,35 +313,44 @@ ci:
 	  echo "ci: $$failed of $(words $(CI_LANES)) lanes failed"; exit 1; fi
 	@echo "ci: $(words $(CI_STEPS)) steps passed in $(words $(CI_LANES)) lanes, 0 failed"
 
-# Release 1.1 from the netlist to GDS, the ECO of release 1.2 on it, the
-# 148.5 MHz grade and the wide-line derivative, the sign-off command on each
+# Every release from its sources to GDS, the sign-off command on each
 # configuration, then the project's own checks of each, and every release
 # record against the build. No result stops the others: each is kept, and
-# the target fails if any failed. The four sign-off runs go side by side,
-# each logged to build/, but take turns when they record, since each then
+# the target fails if any failed. The sign-off runs go side by side, each
+# logged to build/, but take turns when they record, since each then
 # rewrites runs/signoff.csv.
-signoff: views build/final/$(TOP).def check g148-synth wide-synth
+#
+# Each release names its configuration, its sign-off folder and the targets
+# of its own checks.
+RELEASES := 1.1 1.2 1.3 1.4 1.5
+
+RELEASE_SIGNOFF_1.1 := $(SIGNOFF)
+RELEASE_OUT_1.1     := build/signoff
+RELEASE_CHECKS_1.1  := own-checks scan-enable keepout-gds lef-antenna compare-views test-compare-views
+RELEASE_SIGNOFF_1.2  = $(ECO_SIGNOFF)
+RELEASE_OUT_1.2      = build/signoff-$(ECO)
+RELEASE_CHECKS_1.2  := eco-checks
+RELEASE_SIGNOFF_1.3  = $(G148_SIGNOFF)
+RELEASE_OUT_1.3      = build/signoff-$(G148)
+RELEASE_CHECKS_1.3  := g148-checks
+RELEASE_SIGNOFF_1.4  = $(WIDE_SIGNOFF)
+RELEASE_OUT_1.4      = build/signoff-$(WIDE)
+RELEASE_CHECKS_1.4  := wide-checks
+RELEASE_SIGNOFF_1.5  = $(LP_SIGNOFF)
+RELEASE_OUT_1.5      = build/signoff-$(LP)
+RELEASE_CHECKS_1.5  := lp-checks
+
+signoff: views build/final/$(TOP).def check g148-synth wide-synth lp-synth
 	status=0; \
 	if [[ "$(SIGNOFF_FLAGS)" == *--record* ]]; then \
-	  $(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff || status=1; \
-	  $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff-$(ECO) || status=1; \
-	  $(G148_SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff-$(G148) || status=1; \
-	  $(WIDE_SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff-$(WIDE) || status=1; \
+	  $(foreach release,$(RELEASES),$(RELEASE_SIGNOFF_$(release)) $(SIGNOFF_FLAGS) --out $(RELEASE_OUT_$(release)) || status=1;) \
 	else \
-	  $(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff > build/signoff.log 2>&1 & base=$$!; \
-	  $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff-$(ECO) > build/signoff-$(ECO).log 2>&1 & eco=$$!; \
-	  $(G148_SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff-$(G148) > build/signoff-$(G148).log 2>&1 & grade=$$!; \
-	  $(WIDE_SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff-$(WIDE) > build/signoff-$(WIDE).log 2>&1 & wide=$$!; \
-	  wait $$base || status=1; cat build/signoff.log; \
-	  wait $$eco || status=1; cat build/signoff-$(ECO).log; \
-	  wait $$grade || status=1; cat build/signoff-$(G148).log; \
-	  wait $$wide || status=1; cat build/signoff-$(WIDE).log; \
+	  pids=(); $(foreach release,$(RELEASES),$(RELEASE_SIGNOFF_$(release)) $(SIGNOFF_FLAGS) --out $(RELEASE_OUT_$(release)) \
+	    > $(RELEASE_OUT_$(release)).log 2>&1 & pids+=($$!);) \
+	  index=0; for log in $(foreach release,$(RELEASES),$(RELEASE_OUT_$(release)).log); do \
+	    wait $${pids[$$index]} || status=1; cat $$log; index=$$((index + 1)); done; \
 	fi; \
-	$(MAKE) own-checks scan-enable keepout-gds lef-antenna || status=1; \
-	$(MAKE) compare-views test-compare-views || status=1; \
-	$(MAKE) eco-checks || status=1; \
-	$(MAKE) g148-checks || status=1; \
-	$(MAKE) wide-checks || status=1; \
+	$(foreach release,$(RELEASES),$(MAKE) -k $(RELEASE_CHECKS_$(release)) || status=1;) \
 	$(MAKE) release-up-to-date release-checks test-release-record test-release-up-to-date || status=1; \
 	exit $$status
 
@@ -384,7 +393,7 @@ test-release-up-to-date: build/cts/inputs.sha
 
 # Only the flow's own folders: build/ may hold other work beside them.
 clean:
-	rm -rf $(SYNTH_DIR) $(STAGES:%=build/%) build/equiv build/check build/signoff-* $(ECO_DIR) $(G148_DIR) $(WIDE_DIR)
+	rm -rf $(SYNTH_DIR) $(STAGES:%=build/%) build/equiv build/check build/signoff-* $(ECO_DIR) $(G148_DIR) $(WIDE_DIR) $(LP_DIR)
 
 include scripts/checks.mk
 include scripts/scan_enable.mk
@@ -398,3 +407,5 @@ include scripts/eco_checks.mk
 include scripts/grade148.mk
 include scripts/grade148_checks.mk
 include scripts/wide.mk
+include scripts/low_power.mk
+include scripts/gating.mk
