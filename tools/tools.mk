@@ -4,6 +4,7 @@
 
 -include tools/sim.mk
 -include tools/checks.mk
+-include tools/low_power.mk
 
 # -----------------------------------------------------------------------------
 # Versions, part of every stage's stamp

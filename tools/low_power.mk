@@ -1,0 +1,16 @@
+# =============================================================================
+# low_power.mk    Synthesis and activity commands of the low-power release
+# =============================================================================
+
+LP_SYNTH        = gatesyn tools/synth_low_power.tcl
+LP_SYNTH_INPUTS = tools/synth.tcl tools/synth_low_power.tcl
+
+# $(call port-activity,FILES,RUN,OUT)
+# A VCD of one passing bench run, for synthesis to price switching by
+define port-activity
+rm -f $(3)
+$(CHECK_SIM) --top $(BENCH_TOP) $(1) $(2) +period_ns=$(SIM_PERIOD_NS) -vcd $(3) > $(3).log 2>&1 \
+  || { tail -n 20 $(3).log; exit 1; }
+test "$$(grep -v -E '^- |^FIGURE |^$$' $(3).log | tail -n 1)" = "BENCH PASS" || { tail -n 20 $(3).log; exit 1; }
+test -s $(3)
+endef
