@@ -291,7 +291,7 @@ CI_LANE_proof := equiv g148-equiv wide-equiv early g148-early wide-early wide-be
 CI_LANE_rules := check check-faults g148-check wide-check own-checks-tests test-keepout-gds test-lef-antenna \
                  test-handoff ram-schedule test-scan-enable test-spare-list test-reset-registers \
                  test-base-check test-gds-masks test-spare-list-used test-eco-change-list \
-                 test-sdc-period test-lef-compare
+                 test-sdc-period test-lef-compare test-wide-ram-schedule-sizes
 CI_LANES      := bench eco proof rules
 CI_STEPS      := $(CI_FIRST) $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 

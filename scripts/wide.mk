@@ -170,6 +170,9 @@ wide-bench: $(WIDE_SRC)/done
 # inputs in the sub-make, the released RAM views included: only the files
 # that the checks read are redirected.
 WIDE_CHECKS = $(WIDE_DIR)/checks
+# The RAM schedule check adds sizes to the released runs, for its lines of
+# 2,050 to 4,096 pixels, which reach RAM word 1,023
+WIDE_RAM_SCHEDULE_RUNS = $(RAM_SCHEDULE_RUNS)|+test=sizes
 WIDE_MAKE   = $(MAKE) --no-print-directory FINAL_DIR=$(WIDE_FINAL) HANDOFF=$(WIDE_DIR)/handoff \
   CHECKS_DIR=$(WIDE_CHECKS) FINAL_NETLIST=$(WIDE_FINAL)/$(TOP).v FINAL_DEF=$(WIDE_FINAL)/$(TOP).def \
   FINAL_GDS=$(WIDE_FINAL)/$(TOP).gds FINAL_SPEF=$(WIDE_FINAL)/$(TOP)_typ.spef \
@@ -178,6 +181,7 @@ WIDE_MAKE   = $(MAKE) --no-print-directory FINAL_DIR=$(WIDE_FINAL) HANDOFF=$(WID
   SIM_PERIOD_NS=$(WIDE_PERIOD_NS) \
   BENCH_FILES="$(WIDE_BENCH_FILES)" RAM_SCHEDULE_RTL="$(WIDE_RTL_FILES)" \
   RAM_SCHEDULE_BENCH="$(addprefix $(WIDE_SRC)/,tb/ossipee_model.sv tb/ossipee_ram_probe.sv tb/ossipee_tb.sv)" \
+  RAM_SCHEDULE_RUNS='$(WIDE_RAM_SCHEDULE_RUNS)' \
   RESET_REGISTERS=wide VIEWS_DIR=$(WIDE_FINAL) VIEWS_SIGNOFF=build/signoff-$(WIDE) \
   ABSTRACT_LEF=$(WIDE_FINAL)/$(TOP).lef ABSTRACT_DEF=$(WIDE_FINAL)/$(TOP).def \
   HANDOFF_EXTRA=--wide LAYOUT_STAGE='final layout stage (flow/final.tcl) of the wide-line derivative'
@@ -191,16 +195,43 @@ wide-handoff: $(WIDE_FINAL)/$(TOP).odb $(WIDE_SRC)/done
 wide-ram-schedule: $(WIDE_SRC)/done
 	$(WIDE_MAKE) ram-schedule
 
-# Every check of release 1.1 on the derivative's layout, the failing case of
-# the tree stage's lead floor, and the hand-off SDC's period
+# Every check of release 1.1 on the derivative's layout, the failing cases of
+# the tree stage's lead floor and of the RAM schedule on sizes, and the
+# hand-off SDC's period
 wide-checks: $(WIDE_FINAL)/$(TOP).odb $(WIDE_SRC)/done
 	status=0; \
 	$(WIDE_MAKE) own-checks scan-enable keepout-gds lef-antenna spare-list || status=1; \
 	$(WIDE_MAKE) compare-views || status=1; \
-	$(MAKE) --no-print-directory wide-check test-wide-lead-floor || status=1; \
+	$(MAKE) --no-print-directory wide-check test-wide-lead-floor test-wide-ram-schedule-sizes || status=1; \
 	$(WIDE_MAKE) sdc-period SDC_PERIOD_FILE=$(WIDE_DIR)/handoff/$(TOP)_func.sdc \
 	  SDC_PERIOD_NS=$(WIDE_PERIOD_NS) || status=1; \
 	exit $$status
+
+# -----------------------------------------------------------------------------
+# Failing case of the RAM schedule on sizes
+# -----------------------------------------------------------------------------
+# The 9-bit RAM address, planted in a copy of the derivative's RTL patch, must
+# fail the RAM schedule check through sizes alone. The copy's sources are
+# built as the derivative's are, from release 1.2's.
+WIDE_SCHEDULE_CASE = $(WIDE_DIR)/tests/ram-schedule-sizes
+WIDE_SCHEDULE_SRC  = $(WIDE_SCHEDULE_CASE)/src
+
+.PHONY: test-wide-ram-schedule-sizes
+test-wide-ram-schedule-sizes: $(WIDE_SRC)/done
+	rm -rf $(WIDE_SCHEDULE_CASE) && mkdir -p $(WIDE_SCHEDULE_CASE)/wide $(WIDE_SCHEDULE_SRC)
+	cp wide/rtl.patch $(WIDE_SCHEDULE_CASE)/wide/
+	patch -d $(WIDE_SCHEDULE_CASE) -p1 --batch --fuzz=0 < tests/faults/wide_ram_address_9bit.patch > /dev/null
+	! cmp -s wide/rtl.patch $(WIDE_SCHEDULE_CASE)/wide/rtl.patch
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(WIDE_SCHEDULE_SRC)/
+	for patch in $(WIDE_SCHEDULE_CASE)/wide/rtl.patch $(wildcard wide/bench.patch); do \
+	  patch -d $(WIDE_SCHEDULE_SRC) -p1 --batch --fuzz=0 < $$patch > /dev/null || exit 1; \
+	done
+	! $(WIDE_MAKE) ram-schedule CHECKS_DIR=$(WIDE_SCHEDULE_CASE) RAM_SCHEDULE_RUNS='+test=sizes' \
+	  RAM_SCHEDULE_RTL="$(patsubst $(WIDE_SRC)/%,$(WIDE_SCHEDULE_SRC)/%,$(WIDE_RTL_FILES))" \
+	  RAM_SCHEDULE_BENCH="$(addprefix $(WIDE_SCHEDULE_SRC)/,tb/ossipee_model.sv tb/ossipee_ram_probe.sv tb/ossipee_tb.sv)" \
+	  > $(WIDE_SCHEDULE_CASE)/check.log 2>&1
+	grep -m 1 -E 'ERROR .*line RAMs: RAM [0-3] (read|write) word [0-9]+' $(WIDE_SCHEDULE_CASE)/ram-schedule/test=sizes.log
+	@echo "test-wide-ram-schedule-sizes: the 9-bit RAM address fails the RAM schedule check on sizes"
 
 # -----------------------------------------------------------------------------
 # Failing case of the tree stage's lead floor

@@ -211,3 +211,30 @@ patch = "tests/faults/wide_west_pins_swapped.patch"
 build = "make wide-layout"
 fails = "frozen"
 needs = ["build/eco1/final/ossipee.def"]
+
+# Faults of the stress cases on wide lines, each in a copy of the derivative's
+# built sources and caught by the bench alone; the released bench passes each
+[[fault]]
+name  = "wide_ram_address_after_stall"
+build = "make wide-sources && patch -d build/wide/src -p1 --batch --fuzz=0 < tests/faults/wide_ram_address_after_stall.patch"
+fails = "bench"
+
+[[fault]]
+name  = "wide_window_step_after_stall"
+build = "make wide-sources && patch -d build/wide/src -p1 --batch --fuzz=0 < tests/faults/wide_window_step_after_stall.patch"
+fails = "bench"
+
+[[fault]]
+name  = "wide_flush_held_stall"
+build = "make wide-sources && patch -d build/wide/src -p1 --batch --fuzz=0 < tests/faults/wide_flush_held_stall.patch"
+fails = "bench"
+
+[[fault]]
+name  = "wide_reset_width_bit10"
+build = "make wide-sources && patch -d build/wide/src -p1 --batch --fuzz=0 < tests/faults/wide_reset_width_bit10.patch"
+fails = "bench"
+
+[[fault]]
+name  = "wide_index_after_gap"
+build = "make wide-sources && patch -d build/wide/src -p1 --batch --fuzz=0 < tests/faults/wide_index_after_gap.patch"
+fails = "bench"
