@@ -1886,3 +1886,279 @@ Sign-off reads ``signoff/ossipee_wide.toml``, with the derivative's limits,
 the released modes, the 1024 x 64 RAM and its own feed points, and a frozen
 table that holds the ports and their order along each edge to release 1.2's
 final layout.
+
+21 Low-power release
+====================
+
+Release 1.5 is a low-power implementation of release 1.2 at 8.70 ns. It has
+release 1.2's function, the chroma order register included, its latency of
+exactly 11 cycles, and its outline, keep-out, signal and supply pins, pin
+order, layers and chain ports, so it drops into release 1.2's place in the
+SoC's floorplan and in the frame writer's fixed delay. It is a new layout on
+every mask.
+
+21.1 Purpose and limits
+-----------------------
+
+A battery-powered IoT camera SoC uses the block as released, but its budget
+allows the block about 30 mW of standard-cell power at full load. Release
+1.5 brings that power to 90% of release 1.2's or less. Releases 1.1 to 1.4
+stay buildable and signed off, unchanged.
+
+The limits of release 1.5 equal the block's (section 1) except for the items
+below. Clocks, modes, uncertainty, port budgets, IR drop, cell ceiling,
+layers, throughput, die area and the power and gating ratios are the block's.
+The ratios are taken against the new full load.
+
+=========================================== ======================== ========================
+Limit                                       Release 1.2              Release 1.5
+=========================================== ======================== ========================
+Standard-cell power at full load            33.134 mW                29.82 mW at most
+(sign-off figure ``power_mw`` less
+``macro_power_mw``, typical corner,
+``workload`` run)
+Latency beyond the window's two lines       14 cycles at most        exactly 11 cycles
+                                            (11 as built)
+=========================================== ======================== ========================
+
+The power figure is sign-off's own, computed from the ``workload`` run of
+release 1.2's testbench on the final netlist with extracted parasitics at the
+typical corner. Release 1.2's sign-off gives 42.726 mW for the block and
+9.592 mW for the RAMs, so 33.134 mW of standard cells, and 90% of that is
+29.82 mW. The power table of sign-off is release 1.2's: the same run, the
+window that the bench prints, mode ``func`` and the typical corner. The RAMs
+are left out, since their figure is an estimate that no change of the block
+moves. The testbench is release 1.2's, unchanged.
+
+The outline is release 1.2's, fixed at 54% starting utilization at that
+release's RTL freeze (section 12.1). A release that removes cells from the
+same outline starts lower, so the floorplan check of release 1.5 holds the
+outline, the keep-out, the pin edges and an upper bound of 55%, and no cell
+is added to reach a size.
+
+21.2 Power of release 1.2
+-------------------------
+
+Release 1.2's final layout, with the ``workload`` activity of its power
+check, gives the figures below at the typical corner (the power ratio check
+of Ossipee-DMS Verification, section 9.2, on the layout of run 016).
+
+================================== ============= ============== ============== =======
+Group                              Internal (mW) Switching (mW) Total (mW)     Share
+================================== ============= ============== ============== =======
+Clock tree (buffers, clock gates)  3.61          3.67           7.32           21.9%
+Registers                          16.91         1.92           18.82          56.3%
+Combinational logic                2.32          4.96           7.29           21.8%
+Standard cells                     22.84         10.55          33.43          100%
+RAMs, apart (no RAM pin in the                                  9.57
+activity)
+================================== ============= ============== ============== =======
+
+The project's check comes 0.30 mW, or 0.9%, above sign-off's 33.134 mW on
+the same layout. In ``func`` the scan enable is low, and the clock pin of
+``sg13g2_sdfrbpq_1`` then takes 0.0107 to 0.0111 pJ on each edge at the
+typical corner whatever its data, so a flop clocked in every cycle costs about
+2.47 uW before its data moves. The registers' 18.82 mW is far more than the
+clock pins' share, because the datapath registers change value in nearly
+every cycle at two pixels per cycle.
+
+The figures by unit are given below (``make lp-units``, OpenSTA's power of
+each instance on the same layout and activity, 33.18 mW in all). A
+combinational cell is counted with the unit of the nearest register that it
+feeds, and a clock buffer with the unit of most of the clock pins below it.
+
+=================== ============== ============== ============== ==============
+Unit                Registers (mW) Clock (mW)     Logic (mW)     Total (mW)
+=================== ============== ============== ============== ==============
+Luma filter         11.81          4.48           4.25           20.55
+Window              2.59           0.74           1.08           4.41
+Chroma              1.37           0.51           0.58           2.46
+Line buffer         0.88           0.43           0.65           1.96
+Output              0.83           0.35           0.05           1.23
+Direction           0.41           0.12           0.49           1.02
+Input               0.50           0.25           0.05           0.80
+Configuration       0.12           0.08           0.09           0.28
+Spares              0.11           0.15                          0.26
+Ports and the rest  0.01           0.03           0.17           0.21
+=================== ============== ============== ============== ==============
+
+The luma filter takes 62% of the cells' power. Its registers by bank are
+given below, with the share of the ``workload`` run's power window (8,192
+cycles) in which the bank loads a new value, that is in which at least one of
+its flops changes (``make bank-activity``).
+
+======================================= ======= ========== ==========
+Register bank                           Flops   Power (mW) New value
+======================================= ======= ========== ==========
+Pixel operands (two lanes)              312     2.56       99.9%
+Products, high halves                   364     2.10       99.9%
+Products, low halves                    364     2.09       99.9%
+Group sums                              220     1.44       99.9%
+Even-pixel copies                       156     1.39       99.9%
+Coefficient operands                    208     1.12       39.4%
+Odd-pixel copies                        60      0.46       99.8%
+Rounded totals, results and luma        72      0.56       99.8%
+======================================= ======= ========== ==========
+
+Outside the luma filter, the window's pixel registers (288 flops, 2.57 mW)
+and the line buffer's capture registers (192 flops, 0.72 mW) load in nearly
+every cycle. The banks that are clocked in more cycles than they change are
+given below. Their gate opens in nearly every cycle of the window, because
+it is shared with a bank that does change.
+
+======================================= ======= ========== ========== ==============
+Register bank                           Flops   Gate opens New value  Gate shared with
+======================================= ======= ========== ========== ==============
+Luma coefficient operands, each lane    104     99.9%      39.6%,     pixel operands
+                                                           39.2%
+Output FIFO entries 1 to 3, luma        66      100%       0%         entry 0
+Output FIFO entries 1 to 3, chroma      66      50.0%      0%         entry 0
+Chroma matrix operands                  32      49.9%      0%         difference
+                                                                      operands
+Control bits of the luma, chroma,       21 each 99.9%      under 1%   none (stage
+window and direction units                                            valid bits)
+======================================= ======= ========== ========== ==============
+
+The clock tree has 791 buffers and 49 clock gates for 3,920 clock pins
+(3,916 flops and 4 RAMs), in up to 11 levels from ``core_clk``, with
+120,852 um of routed wire (``make lp-units``). Its cells by size and level
+are given below.
+
+================== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+Cell               L1    L2    L3    L4    L5    L6    L7    L8    L9    L10   L11   Total
+================== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+``sg13g2_buf_16``  1           3     3     6     4     13    17    21    2           70
+``sg13g2_buf_8``                           1     3     5     47    77    39          172
+``sg13g2_buf_4``         1                       2     1           214   247         465
+``sg13g2_buf_2``                           3     6     1           43    12    1     66
+``sg13g2_buf_1``                     1           3     4     2     4     3     1     18
+``sg13g2_slgcp_1``       2     1     2     3     7     15    15    1     3           49
+================== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+
+The kit's fanout limit of 8 holds on clock nets, so 3,920 clock pins need at
+least 490 leaf drivers, and about 70 more above them. The configuration
+flops are stopped at full load, so about 3,114 clock pins switch at 2.94 fF
+each (9.16 pF), which takes about 1.52 mW of the tree's 3.67 mW of switching
+power. The wires and buffer inputs take the rest, and the buffers' and
+gates' internal power is another 3.61 mW. The 70 ``sg13g2_buf_16`` and 172
+``sg13g2_buf_8`` are the tree's trunks and many of its leaves, sized by the
+tree builder for skew rather than for their loads.
+
+21.3 Clock gates
+----------------
+
+Release 1.5 keeps the 49 gates of release 1.2 and adds 9, so that 58 gates
+stand in its netlist. The new gates serve banks that the ``workload`` run
+clocks in more cycles than they change (section 21.2): the coefficient
+operands of each luma lane, the output FIFO's entries 1 to 3 of each stream,
+and the activation flag that tells the coefficient operands to reload.
+
+The coefficient operands load on a valid beat entering stage 5 when the
+lane's selected set differs from the set they hold. They also load on the
+first such beat after each activation of new configuration values, and in
+reset, because a configuration packet may rewrite the set in use (finding
+L2). The activation flag is set by every load of the active registers and by
+reset, and is cleared by the next beat that the operand registers take. The
+operands then hold in every cycle the value that a load on every beat would
+give. Each FIFO entry behind the port register loads on a push into it, and
+on a pop only while it may differ from the entry behind it, which one flag
+for each pair of entries tracks. With the sink ready the entries behind the
+port settle to one value, and only the port register loads.
+
+Every clock gate of the netlist stands in the gate table, with the state that
+the gating check holds it to in three kinds of cycle. A gate is closed in a
+cycle when it passes no rising edge of ``core_clk``. The cycles are counted in
+netlist simulations of the testbench, and their kinds are defined in the table
+below.
+
+========= ======================================================================
+Kind      Edges
+========= ======================================================================
+Idle      From the second edge at which ``core_rst_n`` is sampled high up to the
+          first input beat
+Stall     Each edge before which the stall register (``u_output.stall``) is high
+Drained   From the second edge after the last output beat that follows an input
+          beat up to the next input beat, provided that no TVALID is high in
+          between and that the earlier input beat is not a start of frame
+========= ======================================================================
+
+The drained cycles start two edges after the last output beat, because the
+port valid bit clears at the edge of that beat and the framing leaves its
+drain phase at the next edge, when ``s_raw_tready`` rises. An interval that a
+start of frame opens is not counted, since a start of frame held through the
+drain enters the pipeline without a transfer at the port. A gate marked Open
+may pass edges in that kind of cycle and is not checked there.
+
+A row names the ``ossipee_clock_gate`` instance, or the ``sg13g2_slgcp_1``
+cell inside it. Gates of one generate loop share a row: ``*`` matches within
+one level of the hierarchy, and ``[a..b]`` matches the indices a to b. Each
+gate of the netlist must match exactly one row, and each row at least one
+gate. A row of release 1.2 names a gate of both releases, and a row of release 1.5
+names one of its new gates, each of which must pass no more
+edges than its bank has cycles with a new value in the ``workload`` run. The
+gates whose bank holds coefficient operands must open between the start of a
+frame whose coefficient set was rewritten and that frame's first luma beat.
+
+The region gates stay open under a stall, since the valid bits that a stall
+freezes keep them open (finding L4), and they are listed as such.
+
+The gate table of releases 1.2 and 1.5 is given below.
+
+====================================================== ======================= ======================== ================================== ====== ====== ======= =======
+Gate                                                   Unit                    Bank                     Enable                             Idle   Stall  Drained Release
+====================================================== ======================= ======================== ================================== ====== ====== ======= =======
+``u_line_buffer_gate``                                 ``ossipee``             Line buffer region       Beat register valid                Closed Open   Closed  1.2
+``u_window_gate``                                      ``ossipee``             Window region            Beat register valid, window busy   Closed Open   Closed  1.2
+``u_luma_gate``                                        ``ossipee``             Luma region              Window valid, direction busy, luma Closed Open   Closed  1.2
+                                                                                                        busy
+``u_chroma_gate``                                      ``ossipee``             Chroma region            Window valid, chroma busy          Closed Open   Closed  1.2
+``u_output_gate``                                      ``ossipee``             Output region            Luma valid, chroma valid, either   Closed Open   Closed  1.2
+                                                                                                        port valid bit
+``u_input.u_control_gate``                             ``ossipee_input``       Framing state, beat      Beat transferred, beat register    Closed Open   Closed  1.2
+                                                                               fields                   valid, or a phase other than IDLE
+                                                                                                        and OPEN
+``u_input.u_ready_gate``                               ``ossipee_input``       Ready                    Next ready differs                 Closed Open   Closed  1.2
+``u_input.u_pixel_gate``                               ``ossipee_input``       Beat pixels              Pixel beat or start of frame       Closed Closed Closed  1.2
+                                                                                                        loaded
+``u_input.u_held_gate``                                ``ossipee_input``       Held start of frame      Start of frame held                Closed Closed Closed  1.2
+``u_config.u_request_gate``                            ``ossipee_config``      Write and load requests  Configuration beat, frame start,   Closed Open   Closed  1.2
+                                                                                                        either request
+``u_config.u_beat_gate``                               ``ossipee_config``      Configuration beat       Configuration beat transferred     Closed Closed Closed  1.2
+``u_config.u_shadow_gate``                             ``ossipee_config``      Shadow                   Write request                      Closed Open   Closed  1.2
+``u_config.u_active_gate``                             ``ossipee_config``      Active                   Load request, one edge after the   Closed Closed Closed  1.2
+                                                                                                        frame start
+``u_line_buffer.g_ram[0..3].u_ram_gate``               ``ossipee_line_buffer`` RAM clock (four)         RAM select                         Closed Closed Closed  1.2
+``u_line_buffer.u_capture_gate``                       ``ossipee_line_buffer`` Capture                  Step of an odd beat                Closed Closed Closed  1.2
+``u_line_buffer.u_assembly_gate``                      ``ossipee_line_buffer`` Assembly                 Step of an even beat               Closed Closed Closed  1.2
+``u_line_buffer.u_tail_gate``                          ``ossipee_line_buffer`` Tail                     Step of the last beat of a line of Closed Closed Closed  1.2
+                                                                                                        an odd beat count
+``u_line_buffer.u_map_gate``                           ``ossipee_line_buffer`` Row select               Step of beat 0                     Closed Closed Closed  1.2
+``u_window.u_pixel_gate``                              ``ossipee_window``      Window pixels            Window load (section 3.2)          Closed Closed Closed  1.2
+``u_window.u_control_gate``                            ``ossipee_window``      Flags                    Stall low and any beat or valid    Closed Closed Closed  1.2
+``u_direction.u_control_gate``                         ``ossipee_direction``   Valid                    Stall low                          Closed Closed Closed  1.2
+``u_direction.u_gradient_gate``                        ``ossipee_direction``   Gradients                Window valid, stall low            Closed Closed Closed  1.2
+``u_luma_filter.u_control_gate``                       ``ossipee_luma_filter`` Valid and sideband       Stall low                          Closed Closed Closed  1.2
+``u_luma_filter.u_copy_gate``                          ``ossipee_luma_filter`` Pixel copy               Window valid, stall low            Closed Closed Closed  1.2
+``u_luma_filter.g_lane[0..1].g_gate[5].u_gate``        ``ossipee_luma_filter`` Pixel operands, and the  Valid beat entering the stage,     Closed Closed Closed  1.2
+                                                                               coefficient operands in  stall low
+                                                                               release 1.2
+``u_luma_filter.g_lane[0..1].g_gate[6..10].u_gate``    ``ossipee_luma_filter`` Products (release 1.2),  Valid beat entering the stage,     Closed Closed Closed  1.2
+                                                                               sums, rounding,          stall low
+                                                                               saturation, delay
+                                                                               (release 1.5), output
+``u_chroma.u_control_gate``                            ``ossipee_chroma``      Valid and sideband       Stall low                          Closed Closed Closed  1.2
+``u_chroma.g_gate[4].u_gate``                          ``ossipee_chroma``      Quad copy                Window valid on an even line,      Closed Closed Closed  1.2
+                                                                                                        stall low
+``u_chroma.g_gate[5..10].u_gate``                      ``ossipee_chroma``      Differences and matrix   Valid quad entering the stage,     Closed Closed Closed  1.2
+                                                                               operands, products,      stall low
+                                                                               sums, saturation,
+                                                                               alignment
+``u_output.g_stream[0..1].u_entry_gate``               ``ossipee_output``      FIFO entries             Push or pop                        Closed Open   Closed  1.2
+``u_config.u_activated_gate``                          ``ossipee_config``      Activation flag          Active load request, or the flag   Closed Closed Closed  1.5
+                                                                                                        set and an operand load
+``u_luma_filter.g_lane[0..1].u_coefficient_gate``      ``ossipee_luma_filter`` Coefficient operands and Valid beat entering stage 5, stall Closed Closed Closed  1.5
+                                                                               the set they hold        low, and the lane's set changed or
+                                                                                                        the activation flag set
+``u_output.g_stream[0..1].g_entry[1..3].u_gate``       ``ossipee_output``      FIFO entries 1 to 3, one Push into the entry, or a pop that Closed Open   Closed  1.5
+                                                                               gate each                changes it
+====================================================== ======================= ======================== ================================== ====== ====== ======= =======
