@@ -409,3 +409,4 @@ include scripts/grade148_checks.mk
 include scripts/wide.mk
 include scripts/low_power.mk
 include scripts/gating.mk
+include scripts/low_power_rtl.mk

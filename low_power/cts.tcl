@@ -44,11 +44,17 @@ if {[info exists ::env(CTS_ARGS)]} {
 # the tree stage. Leaves of sg13g2_buf_2 for eight clock pins and trunks of
 # sg13g2_buf_4 gave 996 smaller buffers and 5.99 mW, with the clock pins'
 # slew under 150 ps. A bound on the clusters' diameter doubled the leaves.
-clock_tree_synthesis \
+# TREE_CELLS=released builds the released tree, as the base of that trial.
+set tree_cells [list \
   -root_buf               sg13g2_buf_8 \
   -buf_list               {sg13g2_buf_2 sg13g2_buf_4} \
-  -sink_clustering_buffer sg13g2_buf_2 \
-  -sink_clustering_size   $cluster_size \
+  -sink_clustering_buffer sg13g2_buf_2]
+if {[info exists ::env(TREE_CELLS)] && $::env(TREE_CELLS) eq "released"} {
+  set tree_cells [list -root_buf sg13g2_buf_16]
+}
+clock_tree_synthesis \
+  {*}$tree_cells \
+  -sink_clustering_size $cluster_size \
   {*}$tree_options
 
 set_propagated_clock [all_clocks]

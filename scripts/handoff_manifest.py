@@ -2,7 +2,7 @@
 # ==============================================================================
 # handoff_manifest.py    File list with SHA-256 of the hand-off set
 # ==============================================================================
-"""Usage: handoff_manifest.py FOLDER COMMIT [--eco | --grade | --wide]
+"""Usage: handoff_manifest.py FOLDER COMMIT [--eco | --grade | --wide | --low-power]
 
 Writes FOLDER/MANIFEST.txt (file, size, SHA-256, what generated it) and
 FOLDER/SHA256SUMS for every expected file of the hand-off set, and fails if
@@ -62,6 +62,14 @@ WIDE_TEXTS = [
 ]
 
 
+# Release 1.5 runs the released stages, but for its own tree stage, on release
+# 1.2's outline
+LOW_POWER_TEXTS = [
+    ("final layout stage (flow/final.tcl)", "final layout stage (flow/final.tcl) of the low-power release"),
+    ("chain text", "chain text of the low-power release"),
+]
+
+
 def eco_text(generator, texts=ECO_TEXTS):
     for old, new in texts:
         generator = generator.replace(old, new)
@@ -88,8 +96,11 @@ def main():
     elif arguments[2:] == ["--wide"]:
         expected = [(name, eco_text(generator, WIDE_TEXTS)) for name, generator in expected]
         arguments = arguments[:2]
+    elif arguments[2:] == ["--low-power"]:
+        expected = [(name, eco_text(generator, LOW_POWER_TEXTS)) for name, generator in expected]
+        arguments = arguments[:2]
     if len(arguments) != 2:
-        print("usage: handoff_manifest.py FOLDER COMMIT [--eco | --grade | --wide]", file=sys.stderr)
+        print("usage: handoff_manifest.py FOLDER COMMIT [--eco | --grade | --wide | --low-power]", file=sys.stderr)
         sys.exit(1)
     folder, commit = arguments
 

@@ -52,12 +52,22 @@ LP_FLOW_SDC  := constraints/$(TOP)_flow.sdc
 LP_SDC_FILES := $(RELEASE_SDC_FILES)
 LP_SYNTH_DIR  = $(LP_DIR)/synth
 
-$(LP_SYNTH_DIR)/inputs.sha: $(LP_SRC)/done FORCE
+# Synthesis prices switching by the ports' activity in the workload run of
+# the release's own RTL, which every correct RTL of the block shares
+LP_ACTIVITY = $(LP_DIR)/activity/workload.vcd
+
+$(LP_ACTIVITY): $(LP_SRC)/done $(LP_BENCH_FILES)
+	@mkdir -p $(@D)
+	$(call port-activity,$(SIM_MODELS) $(LP_RTL_FILES) $(LP_BENCH_FILES),+test=workload,$@)
+
+$(LP_SYNTH_DIR)/inputs.sha: $(LP_SRC)/done $(LP_ACTIVITY) FORCE
 	$(call update-stamp,$(LP_DESIGN) $(LP_RTL_FILES) $(LP_SDC_FILES) $(SDC_HELPERS)/sdc.tcl \
-	  $(SYNTH_INPUTS) $(CELL_LIB) $(RAM_LIB) $(TECH_LEF) $(CELL_LEF),TAPS=$(LP_TAPS) $(SYNTH_VERSION))
+	  $(LP_SYNTH_INPUTS) $(LP_ACTIVITY) $(CELL_LIB) $(RAM_LIB) $(TECH_LEF) $(CELL_LEF),TAPS=$(LP_TAPS) priced=$(LP_SYNTH_PRICED) $(SYNTH_VERSION))
 
 $(LP_SYNTH_DIR)/$(TOP).v: RTL_FILES = $(LP_RTL_FILES)
 $(LP_SYNTH_DIR)/$(TOP).v: TAPS = $(LP_TAPS)
+$(LP_SYNTH_DIR)/$(TOP).v: SYNTH = $(LP_SYNTH)
+$(LP_SYNTH_DIR)/$(TOP).v: export ACTIVITY_VCD = $(LP_ACTIVITY)
 $(LP_SYNTH_DIR)/$(TOP).v: $(LP_SYNTH_DIR)/inputs.sha
 	$(call synthesize,$(LP_SYNTH_DIR),$(LP_FUNC_SDC))
 
@@ -70,8 +80,21 @@ lp-synth: $(LP_SYNTH_DIR)/$(TOP).v
 # Release 1.2's outline, RAM and grid are the released stage scripts'
 # defaults. The tree stage is the release's own (low_power/cts.tcl), and the
 # decap total comes from the release's own full-load power.
-LP_DECAP_PF ?= 1600.0
-LP_STAGE_ENV = SDC_FILE=$(LP_FLOW_SDC) RAM_CLOCK_LEAD=$(RELEASE_RAM_LEAD) DECAP_TARGET_PF=$(LP_DECAP_PF)
+# Clock tree and registers draw 18.06 mW at full load (typical corner) on the
+# release's layout, so a cycle of 8.70 ns takes 130.9 pC at the edge, and
+# 120 mV of droop needs 1.091 nF (Ossipee-DMS Specification, section 21.5)
+LP_DECAP_PF ?= 1100.0
+LP_TREE     ?= power
+LP_STAGE_ENV = SDC_FILE=$(LP_FLOW_SDC) RAM_CLOCK_LEAD=$(RELEASE_RAM_LEAD) DECAP_TARGET_PF=$(LP_DECAP_PF) \
+               TREE_CELLS=$(LP_TREE)
+
+# The placement stage is the released one with the utilization check of
+# low_power/utilization.tcl in place of the released 54 +- 1%, written into the
+# build folder, whose stamp hashes its content
+$(LP_DIR)/place.tcl: flow/place.tcl low_power/utilization.tcl
+	@mkdir -p $(@D)
+	grep -q -x 'check_utilization "at the start of placement"' $<
+	sed 's|^check_utilization "at the start of placement"$$|source low_power/utilization.tcl|' $< > $@
 
 # $(call lp-stage,NAME,SCRIPT,INPUT,VARIABLE)
 define lp-stage
@@ -83,7 +106,8 @@ endef
 
 $(eval $(call lp-stage,floorplan,flow/floorplan.tcl,$(LP_SYNTH_DIR)/$(TOP).v,NETLIST))
 $(eval $(call lp-stage,pdn,flow/pdn.tcl,$(LP_DIR)/floorplan/$(TOP).odb,IN_DB))
-$(eval $(call lp-stage,place,flow/place.tcl,$(LP_DIR)/pdn/$(TOP).odb,IN_DB))
+$(eval $(call lp-stage,place,$(LP_DIR)/place.tcl,$(LP_DIR)/pdn/$(TOP).odb,IN_DB))
+$(LP_DIR)/place/inputs.sha: $(LP_DIR)/place.tcl
 $(eval $(call lp-stage,scan,flow/scan.tcl,$(LP_DIR)/place/$(TOP).odb,IN_DB))
 $(eval $(call lp-stage,detail,flow/detail.tcl,$(LP_DIR)/scan/$(TOP).odb,IN_DB))
 $(eval $(call lp-stage,cts,low_power/cts.tcl,$(LP_DIR)/detail/$(TOP).odb,IN_DB))
@@ -175,3 +199,147 @@ lp-check: $(LP_DIR)/check/done
 # The bench groups of sign-off on the release, for CI
 lp-bench: $(LP_SRC)/done
 	$(LP_SIGNOFF) --only $(BENCH_CHECKS) --out build/signoff-$(LP)-bench
+
+# -----------------------------------------------------------------------------
+# Where the power goes
+# -----------------------------------------------------------------------------
+# Power by unit and register bank, and the clock tree by size and level, of
+# a final layout in the workload run, with its power check's activity.
+# Release 1.2's is the base of the release's levers.
+LP_UNITS_DB      ?= $(ECO_FINAL)/$(TOP).odb
+LP_UNITS_NETLIST ?= $(ECO_FINAL)/$(TOP).v
+LP_UNITS_SPEF    ?= $(ECO_FINAL)/$(TOP)_typ.spef
+LP_UNITS_SAIF    ?= $(ECO_DIR)/checks/power-final/workload.saif
+LP_UNITS_DIR     ?= $(LP_DIR)/units-release-1.2
+
+.PHONY: lp-units
+lp-units: private PNR_LOG = $(LP_UNITS_DIR)/tree.log
+lp-units: $(LP_UNITS_DB) $(LP_UNITS_SAIF)
+	rm -rf $(LP_UNITS_DIR) && mkdir -p $(LP_UNITS_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(LP_UNITS_NETLIST) SDC=$(FUNC_SDC) SPEF=$(LP_UNITS_SPEF) \
+	  SAIF=$(LP_UNITS_SAIF) OUT=$(LP_UNITS_DIR)/instances.txt \
+	  $(POWER_STA) scripts/power_units.tcl > $(LP_UNITS_DIR)/instances.log 2>&1 \
+	  || { tail -n 20 $(LP_UNITS_DIR)/instances.log; exit 1; }
+	$(PYTHON_EXE) scripts/power_units.py $(LP_UNITS_NETLIST) $(LP_UNITS_DIR)/instances.txt > $(LP_UNITS_DIR)/units.rpt
+	IN_DB=$(LP_UNITS_DB) REPORT=$(LP_UNITS_DIR)/tree.rpt $(call pnr,scripts/clock_tree_report.tcl)
+	cat $(LP_UNITS_DIR)/units.rpt $(LP_UNITS_DIR)/tree.rpt
+
+# -----------------------------------------------------------------------------
+# Checks and hand-off set of the release
+# -----------------------------------------------------------------------------
+# Release 1.1's checks on the release's files, with its own RTL and release
+# 1.2's bench where they simulate. Synthesis and the release stages keep their
+# own inputs in the sub-make: only the files that the checks read are
+# redirected.
+LP_CHECKS = $(LP_DIR)/checks
+LP_MAKE   = $(MAKE) --no-print-directory FINAL_DIR=$(LP_FINAL) HANDOFF=$(LP_DIR)/handoff \
+  CHECKS_DIR=$(LP_CHECKS) FINAL_NETLIST=$(LP_FINAL)/$(TOP).v FINAL_DEF=$(LP_FINAL)/$(TOP).def \
+  FINAL_GDS=$(LP_FINAL)/$(TOP).gds FINAL_SPEF=$(LP_FINAL)/$(TOP)_typ.spef \
+  FINAL_SLOW_SPEF=$(LP_FINAL)/$(TOP)_slow.spef SCAN_CHAINS=$(LP_DIR)/scan/chains.txt \
+  SCAN_NETLIST=$(LP_DIR)/scan/$(TOP).v SIM_PERIOD_NS=$(LP_PERIOD_NS) \
+  BENCH_FILES="$(LP_BENCH_FILES)" RAM_SCHEDULE_RTL="$(LP_RTL_FILES)" \
+  RAM_SCHEDULE_BENCH="$(addprefix $(ECO_SRC)/,tb/ossipee_model.sv tb/ossipee_ram_probe.sv tb/ossipee_tb.sv)" \
+  RESET_REGISTERS=low_power VIEWS_DIR=$(LP_FINAL) VIEWS_SIGNOFF=build/signoff-$(LP) \
+  ABSTRACT_LEF=$(LP_FINAL)/$(TOP).lef ABSTRACT_DEF=$(LP_FINAL)/$(TOP).def \
+  HANDOFF_EXTRA=--low-power LAYOUT_STAGE='final layout stage (flow/final.tcl) of the low-power release'
+
+.PHONY: lp-handoff lp-checks lp-own-checks
+views: lp-handoff
+
+lp-handoff: $(LP_FINAL)/$(TOP).odb $(LP_SRC)/done
+	$(LP_MAKE) handoff
+
+lp-own-checks: $(LP_FINAL)/$(TOP).odb $(LP_SRC)/done
+	$(LP_MAKE) own-checks
+
+# Every check of release 1.1 on the release's layout, the floorplan check with
+# its failing cases, the hand-off SDC's period, the abstract against release
+# 1.2's, the gating check on the final netlist with its failing cases, and the
+# RTL in lockstep with release 1.2's with its failing case
+lp-checks: $(LP_FINAL)/$(TOP).odb $(LP_SRC)/done
+	status=0; \
+	$(LP_MAKE) own-checks scan-enable keepout-gds lef-antenna spare-list || status=1; \
+	$(LP_MAKE) compare-views || status=1; \
+	$(MAKE) --no-print-directory lp-check test-lp-check || status=1; \
+	$(LP_MAKE) sdc-period SDC_PERIOD_FILE=$(LP_DIR)/handoff/$(TOP)_func.sdc \
+	  SDC_PERIOD_NS=$(LP_PERIOD_NS) || status=1; \
+	$(LP_MAKE) lef-compare LEF_REFERENCE=$(ECO_FINAL)/$(TOP).lef LEF_GRADE=$(LP_FINAL)/$(TOP).lef \
+	  || status=1; \
+	$(MAKE) --no-print-directory lp-gating-check LP_GATING_NETLIST=$(LP_FINAL)/$(TOP).v \
+	  LP_GATING_DIR=$(LP_DIR)/gating-final || status=1; \
+	$(MAKE) --no-print-directory test-gating-check lp-lockstep test-lp-lockstep || status=1; \
+	exit $$status
+
+# -----------------------------------------------------------------------------
+# Failing cases of the floorplan check
+# -----------------------------------------------------------------------------
+# The wide-line derivative's placement held to release 1.2's outline fails the
+# frozen outline, and the release's own placement with a bound just under its
+# utilization fails the upper bound
+LP_CHECK_CASE = $(LP_DIR)/tests/floorplan
+
+.PHONY: test-lp-check
+test-lp-check: private PNR_LOG = /dev/null
+test-lp-check: $(LP_DIR)/pdn/$(TOP).def $(LP_DIR)/scan/$(TOP).def $(WIDE_DIR)/pdn/$(TOP).def $(WIDE_DIR)/scan/$(TOP).def
+	rm -rf $(LP_CHECK_CASE) && mkdir -p $(LP_CHECK_CASE)
+	! THREADS=$(THREADS) START_DEF=$(WIDE_DIR)/pdn/$(TOP).def PLACED_DEF=$(WIDE_DIR)/scan/$(TOP).def \
+	  CHAINS=$(WIDE_DIR)/scan/chains.txt SDC_FILE=$(LP_FLOW_SDC) RAM_MASTER=$(WIDE_RAM_MASTER) \
+	  UTILIZATION_MAX=55.0 DIE_SIZE='1823.52 1141.56' LIMITS_FILE=signoff/$(TOP)_$(LP).limits.toml \
+	  OUT_DIR=$(LP_CHECK_CASE)/outline $(PNR) scripts/check_floorplan.tcl > $(LP_CHECK_CASE)/outline.log 2>&1
+	grep -E '^FAIL  frozen outline +die 2167\.68 x 1357\.02 um, frozen at 1823\.52 x 1141\.56 um' $(LP_CHECK_CASE)/outline.log
+	utilization=$$(sed -n -E 's/^PASS  utilization at start +([0-9.]+) %.*/\1/p' $(LP_DIR)/check/check.log); \
+	test -n "$$utilization"; bound=$$(awk -v u=$$utilization 'BEGIN { printf "%.2f", u - 0.01 }'); \
+	! THREADS=$(THREADS) START_DEF=$(LP_DIR)/pdn/$(TOP).def PLACED_DEF=$(LP_DIR)/scan/$(TOP).def \
+	  CHAINS=$(LP_DIR)/scan/chains.txt SDC_FILE=$(LP_FLOW_SDC) UTILIZATION_MAX=$$bound \
+	  DIE_SIZE='1823.52 1141.56' LIMITS_FILE=signoff/$(TOP)_$(LP).limits.toml \
+	  OUT_DIR=$(LP_CHECK_CASE)/bound $(PNR) scripts/check_floorplan.tcl > $(LP_CHECK_CASE)/bound.log 2>&1
+	grep -E '^FAIL  utilization at start +[0-9.]+ % \(at most [0-9.]+\)' $(LP_CHECK_CASE)/bound.log
+	@echo "test-lp-check: another outline and a utilization over the bound fail"
+
+# -----------------------------------------------------------------------------
+# Gating check
+# -----------------------------------------------------------------------------
+# The gate table of the specification on the release's netlists, release 1.5's
+# rows included
+LP_GATING_NETLIST ?= $(LP_SYNTH_DIR)/$(TOP).v
+LP_GATING_DIR     ?= $(LP_DIR)/gating
+
+.PHONY: lp-gating-check
+lp-gating-check: $(LP_SRC)/done
+	$(MAKE) --no-print-directory gating-check GATING_NETLIST=$(LP_GATING_NETLIST) GATING_DIR=$(LP_GATING_DIR) \
+	  GATE_RELEASE=1.5 BENCH_FILES="$(LP_BENCH_FILES)"
+
+# -----------------------------------------------------------------------------
+# Levers, one at a time
+# -----------------------------------------------------------------------------
+# Each lever of the plan is added in its order and judged at the tree stage
+# with the workload activity: release 1.2's RTL with the released tree, the
+# tree for power, the finer gates, synthesis priced by activity, and the
+# merged product stage, which is the release. Each step builds in its own
+# folder, as NAME:TREE:PRICED:PATCH.
+LP_LEVERS      = $(LP_DIR)/levers
+LP_LEVER_STEPS = base:released:0: tree:power:0: gates:power:0:low_power/trial_gates.patch \
+                 synthesis:power:1:low_power/trial_gates.patch merge:power:1:low_power/rtl.patch
+
+.PHONY: lp-levers
+lp-levers: private PNR_LOG = /dev/null
+lp-levers:
+	mkdir -p $(LP_LEVERS)
+	for step in $(LP_LEVER_STEPS); do IFS=: read -r name tree priced patch <<< "$$step"; \
+	  $(MAKE) --no-print-directory LP_DIR=$(LP_LEVERS)/$$name LP_TREE=$$tree LP_SYNTH_PRICED=$$priced \
+	    LP_PATCH=$$patch lp-cts > $(LP_LEVERS)/$$name.log 2>&1 || { tail -n 20 $(LP_LEVERS)/$$name.log; exit 1; }; \
+	  $(MAKE) --no-print-directory -j 3 LP_DIR=$(LP_LEVERS)/$$name LP_TREE=$$tree LP_SYNTH_PRICED=$$priced \
+	    LP_PATCH=$$patch lp-stage-power >> $(LP_LEVERS)/$$name.log 2>&1 || { tail -n 20 $(LP_LEVERS)/$$name.log; exit 1; }; \
+	  IN_DB=$(LP_LEVERS)/$$name/cts/$(TOP).odb REPORT=$(LP_LEVERS)/$$name/tree.rpt \
+	    $(PNR) scripts/clock_tree_report.tcl > /dev/null; \
+	done
+	{ printf '%-10s %8s %8s %8s %8s %8s %8s %8s\n' step tree_mW regs_mW logic_mW cells_mW saving_mW buffers flops; \
+	  last=; for step in $(LP_LEVER_STEPS); do name=$${step%%:*}; report=$(LP_LEVERS)/$$name/power-cts/workload_typ.rpt; \
+	    tree=$$(awk '/^Clock tree /{print $$5}' $$report); regs=$$(awk '/^Registers /{print $$4}' $$report); \
+	    logic=$$(awk '/^Combinational logic /{print $$5}' $$report); cells=$$(awk '/^Standard cells /{print $$5}' $$report); \
+	    buffers=$$(sed -n 's/^FIGURE tree_buffers //p' $(LP_LEVERS)/$$name/tree.rpt); \
+	    flops=$$(awk '$$1 == "registers" {print $$2}' $(LP_LEVERS)/$$name/synth/counts.rpt); \
+	    saving=$$(awk -v a="$$last" -v b=$$cells 'BEGIN { if (a == "") print "-"; else printf "%.2f", a - b }'); \
+	    printf '%-10s %8s %8s %8s %8s %8s %8s %8s\n' $$name $$tree $$regs $$logic $$cells $$saving $$buffers $$flops; \
+	    last=$$cells; done; } > $(LP_LEVERS)/levers.rpt
+	cat $(LP_LEVERS)/levers.rpt

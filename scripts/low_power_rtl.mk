@@ -34,3 +34,22 @@ lp-lockstep: $(LP_SRC)/done
 	done; \
 	if [ $$failed -gt 0 ]; then echo "lp-lockstep: $$failed of $(words $(LP_LOCKSTEP_SEEDS)) runs failed"; exit 1; fi; \
 	echo "lp-lockstep: $(words $(LP_LOCKSTEP_SEEDS)) runs in lockstep with release 1.2"
+
+# -----------------------------------------------------------------------------
+# Failing case
+# -----------------------------------------------------------------------------
+# The coefficient operands reloaded on a change of the lane's set alone,
+# planted in a copy of the release's patch, must leave lockstep: a packet that
+# rewrites the set in use between two frames keeps the old coefficients.
+LP_LOCKSTEP_CASE = build/lp-rtl-sim/lockstep-fault
+
+.PHONY: test-lp-lockstep
+test-lp-lockstep: $(ECO_DESIGN)
+	rm -rf $(LP_LOCKSTEP_CASE) && mkdir -p $(LP_LOCKSTEP_CASE)/low_power
+	cp low_power/rtl.patch $(LP_LOCKSTEP_CASE)/low_power/
+	patch -d $(LP_LOCKSTEP_CASE) -p1 --batch --fuzz=0 < tests/faults/lp_coefficient_set_change_only.patch > /dev/null
+	! cmp -s low_power/rtl.patch $(LP_LOCKSTEP_CASE)/low_power/rtl.patch
+	! $(MAKE) --no-print-directory lp-lockstep LP_DIR=$(LP_LOCKSTEP_CASE)/build LP_PATCH=$(LP_LOCKSTEP_CASE)/low_power/rtl.patch \
+	  LP_LOCKSTEP_SEEDS='1 2' LP_LOCKSTEP_DIR=$(LP_LOCKSTEP_CASE)/runs > $(LP_LOCKSTEP_CASE)/check.log 2>&1
+	grep -m 1 -E '^ERROR edge [0-9]+: (ports differ|coefficient operand of tap [0-9]+ differs)' $(LP_LOCKSTEP_CASE)/runs/seed1.log
+	@echo "test-lp-lockstep: coefficient operands reloaded on a set change alone leave lockstep"

@@ -29,6 +29,8 @@ def unit_of(name):
     if name.startswith("spare_"):
         return "spares"
     head = name.split(".", 1)[0]
+    if head.endswith("_gate"):
+        return "top"
     return head if head.startswith("u_") and "." in name else "top"
 
 
@@ -43,13 +45,18 @@ def main():
         name = name.lstrip("\\")
         pins = dict(PIN.findall(body))
         cells[name] = (master, pins)
-        for pin, net in pins.items():
-            if not net:
-                continue
-            if pin in OUTPUT_PINS or pin.startswith("A_DOUT"):
-                drivers[net] = name
-            else:
-                loads[net].append((name, pin))
+        for pin, joined in list(pins.items()):
+            # A bus pin of a macro takes a concatenation of nets
+            nets = [part.strip() for part in joined.strip("{} ").split(",")] if "," in joined else [joined]
+            for index, net in enumerate(nets):
+                if not net:
+                    continue
+                key = pin if len(nets) == 1 else f"{pin}.{index}"
+                pins[key] = net
+                if pin in OUTPUT_PINS or pin.startswith("A_DOUT"):
+                    drivers[net] = name
+                else:
+                    loads[net].append((name, pin))
     if not cells:
         sys.exit("power units: no instance in " + sys.argv[1])
 
@@ -77,11 +84,17 @@ def main():
     unit = {}
     frontier = collections.deque()
     for name, (master, pins) in cells.items():
-        if FLOP_CELL.match(master) or master.startswith("RM_"):
+        if FLOP_CELL.match(master) or master.startswith("RM_") or master == GATE_CELL:
             unit[name] = unit_of(name)
             for pin, net in pins.items():
                 if pin not in OUTPUT_PINS and pin != "CLK" and net:
                     frontier.append((net, unit[name]))
+    for width, port in re.findall(r"^\s*output\s+(\[\d+:\d+\]\s+)?(\w+)\s*;", text, re.M):
+        if width:
+            high, low = map(int, re.findall(r"\d+", width))
+            frontier.extend((f"{port}[{bit}]", "output ports") for bit in range(low, high + 1))
+        else:
+            frontier.append((port, "output ports"))
     while frontier:
         net, label = frontier.popleft()
         driver = drivers.get(net)
@@ -92,8 +105,10 @@ def main():
             if pin not in OUTPUT_PINS and source:
                 frontier.append((source, label))
 
-    # Clock cells: the unit of most clock pins below
+    # Clock buffers: the unit of most clock pins below
     for name in clock_cells:
+        if cells[name][0] == GATE_CELL:
+            continue
         below = collections.Counter()
         stack = [pins_net for pin, pins_net in cells[name][1].items() if pin in OUTPUT_PINS]
         seen = set()

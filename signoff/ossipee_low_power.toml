@@ -138,3 +138,28 @@ sources.VSS = [
 [frozen]
 start = "build/eco1/final/ossipee.def"
 keep  = ["ports", "pins", "pin_order", "outline"]
+
+# ------------------------------------------------------------------------------
+# Faults of the release
+# ------------------------------------------------------------------------------
+# The coefficient operand gates open in every cycle: no port shows it, and
+# the gating check fails on the synthesized netlist
+[[fault]]
+name    = "lp_coefficient_gate_high"
+build   = "make lp-sources && patch -d build/low_power/src -p1 --batch --fuzz=0 < tests/faults/lp_coefficient_gate_high.patch && make lp-synth"
+command = "make lp-gating-check"
+says    = "GATING CHECK FAIL"
+
+# One more output stage in both streams: the bench passes, with a latency of
+# 12 cycles
+[[fault]]
+name  = "lp_output_stage"
+build = "make lp-sources && patch -d build/low_power/src -p1 --batch --fuzz=0 < tests/faults/lp_output_stage.patch"
+fails = "goals"
+
+# One raw data pin moved along its edge in the final stage
+[[fault]]
+patch = "tests/faults/lp_pin_moved.patch"
+build = "make lp-layout"
+fails = "frozen"
+needs = ["build/eco1/final/ossipee.def", "build/low_power/eco/ossipee.odb"]
