@@ -280,13 +280,16 @@ test-keepout-gds:
 # The layouts through scan stitching and the patched sources come first, in
 # turn, since the lanes share them. Four lanes then run side by side, each
 # step of a lane in turn, at the pinned thread count: the bench runs of
-# releases 1.1 and 1.2, equivalence and early sign-off of release 1.1, the
-# grade and the wide-line derivative with the derivative's bench, and the
-# rule checks and failing cases. Each lane writes build/ci/LANE.log, and all lanes
-# run to their end before the target fails on any.
-CI_FIRST      := scan eco-sources g148-scan wide-scan
-CI_LANE_bench := bench
-CI_LANE_eco   := eco-bench
+# releases 1.1 and 1.5; release 1.2's bench with release 1.5's equivalence,
+# early sign-off, floorplan and gating checks and its RTL in lockstep with
+# release 1.2's; equivalence and early sign-off of releases 1.1, 1.3 and 1.4
+# with the derivative's bench; and the rule checks and failing cases. Each
+# lane writes build/ci/LANE.log, and all lanes run to their end before the
+# target fails on any.
+CI_FIRST      := scan eco-sources g148-scan wide-scan lp-scan
+CI_LANE_bench := bench lp-bench
+CI_LANE_eco   := eco-bench lp-equiv lp-early lp-check test-lp-check lp-gating-check test-gating-check \
+                 lp-lockstep test-lp-lockstep
 CI_LANE_proof := equiv g148-equiv wide-equiv early g148-early wide-early wide-bench
 CI_LANE_rules := check check-faults g148-check wide-check own-checks-tests test-keepout-gds test-lef-antenna \
                  test-handoff ram-schedule test-scan-enable test-spare-list test-reset-registers \
