@@ -4,7 +4,7 @@
 
 # LP_SYNTH_PRICED=0 takes the released script, as the base of that trial
 LP_SYNTH_PRICED ?= 1
-LP_SYNTH        = $(if $(filter 1,$(LP_SYNTH_PRICED)),gatesyn tools/synth_low_power.tcl,$(SYNTH))
+LP_SYNTH        = gatesyn tools/$(if $(filter 1,$(LP_SYNTH_PRICED)),synth_low_power.tcl,synth.tcl)
 LP_SYNTH_INPUTS = tools/synth.tcl tools/synth_low_power.tcl
 
 # $(call port-activity,FILES,RUN,OUT)
