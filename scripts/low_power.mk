@@ -343,3 +343,33 @@ lp-levers:
 	    printf '%-10s %8s %8s %8s %8s %8s %8s %8s\n' $$name $$tree $$regs $$logic $$cells $$saving $$buffers $$flops; \
 	    last=$$cells; done; } > $(LP_LEVERS)/levers.rpt
 	cat $(LP_LEVERS)/levers.rpt
+
+# -----------------------------------------------------------------------------
+# Path classes at each stage
+# -----------------------------------------------------------------------------
+# Worst setup and hold slack of each path class, the gate enables among them,
+# at the slow and fast corners under the released functional constraints, at
+# each stage of the release and on release 1.2's final layout
+LP_CLASSES   = $(LP_DIR)/classes
+LP_CLASS_RUN = place:0:placement cts:1:placement groute:1:global_routing droute:1:extracted final:1:extracted
+
+# $(call lp-path-classes,DATABASE,LABEL,TREE,WIRES)
+define lp-path-classes
+THREADS=$(THREADS) IN_DB=$(1) OUT_DIR=$(LP_CLASSES)/$(2) SDC_FILE=$(LP_FUNC_SDC) STAGE_LABEL=$(2) \
+  TREE=$(3) WIRES=$(4) REPORT=$(LP_CLASSES)/$(2).rpt RAM_MASTER=$(RAM_MASTER) \
+  $(PNR) scripts/path_classes.tcl > $(LP_CLASSES)/$(2).log 2>&1 || { tail -n 20 $(LP_CLASSES)/$(2).log; exit 1; }
+endef
+
+.PHONY: lp-classes
+lp-classes: private PNR_LOG = /dev/null
+lp-classes: $(LP_FINAL)/$(TOP).odb $(ECO_FINAL)/$(TOP).odb
+	rm -rf $(LP_CLASSES) && mkdir -p $(LP_CLASSES)
+	$(call lp-path-classes,$(ECO_FINAL)/$(TOP).odb,release-1.2,1,extracted)
+	for run in $(LP_CLASS_RUN); do IFS=: read -r stage tree wires <<< "$$run"; \
+	  $(call lp-path-classes,$(LP_DIR)/$$stage/$(TOP).odb,$$stage,$$tree,$$wires); done
+	{ head -n 1 $(LP_CLASSES)/release-1.2.rpt; for label in release-1.2 place cts groute droute final; do \
+	  sed -n '2,/^$$/p' $(LP_CLASSES)/$$label.rpt | grep -v '^$$'; done; echo; \
+	  sed -n '/^$$/,$$p' $(LP_CLASSES)/release-1.2.rpt | grep -v '^$$' | head -n 1; \
+	  for label in release-1.2 cts groute droute final; do sed -n '/^$$/,$$p' $(LP_CLASSES)/$$label.rpt \
+	    | grep -v '^$$' | tail -n +2; done; } > $(LP_CLASSES)/classes.rpt
+	cat $(LP_CLASSES)/classes.rpt
