@@ -785,16 +785,46 @@ RAM schedule probe              Bound to ``RM_IHPSG13_1P_1024x64_c2_bm_bist``, 1
                                 and 1 dropped beats, a line without TLAST, a line after
                                 the height, and starts of frame inside a line; cycle
                                 limit 80,000
+``backpressure``                After the released frames, a 2560 x 6 and a 4096 x 6 frame
+                                with both sinks ready on 60 to 90% of cycles, and one stall
+                                episode around RAM word 512 (beats 1,020 to 1,025) in each
+                                of input lines 2 to 5 and both flush lines: stop and go
+                                from before to after the crossing, the same from after
+                                it, both sinks stopped before or across it, and each sink
+                                alone; cycle limit 120,000
+``frames``                      Three starts of frame held under backpressure, each with
+                                the next frame's packet ahead: a 4096 x 8 frame ended
+                                inside line 3 with both sinks stopped at word 512 of the
+                                flush and in the drain, a 2560 x 6 frame ended after
+                                line 2, and a 4096 x 6 frame whose padding crosses word
+                                512 under a stop; cycle limit 100,000
+``reset``                       Five resets in 2,560 or 4,096-pixel frames under random
+                                ready, before and after word 512 in lines 0 to 3, in a
+                                flush line and with the next start of frame held, each
+                                followed by a 1920 x 4 frame with only ``HEIGHT`` written
+                                or the other wide width; cycle limit 200,000 after the
+                                released part
+``random``                      Four rounds after the released 24: widths of 2,050 to
+                                4,096 (a quarter at 4,096), four lines, each sink ready at
+                                least half the time, a reset in a quarter of the frames,
+                                and an idle cycle between beats in every other round (seed
+                                5 draws 4,096, 3,668, 2,938 and 3,958); cycle limit 250,000
 Every run that checks a frame   ``FIGURE line_pixels N``, the widest line of the run
 =============================== ==========================================================
 
-The widest line checked is 4,096 pixels (``sizes``, ``config`` and
-``line_rules``), and the ``workload`` run's lines are 2,560 pixels. The
-``idle`` run checks no frame and prints no ``line_pixels``. The largest run,
-``sizes``, takes 77,550 cycles (675 us of the 1 s limit).
+The widest line checked is 4,096 pixels (``sizes``, ``config``,
+``line_rules``, ``backpressure``, ``frames``, ``reset`` and ``random``), and the
+``workload`` run's lines are 2,560 pixels. The ``idle`` run checks no frame and
+prints no ``line_pixels``. The stress cases are added after the released
+content of each run, whose part is unchanged: the ports of ``workload``,
+``idle`` and ``one_stream`` take the same values at every edge as before, so
+the power reports of the hand-off set and the release 1.4 record stay equal.
+The largest run, ``reset``, takes 140,914 cycles, and the twelve runs take
+1.74 s of simulation together (run 023).
 
-Sign-off's bench groups on the derivative pass (run 020): bench 15 of 15
-items, coverage 3 of 3, mutants 2 of 2. The survivors are the three of
+Sign-off's bench groups on the derivative pass (run 023): bench 15 of 15
+items, coverage 3 of 3 (lines 100%, branches 99.42%), gatesim 24 of 24,
+mutants 2 of 2 (28 of 30 and 19 of 20). The survivors are the three of
 release 1.2 (section 11.2), on lines that the RTL patch does not change.
 
 13.2 Checks of the derivative's layout
@@ -806,6 +836,10 @@ ratios at both corners, the scan flush through all 8 chains, the four-state
 reset with both chroma order bits, TopMetal2, keep-out, LEF antenna, scan
 enable at three corners, views against sign-off, the RAM schedule with the
 10-bit probe, the floorplan and scan rules at 54 +- 0.5% and the spare list.
+The RAM schedule check runs ``sizes`` too, so that the lines of 2,050 to
+4,096 pixels are compared at the RAM pins, and its failing case (``make
+test-wide-ram-schedule-sizes``) plants the 9-bit address in a copy of the RTL
+patch and must see the check fail through ``sizes`` alone.
 The hand-off SDC's period is held to 8.70 ns. The tree stage stops on a RAM
 clock lead below 0.30 ns, and its failing case (``make
 test-wide-lead-floor``) asks for a lead of 0.05 ns and must see the stage
@@ -814,7 +848,9 @@ stop and write no database.
 13.3 Planted faults
 -------------------
 
-Four faults are planted in the derivative's configuration.
+Nine faults are planted in the derivative's configuration. The last five
+apply to the derivative's built sources, and the released bench passes each
+of them, so only the stress cases catch them (run 023).
 
 =============================== ========================================= ============================
 Fault                           Hazard                                    Caught by
@@ -825,21 +861,41 @@ Fault                           Hazard                                    Caught
 9-bit RAM address, schedule     The same, at the RAM pins                 ``make wide-ram-schedule``
 Released window step test       Beats 1,024 and 1,025 take no step (W2)   bench
 Two west pins swapped           The SoC's routing to the macro changes    ``frozen`` (pin order)
+Address after a stall           The first RAM operation after a stall     bench (``backpressure``,
+                                drops address bit 9                       ``frames``, ``reset``,
+                                                                          ``random``)
+Step test after a stall         The first window step after a stall uses  bench (``backpressure``,
+                                the released 9-bit test                   ``frames``, ``reset``,
+                                                                          ``random``)
+Flush under a held start        A stall in the flush of a frame whose     bench (``frames``)
+                                start is held clears beat counter bit 10
+Reset of the width bit 10       Reset leaves bit 10 of the shadow last    bench (``reset``)
+                                and near beats, so 1920 becomes 3968
+Index after a gap               A pixel beat after an idle cycle inside a bench (``random``)
+                                line loses index bit 10
 =============================== ========================================= ============================
 
 13.4 Weaknesses
 ---------------
 
-- The RAM schedule check runs ``config``, ``line_rules``, ``frames`` and
-  ``random``. The 2,560 and 4,094-pixel lines of ``sizes``, with the tail of a
-  4k+2 line at word 1,022, are checked at the ports only, and RAM words 512
-  to 1,023 are checked at the pins only through the 4,096-pixel frames.
+- The RAM schedule check runs ``config``, ``line_rules``, ``frames``,
+  ``random`` and ``sizes``, but not ``backpressure`` or ``reset``, so the stalls
+  at word 512 of those runs are judged at the RAM pins by no check.
 - A 2,050-pixel line never reaches RAM word 512, since its last pair goes to
   the tail register, so the 9-bit address fault is caught only by the lines
   of 2,560 pixels and more.
-- Every line over 2,048 pixels runs with both sinks always ready. No run has
-  stalls, bursts, resets or a start of frame held under backpressure at
-  those widths, and ``random`` draws widths of 16 to 96 only.
+- The stall episodes of input lines are placed by the beats taken. Those of
+  flush lines use the luma beat 12 edges behind as a stand-in, so a freeze
+  lands within about three beats of its target, and the runs print the
+  places of input holds only.
+- The fault of the index after a gap is caught only through the wide rounds
+  that ``random`` draws with seed 5, and the fault of the flush under a held
+  start only by ``frames``. A change of seed or content must be checked
+  against them again.
+- A reset fault in the widened beat counter itself cannot be seen at the
+  ports, since every start of frame reloads the counter and beat 0 of line 0
+  makes no RAM access and no window step. The planted reset fault is in the
+  shadow width limits instead.
 - The only width tried above 4,096 is 4,098.
 - ``FIGURE line_pixels`` is the configured width of any frame with at least
   one line checked to its last beat, padded lines included.

@@ -30,3 +30,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 020,2026-12-26,d824efc,signoff,0.979,0.000,0.071,0,0,518973,wide-line derivative trials: outline 4474 x 353 sites and rows from its own synthesis; decap 1.61 nF; RAM leads 0.63 to 0.97 ns; every path class meets 8.70 ns from the tree stage on; 31 groups passed and faults 4 of 4; no record row yet
 021,2026-12-26,52ccb4f,signoff,0.979,0.000,0.071,0,0,518973,releases 1.1 1.2 1.3 and 1.4 (wide-line derivative): SIGNOFF PASS for all four with the record written; faults 10 of 10 and 4 of 4 and 2 of 2 and 4 of 4; derivative port register skew 267 ps; idle 1.8%; one stream 29.9%; gating 99.1%; IR 0.11%; 8941 s
 022,2026-12-26,ac6c9a3,signoff,0.979,0.000,0.071,0,0,518973,release 1.4 (wide-line derivative): SIGNOFF PASS for releases 1.1 1.2 1.3 and 1.4 with the release bars and the record check; faults 10 of 10 and 4 of 4 and 2 of 2 and 4 of 4; derivative hand-off SHA-256 equal over three builds; CI 705 s; 3435 s
+023,2026-12-26,9a1ecff,bench,,,,,,,wide-line derivative bench: stress cases on lines of 2560 and 4096 pixels (backpressure on both sinks with stalls across RAM word 512; resets; held starts of frame; wide random rounds); 5 new faults caught and 9 of 9 in sign-off; RAM schedule check on sizes with its failing case; coverage and mutants unchanged; release 1.4 record equal; 1540 s

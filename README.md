@@ -84,7 +84,12 @@ hidden (make wide-picture, run 020)](doc/ossipee_wide_layout.png)
   10-bit addresses, adds lines of 2,050 to 4,096 pixels to `sizes`, 4,096
   accepted and 4,098 ignored to `config`, the line rules at 4,096 pixels, and
   a `workload` of 2,560-pixel lines, and prints `FIGURE line_pixels` in every
-  run that checks a frame. Its weaknesses are listed in Ossipee-DMS
+  run that checks a frame. It also runs lines of 2,560 and 4,096 pixels
+  under random backpressure on both sinks, with stalls before, across and
+  after RAM word 512 in input and flush lines, resets inside wide lines and
+  starts of frame held under backpressure, and draws widths up to 4,096 in
+  four rounds of `random`, still in twelve runs that take 1.74 s of
+  simulation (run 023). Its weaknesses are listed in Ossipee-DMS
   Verification, section 13.4.
 - A refactor commit of its own made the RAM master, its views, the outline
   and the decap total layout variables with the released values as
@@ -107,9 +112,14 @@ hidden (make wide-picture, run 020)](doc/ossipee_wide_layout.png)
   own design description, the released modes, the 1024 x 64 RAM and its
   feed points, and a frozen table that holds release 1.2's ports and pin
   order. Release 1.2's RAM is listed as a second macro, so that the table
-  can read release 1.2's final DEF. Four planted faults are caught: a 9-bit
+  can read release 1.2's final DEF. Nine planted faults are caught: a 9-bit
   RAM address by the bench and by the RAM schedule check, the released step
-  test by the bench, and two swapped west pins by the frozen table.
+  test by the bench, two swapped west pins by the frozen table, and five
+  faults that the released bench passes and only the stress cases catch (an
+  address or a step test that goes wrong after a stall, a flush under a held
+  start, a reset of the width's bit 10 and an index after a gap, run 023).
+  The RAM schedule check runs `sizes` too, and fails through `sizes` alone on
+  the 9-bit address.
 - The `[[macro]]` and `[power]` entries moved out of the shared sign-off file
   into each configuration.
 - Every project check of release 1.1 runs on the derivative's layout
