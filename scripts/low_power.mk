@@ -335,8 +335,9 @@ lp-levers:
 	done
 	{ printf '%-10s %8s %8s %8s %8s %8s %8s %8s\n' step tree_mW regs_mW logic_mW cells_mW saving_mW buffers flops; \
 	  last=; for step in $(LP_LEVER_STEPS); do name=$${step%%:*}; report=$(LP_LEVERS)/$$name/power-cts/workload_typ.rpt; \
-	    tree=$$(awk '/^Clock tree /{print $$5}' $$report); regs=$$(awk '/^Registers /{print $$4}' $$report); \
-	    logic=$$(awk '/^Combinational logic /{print $$5}' $$report); cells=$$(awk '/^Standard cells /{print $$5}' $$report); \
+	    tree=$$(awk '/^Clock tree +[0-9]/ {print $$6}' $$report); regs=$$(awk '/^Registers +[0-9]/ {print $$5}' $$report); \
+	    logic=$$(awk '/^Combinational logic +[0-9]/ {print $$6}' $$report); \
+	    cells=$$(awk '/^Standard cells +[0-9]/ {print $$6}' $$report); \
 	    buffers=$$(sed -n 's/^FIGURE tree_buffers //p' $(LP_LEVERS)/$$name/tree.rpt); \
 	    flops=$$(awk '$$1 == "registers" {print $$2}' $(LP_LEVERS)/$$name/synth/counts.rpt); \
 	    saving=$$(awk -v a="$$last" -v b=$$cells 'BEGIN { if (a == "") print "-"; else printf "%.2f", a - b }'); \
@@ -373,3 +374,29 @@ lp-classes: $(LP_FINAL)/$(TOP).odb $(ECO_FINAL)/$(TOP).odb
 	  for label in release-1.2 cts groute droute final; do sed -n '/^$$/,$$p' $(LP_CLASSES)/$$label.rpt \
 	    | grep -v '^$$' | tail -n +2; done; } > $(LP_CLASSES)/classes.rpt
 	cat $(LP_CLASSES)/classes.rpt
+
+# -----------------------------------------------------------------------------
+# Glitches of the merged product stage
+# -----------------------------------------------------------------------------
+# The sign-off command counts power without delays, so it counts no glitch.
+# Release 1.2's final layout and the release's, each driven by its own RTL's
+# workload ports, are replayed with delays: the combinational groups, with
+# and without glitches, show what the merged stage's glitches cost
+# (finding L8).
+LP_GLITCH = $(LP_DIR)/glitch
+
+$(LP_GLITCH)/release-1.2.vcd: $(ECO_DESIGN)
+	@mkdir -p $(@D)
+	$(call port-activity,$(SIM_MODELS) $(ECO_RTL_FILES) $(ECO_BENCH_FILES),+test=workload,$@)
+
+.PHONY: lp-glitch
+lp-glitch: $(LP_GLITCH)/release-1.2.vcd $(LP_ACTIVITY) $(LP_FINAL)/$(TOP).odb $(ECO_FINAL)/$(TOP).odb
+	$(call glitch-power,$(ECO_FINAL)/$(TOP).odb,$(ECO_FINAL)/$(TOP)_typ.spef,$(LP_GLITCH)/release-1.2.vcd,$(LP_GLITCH)/release-1.2)
+	$(call glitch-power,$(LP_FINAL)/$(TOP).odb,$(LP_FINAL)/$(TOP)_typ.spef,$(LP_ACTIVITY),$(LP_GLITCH)/release-1.5)
+	{ printf '%-12s %-10s %10s %10s %10s %10s\n' layout replay registers logic clock cells; \
+	  for layout in release-1.2 release-1.5; do for replay in zero_delay glitch; do \
+	    report=$(LP_GLITCH)/$$layout/$$replay.rpt; \
+	    awk -v l=$$layout -v r=$$replay '/^Sequential /{s=$$5} /^Combinational /{c=$$5} /^Clock /{k=$$5} \
+	      END {printf "%-12s %-10s %10.3f %10.3f %10.3f %10.3f\n", l, r, s*1e3, c*1e3, k*1e3, (s+c+k)*1e3}' $$report; \
+	  done; done; } > $(LP_GLITCH)/glitch.rpt
+	cat $(LP_GLITCH)/glitch.rpt
