@@ -400,3 +400,21 @@ lp-glitch: $(LP_GLITCH)/release-1.2.vcd $(LP_ACTIVITY) $(LP_FINAL)/$(TOP).odb $(
 	      END {printf "%-12s %-10s %10.3f %10.3f %10.3f %10.3f\n", l, r, s*1e3, c*1e3, k*1e3, (s+c+k)*1e3}' $$report; \
 	  done; done; } > $(LP_GLITCH)/glitch.rpt
 	cat $(LP_GLITCH)/glitch.rpt
+
+# -----------------------------------------------------------------------------
+# Latency goal
+# -----------------------------------------------------------------------------
+# The workload run of release 1.2's bench on the release's RTL, with the
+# latency figure held to the goal of the release's limits. Sign-off holds the
+# same goal, but its faults group cannot take a goal as the check that
+# catches a fault, so this check catches the fault of one more output stage.
+LP_LATENCY = $(LP_DIR)/latency
+
+.PHONY: lp-latency
+lp-latency: $(LP_SRC)/done
+	rm -rf $(LP_LATENCY) && mkdir -p $(LP_LATENCY)
+	$(call check-sim,$(BENCH_TOP),$(SIM_MODELS) $(LP_RTL_FILES) $(LP_BENCH_FILES) +test=workload \
+	  +period_ns=$(LP_PERIOD_NS),$(LP_LATENCY)/workload.log)
+	test "$$(grep -v -E '^- |^FIGURE |^$$' $(LP_LATENCY)/workload.log | tail -n 1)" = "BENCH PASS"
+	$(PYTHON_EXE) scripts/check_bench_goal.py $(LP_LATENCY)/workload.log signoff/$(TOP)_$(LP).limits.toml \
+	  bench_latency_cycles

@@ -151,11 +151,13 @@ command = "make lp-gating-check"
 says    = "GATING CHECK FAIL"
 
 # One more output stage in both streams: the bench passes, with a latency of
-# 12 cycles
+# 12 cycles. A goal cannot be the check that catches a fault, so the
+# project's check of the bench's latency against the same goal stands in.
 [[fault]]
-name  = "lp_output_stage"
-build = "make lp-sources && patch -d build/low_power/src -p1 --batch --fuzz=0 < tests/faults/lp_output_stage.patch"
-fails = "goals"
+name    = "lp_output_stage"
+build   = "make lp-sources && patch -d build/low_power/src -p1 --batch --fuzz=0 < tests/faults/lp_output_stage.patch"
+command = "make lp-latency"
+says    = "FAIL  bench_latency_cycles is 12, outside 11 to 11"
 
 # One raw data pin moved along its edge in the final stage
 [[fault]]
