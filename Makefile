@@ -288,7 +288,7 @@ test-keepout-gds:
 # target fails on any.
 CI_FIRST      := scan eco-sources g148-scan wide-scan lp-scan
 CI_LANE_bench := bench lp-bench
-CI_LANE_eco   := eco-bench lp-equiv lp-early lp-check test-lp-check lp-gating-check test-gating-check \
+CI_LANE_eco   := eco-bench lp-equiv lp-early lp-check test-lp-check lp-gating-check test-gating-check test-lp-gating-check \
                  lp-lockstep test-lp-lockstep
 CI_LANE_proof := equiv g148-equiv wide-equiv early g148-early wide-early wide-bench
 CI_LANE_rules := check check-faults g148-check wide-check own-checks-tests test-keepout-gds test-lef-antenna \

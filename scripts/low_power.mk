@@ -267,7 +267,8 @@ lp-checks: $(LP_FINAL)/$(TOP).odb $(LP_SRC)/done
 	  || status=1; \
 	$(MAKE) --no-print-directory lp-gating-check LP_GATING_NETLIST=$(LP_FINAL)/$(TOP).v \
 	  LP_GATING_DIR=$(LP_DIR)/gating-final || status=1; \
-	$(MAKE) --no-print-directory test-gating-check lp-lockstep test-lp-lockstep || status=1; \
+	$(MAKE) --no-print-directory test-gating-check test-lp-gating-check lp-latency lp-lockstep test-lp-lockstep \
+	  || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------------------
@@ -418,3 +419,32 @@ lp-latency: $(LP_SRC)/done
 	test "$$(grep -v -E '^- |^FIGURE |^$$' $(LP_LATENCY)/workload.log | tail -n 1)" = "BENCH PASS"
 	$(PYTHON_EXE) scripts/check_bench_goal.py $(LP_LATENCY)/workload.log signoff/$(TOP)_$(LP).limits.toml \
 	  bench_latency_cycles
+
+# -----------------------------------------------------------------------------
+# Layout picture
+# -----------------------------------------------------------------------------
+# The release's layout with the clock tree's nets highlighted
+LP_PICTURE ?= doc/ossipee_low_power_layout.png
+
+.PHONY: lp-picture
+lp-picture: $(LP_FINAL)/$(TOP).def
+	LAYOUT_DEF=$< PICTURE=$(LP_PICTURE) HIGHLIGHT_NETS='clknet_* core_clk ram_clock_delay*' \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash scripts/layout_picture.tcl \
+	  > $(LP_FINAL)/picture.log 2>&1 || { tail -n 20 $(LP_FINAL)/picture.log; exit 1; }
+	tail -n 2 $(LP_FINAL)/picture.log
+
+# The activation flag's gate with its enable tied high in a copy of the
+# release's synthesized netlist must fail the gating check on the workload
+# run. The flag then clears at every edge, which the configuration case also
+# shows at the ports.
+LP_GATING_FAULT = $(LP_DIR)/gating-tests/activated-high
+LP_ENTRY_GATE   = u_config.u_activated_gate.u_icg
+
+.PHONY: test-lp-gating-check
+test-lp-gating-check: $(LP_SRC)/done
+	rm -rf $(LP_GATING_FAULT) && mkdir -p $(LP_GATING_FAULT)
+	$(PYTHON_EXE) tests/faults/gating_enable_high.py $(LP_SYNTH_DIR)/$(TOP).v '$(LP_ENTRY_GATE)' $(LP_GATING_FAULT)/$(TOP).v
+	! $(MAKE) --no-print-directory gating-check GATING_NETLIST=$(LP_GATING_FAULT)/$(TOP).v GATING_DIR=$(LP_GATING_FAULT) \
+	  GATE_RELEASE=1.5 BENCH_FILES="$(LP_BENCH_FILES)" > $(LP_GATING_FAULT)/check.log 2>&1
+	grep -F 'FAIL  workload: new gate $(LP_ENTRY_GATE) opened on ' $(LP_GATING_FAULT)/gating_check.rpt
+	@echo "test-lp-gating-check: a new gate's enable tied high fails the gating check"
