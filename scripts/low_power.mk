@@ -428,7 +428,7 @@ LP_PICTURE ?= doc/ossipee_low_power_layout.png
 
 .PHONY: lp-picture
 lp-picture: $(LP_FINAL)/$(TOP).def
-	LAYOUT_DEF=$< PICTURE=$(LP_PICTURE) HIGHLIGHT_NETS='clknet_* core_clk ram_clock_delay*' \
+	LAYOUT_DEF=$< PICTURE=$(LP_PICTURE) HIGHLIGHT_NETS='clknet_* core_clk' \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash scripts/layout_picture.tcl \
 	  > $(LP_FINAL)/picture.log 2>&1 || { tail -n 20 $(LP_FINAL)/picture.log; exit 1; }
 	tail -n 2 $(LP_FINAL)/picture.log
