@@ -564,3 +564,102 @@ and the tests that cover them are listed in the table below.
      - The tree stage's report and its failing case ``make
        test-wide-lead-floor``; port register skew in the derivative's
        sign-off
+
+6 Low-power release plan review
+===============================
+
+The plan of the low-power release (Ossipee-DMS Specification, section 21) was
+reviewed once, by one independent reader who had the requirements, the plan,
+the released project's documents, RTL, bench, build files, sign-off
+configurations and built results of release 1.1, and the kit's Liberty. The
+reader recomputed the saving needed, the flop counts by unit, the tree's
+minimum size, the power ratios at the new full load, the gating share, the
+latency goal, the power window, the decap, the gate-enable class and the hash
+sets of the released stages, and found them to hold. The findings, their
+fixes as built and the tests and runs that cover them are listed in the table
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 4 32 32 27
+
+   * - ID
+     - Sev
+     - Failing case
+     - Fix
+     - Covered by
+   * - L1
+     - S
+     - Removing cells from release 1.2's outline starts placement below the
+       planned 54 +- 1%, and no cell may be added to reach a size.
+     - The outline stays release 1.2's. The placement stage and the floorplan
+       check of the release hold an upper bound of 55% and the frozen die,
+       with the keep-out and the pin edges as before. Placement starts at
+       50.65%.
+     - ``make lp-check`` and its failing cases (``make test-lp-check``: the
+       derivative's outline and a bound under the release's utilization
+       fail); run 024
+   * - L2
+     - S
+     - A coefficient operand gate that opens only when the selected set
+       changes keeps old values after a packet rewrites the set in use.
+     - The operands also reload on the first valid beat after each
+       activation, through an activation flag set by every load of the active
+       registers and by reset, and in reset (section 21.3).
+     - The bench's ``config`` run; the gating check's configuration case,
+       which rewrites set 0 between two frames; the lockstep bench's three
+       directed rewrites, and its failing case with the set change alone
+   * - L3
+     - S
+     - At the ports a gate that is always open cannot be seen, so no sign-off
+       item turns from pass to fail on a tied enable.
+     - The gating check counts the edges of every gated clock in netlist
+       simulations of the idle, one-stream, backpressure and workload runs and
+       holds them to the specification's gate table.
+     - ``make lp-gating-check`` in ``make signoff`` and CI; the sign-off fault
+       with the coefficient gates' enable tied high, caught by it; ``make
+       test-lp-gating-check``
+   * - L4
+     - S
+     - The region gates stay open under a stall on release 1.2's correct
+       logic, so a rule that every gate closes through stalls fails.
+     - The check asserts what the gate table promises, and the table lists
+       the region gates, the input control and ready gates, the
+       configuration request and shadow gates and the FIFO entry gates as
+       open under the stall.
+     - ``make gating-check`` on release 1.2's netlist before any change, and
+       ``make lp-gating-check`` on release 1.5's
+   * - L5
+     - M
+     - The slack quoted for merging the product stage belongs to a path that
+       does not pass through the products, and the released RTL splits each
+       product because a whole 12 x 8 product is too deep for one stage at
+       the slow corner.
+     - The merge was a trial (lever 4). Synthesis of the merged stage met
+       8.70 ns by its estimate with 0.01 ns to spare, and the placed and
+       routed layouts kept +1.08 ns on the filter lanes at the slow corner.
+       The other levers' savings are given without it.
+     - Synthesis and ``make lp-classes``, run 024
+   * - L6
+     - M
+     - Two of the three candidate banks for finer gates are gated already.
+     - The coefficient operands and the FIFO entries 1 to 3 were taken, with
+       each bank's share of cycles with a new value measured from release
+       1.2's workload activity first (section 21.2).
+     - ``make bank-activity``, run 024
+   * - L7
+     - M
+     - The plan's clock-pin energy and clocked sink count were overstated,
+       and the 33.40 mW base was release 1.1's project figure.
+     - The figures are corrected (section 21.2), and the goal's base is
+       release 1.2's sign-off figure, 33.134 mW.
+     - The goal ``cell_power_mw`` of release 1.5's sign-off
+   * - L8
+     - M
+     - Sign-off counts no glitches, so removing the product registers could
+       let multiplier glitches reach the group sums unseen.
+     - Release 1.2's and release 1.5's final layouts were replayed with
+       delays over 3,745 clock edges of the workload run. Glitches added
+       1.95 mW to release 1.2's logic and 1.09 mW to release 1.5's, so the
+       merge adds none.
+     - ``make lp-glitch``, run 024

@@ -2162,3 +2162,147 @@ Gate                                                   Unit                    B
 ``u_output.g_stream[0..1].g_entry[1..3].u_gate``       ``ossipee_output``      FIFO entries 1 to 3, one Push into the entry, or a pop that Closed Open   Closed  1.5
                                                                                gate each                changes it
 ====================================================== ======================= ======================== ================================== ====== ====== ======= =======
+
+21.4 Levers and their budgets
+-----------------------------
+
+The levers were taken in the order of the plan, and each was judged at the
+tree stage with the ``workload`` activity, on top of the ones before it
+(``make lp-levers``, run 024). The base is release 1.2's RTL through the
+release's flow with the released tree. The budgets of the plan and the
+measured savings are given below. The tree-stage figures use placement
+parasitics and read 0.3 mW above the final layout's.
+
+========================================= ============= ======== ======== ======== ======== ========
+Step                                      Plan (mW)     Tree     Regs     Logic    Cells    Saving
+                                                        (mW)     (mW)     (mW)     (mW)     (mW)
+========================================= ============= ======== ======== ======== ======== ========
+Release 1.2's RTL, released tree                        7.36     18.95    7.38     33.69
+1 Tree for power                          1.5 to 2.0    5.99     18.97    7.32     32.28    1.40
+2 Finer gates                             0.5 to 0.8    5.95     17.83    7.31     31.09    1.19
+3 Synthesis priced by activity            0.3 to 0.5    5.95     17.82    5.98     29.74    1.35
+4 Merged product stage (trial)            up to 1.8     4.49     13.83    4.88     23.19    6.55
+========================================= ============= ======== ======== ======== ======== ========
+
+The tree for power has more buffers than the released one (996 against 685
+on release 1.2's netlist), but they are small: the released tree builder sized
+its trunks and many leaves as ``sg13g2_buf_16`` and ``sg13g2_buf_8`` for skew.
+The finer gates take more than their budget, because the coefficient
+operands change in 39% of the cycles and their data power stops with their
+clock. Synthesis priced by the ports' activity takes its saving from the
+combinational logic alone. Levers 1 to 3 give 3.95 mW, which would meet the
+goal at the tree stage by 0.4 mW.
+
+The merged product stage removes the 728 product flops of the luma filter,
+which change in nearly every cycle (4.19 mW on release 1.2's layout), and 91
+leaf buffers with them, and the merged multiply and sum is smaller than the
+two stages it replaces. The stage that it saves stands behind the
+saturation, where a lane is 10 bits, so the latency stays 11 cycles. The
+trial was taken only after synthesis showed that the merged stage meets 8.70
+ns (by its estimate, with 0.01 ns to spare), and the layout keeps +1.08 ns on
+the filter lanes at the slow corner (finding L5). Sign-off counts power
+without delays, so a replay of both final layouts with their delays, over
+3,745 clock edges of the ``workload`` run (``make lp-glitch``), was compared
+(finding L8). Glitches added 1.95 mW to release 1.2's logic and 1.09 mW to
+release 1.5's, so the merge adds none, and with glitches release 1.5 draws
+16.77 mW of standard cells against release 1.2's 24.98 mW in that replay.
+
+The worst slack of each path class at the final layout, at the slow and fast
+corners, is given below beside release 1.2's (``make lp-classes``). The gate
+enables keep +1.376 ns of setup at the slow corner, above the plan's floor of
+0.5 ns.
+
+===================== =========== =========== =========== ===========
+Path class            Release 1.2 Release 1.5 Release 1.2 Release 1.5
+                      setup slow  setup slow  hold fast   hold fast
+                      (ns)        (ns)        (ns)        (ns)
+===================== =========== =========== =========== ===========
+RAM to window         4.386       4.151       0.156       0.106
+Window to direction   1.544       1.130       0.161       0.181
+Filter lanes          2.003       1.079       0.098       0.112
+RAM read              1.835       1.704       1.883       1.995
+RAM inputs            2.857       3.033       0.112       0.057
+Gate enables          1.829       1.376       0.266       0.253
+Input ports           1.829       1.199       0.113       0.121
+Output ports          1.806       1.377       0.115       0.117
+===================== =========== =========== =========== ===========
+
+21.5 Floorplan, clock tree, decap and chains
+--------------------------------------------
+
+The floorplan is release 1.2's: the outline of 1,823.52 x 1,141.56 um, the
+keep-out, the RAM rows, the pins and their order, the power grid, the feed
+points and the five spare islands, all placed by the released stage scripts.
+Release 1.5's synthesis has 25,090 cells (3,197 registers and 58 clock
+gates), against 27,986 (3,896 and 49) for release 1.2's RTL through the same
+flow, so placement starts at 50.65% (410,339 um2 of cells and 600,410 um2 of RAMs over the
+1,995,456 um2 of core less the keep-out). The placement stage holds it to 55%
+at most, and no cell is added to reach a size (finding L1).
+
+The tree is built for power within its limits. Its leaves are
+``sg13g2_buf_2``, each for at most eight clock pins under the kit's fanout
+limit, its trunks ``sg13g2_buf_4`` and its root ``sg13g2_buf_8``. The cells
+of release 1.2's tree and of release 1.5's final layout are given below.
+
+================== ============== ==============
+Cell               Release 1.2    Release 1.5
+================== ============== ==============
+``sg13g2_buf_16``  70
+``sg13g2_buf_8``   172            52
+``sg13g2_buf_4``   465            85
+``sg13g2_buf_2``   66             783
+``sg13g2_buf_1``   18
+Buffers            791            920
+Clock gates        49             58
+Clock pins         3,920          3,223
+Levels             11             11
+Routed clock wire  120,852 um     101,718 um
+================== ============== ==============
+
+Release 1.5's cells by level, from ``core_clk``, are given below.
+
+================== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+Cell               L1    L2    L3    L4    L5    L6    L7    L8    L9    L10   L11   Total
+================== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+``sg13g2_buf_8``   1           2     2     3     6     3     8     17    9     1     52
+``sg13g2_buf_4``         2     3     2     6     1     11    18    39    3           85
+``sg13g2_buf_2``         1     1     1     6     13    15    24    98    511   113   783
+``sg13g2_slgcp_1``       2           3     1     3     12    23    10    2     2     58
+================== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+
+The RAM clock taps keep release 1.1's lead of 0.50 +- 0.10 ns. A tap moves a
+RAM's gate up its branch onto a net that the tree sized for its own loads,
+and on release 1.2's netlist one such net was driven by ``sg13g2_buf_1``, whose
+slew then reached 2.4 ns. Each net that takes a tap therefore gets a driver of
+at least ``sg13g2_buf_8``. After the tree the port registers lie within
+-0.069 to +0.060 ns of the mean arrival at the slow corner, and the
+registers' arrivals spread over 0.146 ns.
+
+The decap follows the rule of section 11.1. Clock tree and registers draw
+4.33 and 13.73 mW at full load on release 1.5's layout (typical corner), so
+each cycle of 8.70 ns draws 18.06 mW x 8.70 ns / 1.20 V = 130.9 pC at the
+edge, and 120 mV of droop needs 1.091 nF. The block carries 1.10 nF.
+
+The chains hold 3,219 flops (3,197 and the 22 spares), three chains of 403
+and five of 402, so the SoC's chain definition changes.
+
+21.6 Build
+----------
+
+Release 1.5 is built from its own design description
+(``low_power/design.json``), whose RTL is release 1.2's patched copy with
+``low_power/rtl.patch`` on top and whose bench is release 1.2's, read where
+release 1.2 keeps it. Its clock is 8.70 ns and its modes use the released
+constraints. Its results go to ``build/low_power``. Synthesis prices
+switching by the ports' activity in the ``workload`` run of the release's own
+RTL, which every correct RTL of the block shares. Every layout stage runs the
+released script with the decap total from the environment, except the
+placement stage, whose utilization check holds the upper bound of
+section 21.5, and the tree stage (``low_power/cts.tcl``). None of the release's files
+is hashed by a stage of releases 1.1 to 1.4, and ``make release-up-to-date``
+lists any release stage that would run and fails on one.
+
+Sign-off reads ``signoff/ossipee_low_power.toml``, with the release's limits,
+the released modes, the 512 x 64 RAM and release 1.2's feed points, a power
+table equal to release 1.2's, and a frozen table that holds the ports, pins,
+pin order and outline to release 1.2's final layout.

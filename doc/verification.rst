@@ -904,3 +904,92 @@ Index after a gap               A pixel beat after an idle cycle inside a bench 
 - The released bench on the two faulty RTL copies passes every run except
   ``config``, which fails before any wide line, so only the new cases catch
   these faults.
+
+14 Release 1.5, low-power release
+=================================
+
+14.1 Bench and lockstep
+-----------------------
+
+Release 1.5 runs release 1.2's bench unchanged, in all twelve runs, on its
+patched RTL (Ossipee-DMS Specification, section 21). The bench sees only the
+ports, and a gate that opens too often changes no output, so two checks of
+the project's own stand beside it.
+
+The lockstep bench (``tests/low_power_lockstep_tb.sv``, ``make lp-lockstep``)
+simulates release 1.2's RTL, with its modules renamed, and release 1.5's RTL
+side by side on the same inputs. It draws frames of 16 to 64 pixels by 4 to
+12 lines, random backpressure on both sinks, random configuration packets,
+resets, and three directed packets that rewrite the coefficient set in use
+between two frames (finding L2). At every edge it compares every port in four
+states, TDATA while TVALID is low included, and the registers that the
+release gates apart, the luma coefficient operands and the FIFO entries. 16
+seeds of 200,000 cycles pass. Its failing case (``make test-lp-lockstep``)
+plants coefficient operands that reload on a change of the set alone, which
+leave lockstep at edge 256.
+
+The gating check (``make lp-gating-check``) is described in section 9 of
+these notes' project checks and in the specification's gate table (section
+21.3). It passes on release 1.2's netlists before any change and on release
+1.5's synthesized and final netlists. Its configuration case rewrites set 0
+in use between two frames, and the coefficient operand gates of both lanes
+open between the start of the second frame and its first luma beat.
+
+14.2 Sign-off's bench groups
+----------------------------
+
+Sign-off's bench groups on release 1.5 pass (run 025): bench 15 of 15 items,
+coverage 3 of 3 (lines 100%, branches 99.45%), mutants 2 of 2 (28 of 30 and
+18 of 20). Three survivors are release 1.2's, on lines that the patch does not
+change. One survivor lies in the release's new logic: the enable of chroma
+FIFO entry 1's gate stuck open, which changes no output and only costs power.
+
+14.3 Planted faults
+-------------------
+
+Three faults are planted in the release's configuration.
+
+============================== ========================================= ==============================
+Fault                          Hazard                                    Caught by
+============================== ========================================= ==============================
+Coefficient gates tied open    The operands load at every edge; no port  ``make lp-gating-check``
+                               shows it
+One more output stage          Both streams leave 12 cycles after the    ``make lp-latency``, the
+                               window; the bench passes                  latency goal of the limits
+One raw data pin moved         The SoC's routing to the macro changes    ``frozen`` (pins)
+============================== ========================================= ==============================
+
+Sign-off's faults group cannot take a goal as the check that catches a
+fault, so the latency fault is caught by ``make lp-latency``, which holds the
+bench's ``latency_cycles`` of the ``workload`` run to the goal of the
+release's limits file, 11 to 11. Sign-off's own goal item holds the same
+figure on the release itself.
+
+14.4 Weaknesses
+---------------
+
+- The gating check's rule for new gates counts an edge that a gate passes
+  while its bank holds an unknown value as a load, since a four-state
+  simulation cannot show that the value stayed. The output FIFO's entries
+  behind the port are never written in the ``workload`` run and stay unknown
+  from power-up, so that rule cannot see a gate of theirs that stays open.
+  The mutant of chroma FIFO entry 1's enable survives the bench and is not
+  caught by the gating check either. A lockstep rule that every edge of an
+  entry gate with a known value changes the entry was tried: the release
+  itself broke it on about 20,000 edges per run, because a push marks the
+  entries beside it as possibly different, and a later pop then opens the
+  gate on equal values. No test that catches the mutant and passes the
+  release was found, and the mutant stays a miss.
+- Without that count, the correct release fails the rule by the first two
+  pops after power-up, which shift the unknown contents of entries 2 and 3
+  toward the port as release 1.2 does.
+- Equality with release 1.2 holds with ``scan_en`` low. With it high the
+  active registers reload at every edge without setting the activation flag,
+  so a reset is needed after scan, as it is in release 1.2, whose shift
+  overwrites every flop.
+- The lockstep bench reads internal names of both RTLs, and its frames are
+  small. Its stimulus differs slightly between the two simulators for one
+  seed.
+- The glitch replay of finding L8 uses the layout tool's power on 3,745
+  clock edges of the ``workload`` run, not sign-off's engine, and its
+  figures carry two significant digits.
