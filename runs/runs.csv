@@ -31,3 +31,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 021,2026-12-26,52ccb4f,signoff,0.979,0.000,0.071,0,0,518973,releases 1.1 1.2 1.3 and 1.4 (wide-line derivative): SIGNOFF PASS for all four with the record written; faults 10 of 10 and 4 of 4 and 2 of 2 and 4 of 4; derivative port register skew 267 ps; idle 1.8%; one stream 29.9%; gating 99.1%; IR 0.11%; 8941 s
 022,2026-12-26,ac6c9a3,signoff,0.979,0.000,0.071,0,0,518973,release 1.4 (wide-line derivative): SIGNOFF PASS for releases 1.1 1.2 1.3 and 1.4 with the release bars and the record check; faults 10 of 10 and 4 of 4 and 2 of 2 and 4 of 4; derivative hand-off SHA-256 equal over three builds; CI 705 s; 3435 s
 023,2026-12-26,9a1ecff,bench,,,,,,,wide-line derivative bench: stress cases on lines of 2560 and 4096 pixels (backpressure on both sinks with stalls across RAM word 512; resets; held starts of frame; wide random rounds); 5 new faults caught and 9 of 9 in sign-off; RAM schedule check on sizes with its failing case; coverage and mutants unchanged; release 1.4 record equal; 1540 s
+024,2026-12-27,82bcd75,cts,0.720,0.000,0.100,0,,,low-power release trials: levers in the plan's order at the tree stage 33.69 -> 32.28 (tree) -> 31.09 (gates) -> 29.74 (priced synthesis) -> 23.19 mW (merged product stage); merged stage fits at 8.70 ns; glitch replay 1.95 vs 1.09 mW of logic glitches; tap driver fix

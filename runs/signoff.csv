@@ -47,6 +47,23 @@ ossipee_eco1,setup_slack_ns,1.53141
 ossipee_eco1,synth_cells,27986
 ossipee_eco1,timed_endpoints,20277
 ossipee_eco1,wire_length_um,1.57894e+06
+ossipee_low_power,bench_latency_cycles,11
+ossipee_low_power,bench_pixels_per_cycle,2
+ossipee_low_power,bench_power_from_ns,18378
+ossipee_low_power,bench_power_to_ns,89641
+ossipee_low_power,cell_area_um2,445920
+ossipee_low_power,cell_power_mw,22.6857
+ossipee_low_power,core_area_um2,2.01774e+06
+ossipee_low_power,die_area_um2,2.08166e+06
+ossipee_low_power,excepted_endpoints,0
+ossipee_low_power,exceptions,1
+ossipee_low_power,hold_slack_ns,0.034081
+ossipee_low_power,period_ns,8.7
+ossipee_low_power,power_mw,32.2782
+ossipee_low_power,setup_slack_ns,1.06309
+ossipee_low_power,synth_cells,25090
+ossipee_low_power,timed_endpoints,16815
+ossipee_low_power,wire_length_um,1.491e+06
 ossipee_wide,bench_latency_cycles,11
 ossipee_wide,bench_line_pixels,2560
 ossipee_wide,bench_pixels_per_cycle,2
