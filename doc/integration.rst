@@ -748,7 +748,70 @@ RAMs take 12.4 mW, and the static drop is 0.11% (run 020). The block carries
 1.61 nF of decap, sized from its own power (Ossipee-DMS Specification,
 section 20.6).
 
-18 Not checked or estimated
+18 Low-power release (release 1.5)
+==================================
+
+Release 1.5 is a low-power implementation of release 1.2 at 8.70 ns for a
+battery-powered camera SoC whose budget allows the block about 30 mW of
+standard-cell power at full load (Ossipee-DMS Specification, section 21). It
+is a drop-in for release 1.2: a new layout on every mask with the same
+function, latency, outline and pins. What the SoC keeps and what changes is
+given below.
+
+======================================= ===========================================
+Item                                    Release 1.5 against release 1.2
+======================================= ===========================================
+Ports, registers and function           Same, the chroma order register included;
+                                        outputs equal in every cycle with
+                                        ``scan_en`` low
+Latency                                 Same, exactly 11 cycles beyond the
+                                        window's lines, so the frame writer's
+                                        fixed delay holds (section 11)
+Outline and keep-out                    Same, 1,823.52 x 1,141.56 um with the
+                                        160 x 160 um keep-out (sections 3 and 4)
+Pins, pin order and pin layers          Same shapes and places, which sign-off's
+                                        frozen table holds to release 1.2's final
+                                        layout
+Supply straps and feed points           Same (section 5)
+Clocks, modes and budgets               Same: 8.70 ns in ``func``, 40 ns in
+                                        ``shift``, the port budgets of section 8
+Abstract                                Same pins, size and obstructions; antenna
+                                        figures of its own
+Liberty and SDC views                   New, written from the release's layout
+Scan chains                             3,219 flops, 3 chains of 403 and 5 of 402
+Power at full load                      32.28 mW in sign-off's check, 22.69 mW of
+                                        it in standard cells, against 42.73 and
+                                        33.13 mW
+Decap                                   1.10 nF, sized from the release's own
+                                        power, against 1.6 nF
+Cells, places, routing and clock tree   New
+======================================= ===========================================
+
+The SoC's routing to the macro, its floorplan and its supply straps stay as
+for release 1.2. The SoC's chain definition and scan patterns must be rebuilt
+from the release's ``ossipee_chains.txt`` or ``ossipee_scan.def``, as listed
+below.
+
+========= ======= ===================================
+Chains    Flops   Ports
+========= ======= ===================================
+0 to 2    403     ``scan_in[0:2]``, ``scan_out[0:2]``
+3 to 7    402     ``scan_in[3:7]``, ``scan_out[3:7]``
+========= ======= ===================================
+
+Sign-off timed the release at +1.063 ns of setup at the slow corner and
++0.034 ns of hold at the fast corner. The mean clock arrival at the registers
+is 2.000 ns at the slow corner and 0.802 ns at the fast corner, 0.350 and
+0.088 ns later than release 1.2's 1.650 and 0.714 ns (section 7), since the
+tree of small buffers is slower, and the port registers lie within 189 ps of
+it. The abstract timing of the
+Liberty views therefore changes, and the SoC must time the block again with
+release 1.5's views. Full-load power is 32.28 mW, of which the RAMs take
+9.59 mW, and the static drop is 0.10% (run 025). Idle power is 2.9% and one
+stream 30.9% of the new full load at the typical corner. After a scan test a
+reset is needed, as for release 1.2.
+
+19 Not checked or estimated
 ===========================
 
 The following was not checked, or rests on an estimate:
@@ -786,3 +849,8 @@ The following was not checked, or rests on an estimate:
 - The antenna figures of the pins were written by the layout tool and held
   to the final DEF by a project check, but no antenna diode sits on any
   input (section 6).
+- Release 1.5's glitch power was judged only by the layout tool's replay of
+  3,745 clock edges of the workload run with delays, which gave 1.09 mW of
+  glitches in its logic against 1.95 mW in release 1.2's (section 18).
+- Sign-off's check of release 1.5's netlist against its RTL rests 388 of
+  10,791 compare points on random runs (run 025).
