@@ -11,7 +11,10 @@ two of them to select the chroma order of each frame. Release 1.3 is a
 148.5 MHz grade of release 1.2 at 6.73 ns on a new layout, a drop-in with the
 same outline, pins and function. Release 1.4 is a wide-line derivative of
 release 1.2 with four 1024 x 64 RAMs for lines of up to 4,096 pixels, on a
-larger outline of its own with release 1.2's ports and pin order.
+larger outline of its own with release 1.2's ports and pin order. Release
+1.5 is a low-power implementation of release 1.2 at 8.70 ns, a drop-in with
+its outline, pins and latency, whose standard cells draw 22.69 mW at full load
+against release 1.2's 33.13 mW.
 
 ![Layout of release 1.2 with the spare islands in yellow, the nets of the
 metal-only change in green, the TopMetal1 supply straps and the four RAMs;
@@ -24,40 +27,122 @@ metal-only change on it that adds the `CHROMA_ORDER` register for
 interleaved NV12 and NV21 frame buffers (commit 9d7d3be); 1.3, a 148.5 MHz
 grade of release 1.2 at 6.73 ns on a new layout (commit d2e9d57); and 1.4,
 a wide-line derivative of release 1.2 with four 1024 x 64 RAMs for lines of
-up to 4,096 pixels on a larger outline. Release 1.4 is commit ac6c9a3.
-`make signoff` with `signoff run --release` on a clean checkout of it built
-the four and gave `SIGNOFF PASS` for each configuration, `ossipee` (release
-1.1, 30 passed), `ossipee_eco1` (release 1.2, 31 passed), `ossipee_148`
-(release 1.3, 31 passed) and `ossipee_wide` (release 1.4, 31 passed), with
-the release bars, the record check and the planted faults included.
-Releases 1.1 to 1.3 matched their release records, and every project check
-of the four passed (run 022, recorded in `runs/`). Run 021 built the same
-layouts and wrote the record. Release 1.4's own record
-(`eco/release-1.4.sha256`) was written from run 022's build and now stands
-beside the other three. The figures below come from runs 015 and 016 for
-releases 1.1 and 1.2, from runs 018 and 019 for release 1.3, and from runs
-020 and 021 for release 1.4. Later commits change only documents, run
-records and the release 1.4 record with its checks.
+up to 4,096 pixels on a larger outline (commit ac6c9a3). `make signoff` with
+`signoff run --release` on a clean checkout of ac6c9a3 built the four and
+gave `SIGNOFF PASS` for each configuration, `ossipee` (release 1.1, 30
+passed), `ossipee_eco1` (release 1.2, 31 passed), `ossipee_148` (release 1.3,
+31 passed) and `ossipee_wide` (release 1.4, 31 passed), with the release
+bars, the record check and the planted faults included. Releases 1.1 to 1.3
+matched their release records, and every project check of the four passed
+(run 022, recorded in `runs/`). Release 1.4's own record
+(`eco/release-1.4.sha256`) stands beside the other three. Its bench has since
+gained stress cases on wide lines (run 023), with which its bench groups and
+its nine planted faults pass, and its release record still holds.
 
-| Target | Specification | Release 1.1 | Release 1.2 | Release 1.3, 148.5 MHz | Release 1.4, wide-line | Run |
-|---|---|---|---|---|---|---|
-| Clock period, `func` | 8.70 ns; 6.73 ns for release 1.3 | setup slack +1.528 ns (slow), hold +0.088 ns (fast) | setup +1.531 ns, hold +0.088 ns | setup +0.126 ns, hold +0.070 ns | setup +0.979 ns, hold +0.071 ns | 015, 018, 021 |
-| Clock period, `shift` | 40 ns | setup slack +32.29 ns, `scan_en` timed | +32.25 ns | +32.95 ns | +32.16 ns | 015, 018, 021 |
-| Throughput | 2.0 pixels per cycle | 2.000 | 2.000 | 2.000 | 2.000, lines of 2,560 pixels | 015, 018, 021 (bench `workload`) |
-| Latency beyond the window's lines | at most 14 cycles | 11 | 11 | 11 | 11 | 015, 018, 021 (bench `workload`) |
-| Size | about 32,000 cells (ceiling 64,000) | 27,941 after synthesis (26,963 logic), TAPS 13; 32,026 placed, 240 spares, 49,780 decap | the same cells; 32 spares used, 208 free | 28,103 after synthesis (27,180 logic), TAPS 13; 33,134 placed, 240 spares, 49,690 decap | 27,918 after synthesis (26,913 logic), TAPS 13; 32,386 placed, 240 spares, 49,764 decap | 015, 018, 021 |
-| Metal-only change | no cell added, removed, moved or resized | | 0, 0, 0, 0; 87 nets routed again; 9 masks changed, Metal1 to Metal5 and Via1 to Via4 | new layout on every mask; ports, pins, pin order and outline of release 1.2 | new layout and outline; ports and pin order of release 1.2 | 015, 018, 021 |
-| Die area | 2,081,000 to 2,082,300 um2; 2,889,000 to 2,989,000 um2 for release 1.4 | 2,081,657 um2 | the same | the same | 2,941,585 um2 | 015, 018, 021 |
-| Static IR drop | at most 3% per rail | 0.10% | 0.10% | 0.18% | 0.11% | 015, 018, 021 |
-| Idle power, slow / typical corner | at most 15% of full load | 1.6% / 1.6% | 1.6% / 1.6% | 1.7% / 1.8% | 1.8% / 1.8% | 015, 018, 021 |
-| One 1080p30 stream, slow / typical | at most 42% of full load | 29.7% / 29.7% | 29.7% / 29.7% | 29.9% / 29.8% | 29.9% / 29.9% | 015, 018, 021 |
-| Flops behind clock gates | at least 90% | 99.2% (3,884 of 3,916, spare flops ungated) | 99.2% | 99.1% (3,884 of 3,918) | 99.1% (3,890 of 3,924) | 015, 018, 021 |
-| Port register skew | within 500 ps of the mean | 100 ps | 100 ps | 434 ps | 267 ps | 015, 018, 021 |
-| DRC, LVS | no marker, no waiver | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 015, 018, 021 |
-| Planted faults | each caught | 10 of 10 | 4 of 4 | 2 of 2 | 4 of 4 | 015, 016, 018, 019, 021 |
-| Widest line checked, workload line | 4,096 and 2,560 pixels for release 1.4 | | | | 4,096 and 2,560 | 021 (bench) |
-| Hand-off set | repeatable | equal to the release record | equal to the release record | equal SHA-256 lists from two builds; equal to its release record | equal SHA-256 lists from three builds; equal to its release record | 016, 018, 019, 021 |
-| Utilization at placement start | 54% net of the keep-out; 54 +/- 1% for release 1.3, +/- 0.5% for release 1.4 | 53.88% | the same | 54.04% | 53.91% | 015, 018, 021 |
+Release 1.5, the low-power release, is built and has passed sign-off in its
+own configuration, but it is not yet signed off as a release. `signoff run
+signoff/ossipee_low_power.toml --record` gave `SIGNOFF PASS
+ossipee_low_power` (31 passed) and wrote its record (run 025), and every
+project check of its layout passed. The run of `make signoff` that builds and
+signs off all five releases from a clean checkout, first with `--record` and
+then with `--release`, has not been made, and release 1.5 has no release
+record of its hand-off set yet. The figures below come from runs 015 and 016
+for releases 1.1 and 1.2, from runs 018 and 019 for release 1.3, from runs 020
+and 021 for release 1.4, and from run 025 (commit 40717fc; later commits leave its
+layout as it was) for release 1.5.
+
+| Target | Specification | Release 1.1 | Release 1.2 | Release 1.3, 148.5 MHz | Release 1.4, wide-line | Release 1.5, low-power | Run |
+|---|---|---|---|---|---|---|---|
+| Clock period, `func` | 8.70 ns; 6.73 ns for release 1.3 | setup slack +1.528 ns (slow), hold +0.088 ns (fast) | setup +1.531 ns, hold +0.088 ns | setup +0.126 ns, hold +0.070 ns | setup +0.979 ns, hold +0.071 ns | setup +1.063 ns, hold +0.034 ns | 015, 018, 021, 025 |
+| Clock period, `shift` | 40 ns | setup slack +32.29 ns, `scan_en` timed | +32.25 ns | +32.95 ns | +32.16 ns | +32.05 ns | 015, 018, 021, 025 |
+| Throughput | 2.0 pixels per cycle | 2.000 | 2.000 | 2.000 | 2.000, lines of 2,560 pixels | 2.000 | 015, 018, 021, 025 (bench `workload`) |
+| Latency beyond the window's lines | at most 14 cycles; exactly 11 for release 1.5 | 11 | 11 | 11 | 11 | 11 | 015, 018, 021, 025 (bench `workload`) |
+| Size | about 32,000 cells (ceiling 64,000) | 27,941 after synthesis (26,963 logic), TAPS 13; 32,026 placed, 240 spares, 49,780 decap | the same cells; 32 spares used, 208 free | 28,103 after synthesis (27,180 logic), TAPS 13; 33,134 placed, 240 spares, 49,690 decap | 27,918 after synthesis (26,913 logic), TAPS 13; 32,386 placed, 240 spares, 49,764 decap | 25,090 after synthesis (24,352 logic), TAPS 13; 29,642 placed, 240 spares, 33,825 decap | 015, 018, 021, 025 |
+| Metal-only change | no cell added, removed, moved or resized | | 0, 0, 0, 0; 87 nets routed again; 9 masks changed, Metal1 to Metal5 and Via1 to Via4 | new layout on every mask; ports, pins, pin order and outline of release 1.2 | new layout and outline; ports and pin order of release 1.2 | new layout on every mask; ports, pins, pin order and outline of release 1.2 | 015, 018, 021, 025 |
+| Die area | 2,081,000 to 2,082,300 um2; 2,889,000 to 2,989,000 um2 for release 1.4 | 2,081,657 um2 | the same | the same | 2,941,585 um2 | 2,081,657 um2 | 015, 018, 021, 025 |
+| Static IR drop | at most 3% per rail | 0.10% | 0.10% | 0.18% | 0.11% | 0.10% | 015, 018, 021, 025 |
+| Idle power, slow / typical corner | at most 15% of full load | 1.6% / 1.6% | 1.6% / 1.6% | 1.7% / 1.8% | 1.8% / 1.8% | 2.8% / 2.9% | 015, 018, 021, 025 |
+| One 1080p30 stream, slow / typical | at most 42% of full load | 29.7% / 29.7% | 29.7% / 29.7% | 29.9% / 29.8% | 29.9% / 29.9% | 31.0% / 30.9% | 015, 018, 021, 025 |
+| Flops behind clock gates | at least 90% | 99.2% (3,884 of 3,916, spare flops ungated) | 99.2% | 99.1% (3,884 of 3,918) | 99.1% (3,890 of 3,924) | 98.9% (3,185 of 3,219) | 015, 018, 021, 025 |
+| Port register skew | within 500 ps of the mean | 100 ps | 100 ps | 434 ps | 267 ps | 189 ps | 015, 018, 021, 025 |
+| DRC, LVS | no marker, no waiver | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 015, 018, 021, 025 |
+| Planted faults | each caught | 10 of 10 | 4 of 4 | 2 of 2 | 9 of 9 (run 023) | 3 of 3 | 015, 016, 018, 019, 021, 023, 025 |
+| Widest line checked, workload line | 4,096 and 2,560 pixels for release 1.4 | | | | 4,096 and 2,560 |  | 021 (bench) |
+| Hand-off set | repeatable | equal to the release record | equal to the release record | equal SHA-256 lists from two builds; equal to its release record | equal SHA-256 lists from three builds; equal to its release record | built; no release record yet | 016, 018, 019, 021, 025 |
+| Utilization at placement start | 54% net of the keep-out; 54 +/- 1% for release 1.3, +/- 0.5% for release 1.4, at most 55% for release 1.5 | 53.88% | the same | 54.04% | 53.91% | 50.65%, at most 55% | 015, 018, 021, 025 |
+| Standard-cell power at full load | at most 29.82 mW for release 1.5 (90% of release 1.2's 33.134 mW) | | 33.134 mW (42.726 less 9.592 of RAMs) | | | 22.686 mW (32.278 less 9.593 of RAMs) | 025 |
+
+## Release 1.5
+
+Release 1.5 is a low-power implementation of release 1.2 at 8.70 ns for a
+battery-powered IoT camera SoC whose budget allows the block about 30 mW of
+standard-cell power at full load (Ossipee-DMS Specification, section 21). It
+keeps release 1.2's function, the chroma order register included, its
+latency of exactly 11 cycles, its outline, keep-out, pins, pin order, layers
+and chain ports, so it is a drop-in for release 1.2 on a new layout on every
+mask (Ossipee-DMS Integration Notes, section 18). Sign-off gives 22.686 mW of
+standard cells at full load against the goal of 29.82 mW, 68.5% of release
+1.2's 33.134 mW (run 025).
+
+![Layout of release 1.5 with its clock tree in green, the spare islands in
+yellow, the TopMetal1 supply straps and the four RAMs; other signal wires
+hidden (make lp-picture, run 025)](doc/ossipee_low_power_layout.png)
+
+- Release 1.2's power was measured on its final layout first, by group, unit,
+  register bank and clock tree (section 21.2, `make lp-units`,
+  `make bank-activity`). The luma filter takes 62% of it, and its product,
+  operand and sum registers change in nearly every cycle.
+- The levers were taken in the plan's order and each was judged at the tree
+  stage (`make lp-levers`, run 024): a tree of `sg13g2_buf_2` leaves and
+  `sg13g2_buf_4` trunks saved 1.40 mW, gates of their own for the
+  coefficient operands and the output FIFO's entries behind the port 1.19 mW,
+  synthesis priced by the workload's port activity 1.35 mW, and the luma
+  products merged into the group-sum stage, with the stage added back behind
+  the saturation, 6.55 mW. The merged stage met 8.70 ns in synthesis before
+  it was taken, and a replay of both layouts with delays showed fewer
+  glitches than release 1.2's (`make lp-glitch`).
+- `low_power/rtl.patch` is one patch on release 1.2's sources. The
+  coefficient operands also reload on the first beat after each activation,
+  so a packet that rewrites the set in use between two frames is followed.
+  Release 1.2's bench passes unchanged in all twelve runs, and a lockstep
+  bench compares release 1.2's RTL and release 1.5's at every edge, every
+  port and the gated registers included (`make lp-lockstep`, 16 seeds).
+- The gating check (`make lp-gating-check`) counts the edges of every gated
+  clock in netlist simulations and holds them to the specification's gate
+  table. It passes on release 1.2's netlists and on release 1.5's, and fails
+  on a tied enable, which no port shows.
+- The outline is release 1.2's, and placement starts at 50.65%, held to 55%
+  at most. The tree has 920 buffers for 3,223 clock pins and 101,718 um of
+  wire, against 791 buffers, 70 of them `sg13g2_buf_16`, for 3,920 pins and
+  120,852 um. The RAM clock leads are 0.44 to 0.53 ns. Decap is 1.10 nF, from
+  the release's own power.
+- `signoff/ossipee_low_power.toml` includes the release's locked limits,
+  release 1.2's power table and feed points, and a frozen table that holds
+  the ports, pins, pin order and outline to release 1.2's final layout. Three
+  planted faults are caught: the coefficient gates tied open by the gating
+  check, one more output stage by the latency check, and a moved pin by the
+  frozen table. Sign-off's faults group cannot take a goal as the check
+  that catches a fault, so the project's check of the bench latency against
+  the same goal stands in for the latency goal.
+- Every project check of release 1.1 runs on the release's layout (`make
+  lp-checks`), with the gating check, the lockstep bench and the floorplan
+  check holding the frozen outline and the 55% bound, each with its failing
+  cases.
+
+Left open in release 1.5:
+
+- The five-release `make signoff` from a clean checkout, with `--record`
+  and then `--release`, and the release record of the hand-off set with its
+  SHA-256 sums over two builds, have not been made.
+- One mutant in the new logic survives: the enable of a FIFO entry's gate
+  stuck open, which changes no output. The gating check's rule for new gates
+  counts an edge on an unknown value as a load and cannot see it, since those
+  entries stay unknown through the workload run, and no better test was found
+  (Ossipee-DMS Verification, section 14.4).
+- Equality with release 1.2 holds with `scan_en` low, and a reset is needed
+  after scan.
+- The chroma matrix operands, which never change at full load, stay on their
+  stage gate.
 
 ## Release 1.4
 
@@ -316,34 +401,41 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It first runs synthesis and the layout through scan stitching of release
-1.1, of the 148.5 MHz grade and of the wide-line derivative, and patches the
-sources of releases 1.2 and 1.4. Four lanes then run side by side at the
-pinned thread count: the sign-off command's lock, design, bench, coverage
-and mutant checks of release 1.1; the same of release 1.2 on the patched
-copy; the equivalence proofs of the three stitched netlists against their
-RTL, the early sign-off runs of the three and the bench checks of the
-derivative; and the floorplan and scan rule checks of the three with the
-planted faults, the RAM schedule check, and the failing cases of the
-project's own checks, the scan enable check, the spare lists, the hand-off
-scripts, the base check, the mask comparison, the change list, the reset
-check's register list, the hand-off SDC period check and the abstract
-comparison. Each lane logs to `build/ci/`. It passed on a clean clone of
-commit 6d607d7 in 705 s (31 steps), with run 022's layout stages beside it.
+1.1, of the 148.5 MHz grade, of the wide-line derivative and of the
+low-power release, and patches the sources of releases 1.2 and 1.4. Four
+lanes then run side by side at the pinned thread count: the sign-off
+command's lock, design, bench, coverage and mutant checks of releases 1.1
+and 1.5; the same of release 1.2 on the patched copy, with release 1.5's
+equivalence proof, early sign-off, floorplan check, gating check on its
+synthesized netlist and lockstep bench, each with its failing cases; the
+equivalence proofs of the other three stitched netlists against their RTL,
+their early sign-off runs and the bench checks of the derivative; and the
+floorplan and scan rule checks of the three with the planted faults, the RAM
+schedule check, and the failing cases of the project's own checks, the scan
+enable check, the spare lists, the hand-off scripts, the base check, the mask
+comparison, the change list, the reset check's register list, the hand-off
+SDC period check, the abstract comparison and the derivative's RAM schedule
+on `sizes`. Each lane logs to `build/ci/`. Before release 1.5 was added it
+passed on a clean clone of commit 6d607d7 in 705 s (31 steps); its time with
+release 1.5 has not been measured on a clean clone yet.
 
 `make signoff` builds every result from a clean checkout: synthesis, the
-layout stages of release 1.1, of the grade and of the derivative to GDS, the
-four hand-off sets of `make views` (the base check and the ECO stage of
-release 1.2 among them), then the full sign-off of the four configurations
-and the project's own checks of each, the scan enable check, the view
+layout stages of release 1.1, of the grade, of the derivative and of the
+low-power release to GDS, the five hand-off sets of `make views` (the base
+check and the ECO stage of release 1.2 among them), then the full sign-off of
+the five configurations, one list of releases in the Makefile, and the
+project's own checks of each, the scan enable check, the view
 comparison, the antenna check of the abstract, the grade's two own checks,
 the derivative's checks with the failing case of its tree stage's lead
 floor, `make release-up-to-date` and the release records. `SIGNOFF_FLAGS=--release` runs the release bars, and
 `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`. `THREADS` (default 4)
 pins the layout's thread count, and `SIGNOFF_JOBS` the sign-off command's.
-`make picture`, `make eco-picture`, `make g148-picture` and `make
-wide-picture` draw the layout pictures, `make eco-paths` reports the new
-paths of release 1.2, `make g148-classes` and `make wide-classes` the slack
-of each path class at each stage of the grade and of the derivative, `make wire-rc` fits the
+`make picture`, `make eco-picture`, `make g148-picture`, `make
+wide-picture` and `make lp-picture` draw the layout pictures, `make eco-paths` reports the new
+paths of release 1.2, `make g148-classes`, `make wide-classes` and `make lp-classes` the slack
+of each path class at each stage of the grade, the derivative and the
+low-power release, `make lp-levers` and `make lp-glitch` the low-power
+release's lever trials and glitch replay, `make wire-rc` fits the
 stages' wire values to a routed layout, `make correlation-after` compares
 each stage's slack with sign-off's, and `make decap-capacitance` measures the
 decap cells in ngspice. `build/` may be a link to a cache folder.
@@ -367,10 +459,11 @@ the steps each runs, are described in the tool notes in `tools/`.
 | `constraints/` | SDC per mode (`func`, `shift`) and the layout flow's SDC |
 | `flow/` | layout stages from floorplan to final, with their settings |
 | `scripts/` | project checks, hand-off scripts, feed points and the layout picture |
-| `signoff/` | sign-off configurations of the four releases and the locked limits |
-| `eco/` | the release records of releases 1.1, 1.2 and 1.3, and the patches and ECO stage of release 1.2 |
+| `signoff/` | sign-off configurations of the five releases and the locked limits |
+| `eco/` | the release records of releases 1.1 to 1.4, and the patches and ECO stage of release 1.2 |
 | `grade148/` | release 1.3's design description, tree, ECO and final stage scripts, and reset register list |
 | `wide/` | release 1.4's RTL and bench patches, design description, tree stage script and reset register list |
+| `low_power/` | release 1.5's RTL patch, the trial patch of its finer gates alone, design description, tree stage, utilization check and reset register list |
 | `doc/` | specification, interface, integration notes, verification, design review |
 | `runs/` | run table and a record of each run that decided something |
 | `tools/` | tool commands and notes |
