@@ -286,7 +286,7 @@ test-keepout-gds:
 # with the derivative's bench; and the rule checks and failing cases. Each
 # lane writes build/ci/LANE.log, and all lanes run to their end before the
 # target fails on any.
-CI_FIRST      := scan eco-sources g148-scan wide-scan lp-scan
+CI_FIRST      := scan eco-sources eco-synth g148-scan wide-scan lp-scan
 CI_LANE_bench := bench lp-bench
 CI_LANE_eco   := eco-bench lp-equiv lp-early lp-check test-lp-check lp-gating-check test-gating-check test-lp-gating-check \
                  lp-lockstep test-lp-lockstep
