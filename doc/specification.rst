@@ -2279,9 +2279,11 @@ at least ``sg13g2_buf_8``. After the tree the port registers lie within
 registers' arrivals spread over 0.146 ns.
 
 The decap follows the rule of section 11.1. Clock tree and registers draw
-4.33 and 13.73 mW at full load on release 1.5's layout (typical corner), so
-each cycle of 8.70 ns draws 18.06 mW x 8.70 ns / 1.20 V = 130.9 pC at the
-edge, and 120 mV of droop needs 1.091 nF. The block carries 1.10 nF.
+4.33 and 13.73 mW at full load on the trial layout of the merged release
+(typical corner), so each cycle of 8.70 ns draws 18.06 mW x 8.70 ns / 1.20 V =
+130.9 pC at the edge, and 120 mV of droop needs 1.091 nF. The block carries
+1.10 nF. On the release's final layout they draw 4.23 and 13.70 mW, which
+need 1.083 nF.
 
 The chains hold 3,219 flops (3,197 and the 22 spares), three chains of 403
 and five of 402, so the SoC's chain definition changes.

@@ -81,8 +81,9 @@ lp-synth: $(LP_SYNTH_DIR)/$(TOP).v
 # defaults. The tree stage is the release's own (low_power/cts.tcl), and the
 # decap total comes from the release's own full-load power.
 # Clock tree and registers draw 18.06 mW at full load (typical corner) on the
-# release's layout, so a cycle of 8.70 ns takes 130.9 pC at the edge, and
-# 120 mV of droop needs 1.091 nF (Ossipee-DMS Specification, section 21.5)
+# trial layout of the merged release, so a cycle of 8.70 ns takes 130.9 pC at
+# the edge, and 120 mV of droop needs 1.091 nF (Ossipee-DMS Specification,
+# section 21.5)
 LP_DECAP_PF ?= 1100.0
 LP_TREE     ?= power
 LP_STAGE_ENV = SDC_FILE=$(LP_FLOW_SDC) RAM_CLOCK_LEAD=$(RELEASE_RAM_LEAD) DECAP_TARGET_PF=$(LP_DECAP_PF) \
