@@ -415,9 +415,10 @@ schedule check, and the failing cases of the project's own checks, the scan
 enable check, the spare lists, the hand-off scripts, the base check, the mask
 comparison, the change list, the reset check's register list, the hand-off
 SDC period check, the abstract comparison and the derivative's RAM schedule
-on `sizes`. Each lane logs to `build/ci/`. Before release 1.5 was added it
-passed on a clean clone of commit 6d607d7 in 705 s (31 steps); its time with
-release 1.5 has not been measured on a clean clone yet.
+on `sizes`. Each lane logs to `build/ci/`. It passed on a clean clone of
+commit 9313247 with an empty HOME in 986 s (44 steps), while a sign-off run
+of release 1.5 shared the machine. Its longest lanes are the bench lane
+(releases 1.1 and 1.5, 934 s) and the proof lane (858 s).
 
 `make signoff` builds every result from a clean checkout: synthesis, the
 layout stages of release 1.1, of the grade, of the derivative and of the
