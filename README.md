@@ -42,8 +42,10 @@ its nine planted faults pass, and its release record still holds.
 Release 1.5, the low-power release, is built and has passed sign-off in its
 own configuration, but it is not yet signed off as a release. `signoff run
 signoff/ossipee_low_power.toml --record` gave `SIGNOFF PASS
-ossipee_low_power` (31 passed) and wrote its record (run 025), and every
-project check of its layout passed. The run of `make signoff` that builds and
+ossipee_low_power` (31 passed) and wrote its record (run 025), every project
+check of its layout passed, and the same run with `--release` gave `SIGNOFF
+PASS ossipee_low_power` (32 passed) with the record check and its three
+planted faults (run 026). The run of `make signoff` that builds and
 signs off all five releases from a clean checkout, first with `--record` and
 then with `--release`, has not been made, and release 1.5 has no release
 record of its hand-off set yet. The figures below come from runs 015 and 016
