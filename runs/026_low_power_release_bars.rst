@@ -16,7 +16,7 @@ in its own configuration and in the working checkout at commit 1130825:
 
    signoff run signoff/ossipee_low_power.toml -j 4 --release --out build/signoff-low_power-release
 
-It took about 2,060 s, beside a CI run on a clean clone.
+It took 1,957 s, beside a CI run on a clean clone.
 
 2 Result
 ========
