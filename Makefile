@@ -360,16 +360,16 @@ signoff: views build/final/$(TOP).def check g148-synth wide-synth lp-synth
 # -----------------------------------------------------------------------------
 # Releases kept
 # -----------------------------------------------------------------------------
-# make -n over every stage of releases 1.1 to 1.4, from synthesis to
-# release 1.2's ECO stage and the final stages of the grade and the
-# derivative: a stage that would run shows as its "rm" of the old results,
+# make -n over every stage of releases 1.1 to 1.5, from synthesis to
+# release 1.2's ECO stage and the final stages of the grade, the derivative
+# and the low-power release: a stage that would run shows as its "rm" of the old results,
 # and any one fails the check. The stages after a stale one show
 # only once it has run, since their stamps hash its results. The failing case
 # adds a line to the tree stage's stamp, as a changed input would, and the
 # tree stage must be listed. The stamp is kept with its date and put back
 # afterwards, so nothing is rebuilt.
 RELEASE_STAGE_TARGETS = build/final/$(TOP).odb $(ECO_SYNTH_DIR)/$(TOP).v $(ECO_FINAL)/$(TOP).odb \
-                        $(G148_FINAL)/$(TOP).odb $(WIDE_FINAL)/$(TOP).odb
+                        $(G148_FINAL)/$(TOP).odb $(WIDE_FINAL)/$(TOP).odb $(LP_FINAL)/$(TOP).odb
 STALE_PATTERN         = ^rm -(f|rf) build/[a-z0-9/]+/($(TOP)\.\*|stages)( |$$)
 STALE_REPORT         ?= $(CHECKS_DIR)/release-stages.txt
 
@@ -381,7 +381,7 @@ release-up-to-date:
 	  echo "FIGURE release_stages_stale $$(grep -c -E '$(STALE_PATTERN)' $(STALE_REPORT).make)"; } > $(STALE_REPORT)
 	cat $(STALE_REPORT)
 	grep -q -x 'FIGURE release_stages_stale 0' $(STALE_REPORT)
-	@echo "release-up-to-date: no stage of release 1.1, 1.2, 1.3 or 1.4 out of date"
+	@echo "release-up-to-date: no stage of release 1.1, 1.2, 1.3, 1.4 or 1.5 out of date"
 
 test-release-up-to-date: build/cts/inputs.sha
 	@mkdir -p $(CHECKS_DIR)/tests
