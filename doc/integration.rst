@@ -743,7 +743,8 @@ Chains    Flops   Ports
 Sign-off timed the derivative at +0.979 ns of setup at the slow corner and
 +0.071 ns of hold at the fast corner. The mean clock arrival at the registers
 is 1.716 ns at the slow corner and 0.745 ns at the fast corner, and the port
-registers lie within 267 ps of it. Full-load power is 46.0 mW, of which the
+registers lie within 242 ps of it in the functional mode and 267 ps in the
+shift mode. Full-load power is 46.0 mW, of which the
 RAMs take 12.4 mW, and the static drop is 0.11% (run 020). The block carries
 1.61 nF of decap, sized from its own power (Ossipee-DMS Specification,
 section 20.6).

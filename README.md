@@ -66,7 +66,7 @@ layout as it was) for release 1.5.
 | Idle power, slow / typical corner | at most 15% of full load | 1.6% / 1.6% | 1.6% / 1.6% | 1.7% / 1.8% | 1.8% / 1.8% | 2.8% / 2.9% | 015, 018, 021, 025 |
 | One 1080p30 stream, slow / typical | at most 42% of full load | 29.7% / 29.7% | 29.7% / 29.7% | 29.9% / 29.8% | 29.9% / 29.9% | 31.0% / 30.9% | 015, 018, 021, 025 |
 | Flops behind clock gates | at least 90% | 99.2% (3,884 of 3,916, spare flops ungated) | 99.2% | 99.1% (3,884 of 3,918) | 99.1% (3,890 of 3,924) | 98.9% (3,185 of 3,219) | 015, 018, 021, 025 |
-| Port register skew | within 500 ps of the mean | 100 ps | 100 ps | 434 ps | 267 ps | 189 ps | 015, 018, 021, 025 |
+| Port register skew, `func` | within 500 ps of the mean | 100 ps | 100 ps | 434 ps | 242 ps (267 ps in `shift`, against 1.2 ns) | 189 ps | 015, 018, 021, 025 |
 | DRC, LVS | no marker, no waiver | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 015, 018, 021, 025 |
 | Planted faults | each caught | 10 of 10 | 4 of 4 | 2 of 2 | 9 of 9 (run 023) | 3 of 3 | 015, 016, 018, 019, 021, 023, 025 |
 | Widest line checked, workload line | 4,096 and 2,560 pixels for release 1.4 | | | | 4,096 and 2,560 |  | 021 (bench) |
