@@ -41,6 +41,14 @@ RAMs for lines of up to 4,096 pixels, on a larger outline of its own
 clocks and its port budgets are release 1.2's, while its outline, pin
 positions, supply straps, views, chain definition and power are its own.
 
+Release 1.5 is a low-power implementation of release 1.2 at 8.70 ns on a new
+layout (section 18). It is a drop-in for release 1.2: function, latency,
+outline, keep-out, signal and supply pins, pin order, layers, clocks and
+port budgets are release 1.2's, while its timing views, chain definition
+and power are its own. Run 027 signed releases 1.1 to 1.5 off from a clean
+checkout with the record of their figures, and run 028 with the release
+bars.
+
 Release 1.1 is a layout release on the RTL of release 1.0. Against release
 1.0 it carries spare cells for metal-only changes (section 13) and 1.6 nF of
 decap cells (section 5), its layout stages take the kit's wire and via
@@ -54,8 +62,10 @@ differ from release 1.0. Every figure below names the run that gave it.
 
 ``make views`` collects the release 1.1 set in ``build/handoff/``, the
 release 1.2 set, rebuilt from the ECO's layout, in ``build/eco1/handoff/``,
-and the release 1.3 set, with the same files from the grade's own layout, in
-``build/g148/handoff/``.
+the release 1.3 set, with the same files from the grade's own layout, in
+``build/g148/handoff/``, the release 1.4 set in ``build/wide/handoff/`` and
+the release 1.5 set in ``build/low_power/handoff/``, each from its own
+layout.
 The release 1.2 set adds ``ossipee_masks.txt`` and ``ossipee_eco_changes.txt``
 (section 15.1), and its ``ossipee_spares.txt`` marks each spare as used or
 free. The files are listed below. The
@@ -811,6 +821,13 @@ release 1.5's views. Full-load power is 32.28 mW, of which the RAMs take
 9.59 mW, and the static drop is 0.10% (run 025). Idle power is 2.9% and one
 stream 30.9% of the new full load at the typical corner. After a scan test a
 reset is needed, as for release 1.2.
+
+The hand-off set of release 1.5 holds every file of release 1.1's set
+(section 2), each written from the release's own layout. The working build
+and the clean build of run 027 gave the same ``SHA256SUMS``, and the release
+record of the project holds those files with the final GDS, DEF and
+database. Run 027 signed the release off with the record of its figures and
+run 028 with the release bars, on the release commit that the README names.
 
 19 Not checked or estimated
 ===========================

@@ -938,7 +938,8 @@ open between the start of the second frame and its first luma beat.
 14.2 Sign-off's bench groups
 ----------------------------
 
-Sign-off's bench groups on release 1.5 pass (run 025): bench 15 of 15 items,
+Sign-off's bench groups on release 1.5 pass (run 025, and again in runs 027
+and 028 from a clean checkout): bench 15 of 15 items,
 coverage 3 of 3 (lines 100%, branches 99.45%), mutants 2 of 2 (28 of 30 and
 18 of 20). Three survivors are release 1.2's, on lines that the patch does not
 change. One survivor lies in the release's new logic: the enable of chroma

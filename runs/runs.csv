@@ -35,3 +35,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 025,2026-12-27,40717fc,signoff,1.063,0.000,0.034,0,0,445920,release 1.5 (low-power): SIGNOFF PASS ossipee_low_power (31 passed) with the record written; standard-cell power 22.686 mW against 29.82 mW (release 1.2 33.134 mW); port register skew 189 ps; idle 2.9%; one stream 30.9%; gating 98.9%; IR 0.10%; faults 3 of 3; every project check passed; 1996 s
 026,2026-12-27,1130825,signoff,1.063,0.000,0.034,0,0,445920,release 1.5 (low-power): SIGNOFF PASS ossipee_low_power (32 passed) with the release bars and the record check (19 of 19); faults 3 of 3; release 1.5 alone in the working checkout
 027,2026-12-27,4f7d607,signoff,1.063,0.000,0.034,0,0,445920,releases 1.1 to 1.5: SIGNOFF PASS for all five with the record written from a clean clone; runs/signoff.csv unchanged; faults 10 of 10 and 4 of 4 and 2 of 2 and 9 of 9 and 3 of 3; every project check passed; release 1.5 hand-off equal to the working build's; 9220 s
+028,2026-12-27,4f7d607,signoff,1.063,0.000,0.034,0,0,445920,release 1.5 (low-power): SIGNOFF PASS for releases 1.1 to 1.5 with the release bars the lock and the record check on a clean checkout of the release commit; faults 10 of 10 and 4 of 4 and 2 of 2 and 9 of 9 and 3 of 3; every project check passed; release 1.5 record written (23 files) and equal to the working build; 4531 s

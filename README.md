@@ -22,36 +22,28 @@ other signal wires hidden (make eco-picture, run 015)](doc/ossipee_layout.png)
 
 ## Status
 
-The block is signed off in four releases: 1.1, the layout; 1.2, a
+The block is signed off in five releases: 1.1, the layout; 1.2, a
 metal-only change on it that adds the `CHROMA_ORDER` register for
 interleaved NV12 and NV21 frame buffers (commit 9d7d3be); 1.3, a 148.5 MHz
-grade of release 1.2 at 6.73 ns on a new layout (commit d2e9d57); and 1.4,
-a wide-line derivative of release 1.2 with four 1024 x 64 RAMs for lines of
-up to 4,096 pixels on a larger outline (commit ac6c9a3). `make signoff` with
-`signoff run --release` on a clean checkout of ac6c9a3 built the four and
-gave `SIGNOFF PASS` for each configuration, `ossipee` (release 1.1, 30
-passed), `ossipee_eco1` (release 1.2, 31 passed), `ossipee_148` (release 1.3,
-31 passed) and `ossipee_wide` (release 1.4, 31 passed), with the release
-bars, the record check and the planted faults included. Releases 1.1 to 1.3
-matched their release records, and every project check of the four passed
-(run 022, recorded in `runs/`). Release 1.4's own record
-(`eco/release-1.4.sha256`) stands beside the other three. Its bench has since
-gained stress cases on wide lines (run 023), with which its bench groups and
-its nine planted faults pass, and its release record still holds.
-
-Release 1.5, the low-power release, is built and has passed sign-off in its
-own configuration, but it is not yet signed off as a release. `signoff run
-signoff/ossipee_low_power.toml --record` gave `SIGNOFF PASS
-ossipee_low_power` (31 passed) and wrote its record (run 025), every project
-check of its layout passed, and the same run with `--release` gave `SIGNOFF
-PASS ossipee_low_power` (32 passed) with the record check and its three
-planted faults (run 026). The run of `make signoff` that builds and
-signs off all five releases from a clean checkout, first with `--record` and
-then with `--release`, has not been made, and release 1.5 has no release
-record of its hand-off set yet. The figures below come from runs 015 and 016
-for releases 1.1 and 1.2, from runs 018 and 019 for release 1.3, from runs 020
-and 021 for release 1.4, and from run 025 (commit 40717fc; later commits leave its
-layout as it was) for release 1.5.
+grade of release 1.2 at 6.73 ns on a new layout (commit d2e9d57); 1.4, a
+wide-line derivative of release 1.2 with four 1024 x 64 RAMs for lines of up
+to 4,096 pixels on a larger outline (commit ac6c9a3); and 1.5, a low-power
+implementation of release 1.2 at 8.70 ns on a new layout with release 1.2's
+outline and pins (commit 4f7d607). `make signoff` on a clean checkout of
+4f7d607 built the five from the committed files and signed them off first
+with `signoff run --record` (run 027), then with `--release` (run 028), and
+gave `SIGNOFF PASS` for each configuration in both: `ossipee` (release 1.1,
+31 passed with the release bars), `ossipee_eco1` (release 1.2, 32),
+`ossipee_148` (release 1.3, 32), `ossipee_wide` (release 1.4, 32) and
+`ossipee_low_power` (release 1.5, 32), with the lock, the record check and
+the planted faults included. Every project check of the five passed, no
+stage of any release was out of date, and releases 1.1 to 1.4 matched their
+release records. Release 1.5's own record (`eco/release-1.5.sha256`), written
+from that build, equals the working build's files and stands beside the
+other four. The record run wrote the same figures as the committed ones, so
+the figures below come from runs 015 and 016 for releases 1.1 and 1.2, from
+runs 018 and 019 for release 1.3, from runs 020 and 021 for release 1.4 and
+from run 025 for release 1.5, and runs 027 and 028 gave each of them again.
 
 | Target | Specification | Release 1.1 | Release 1.2 | Release 1.3, 148.5 MHz | Release 1.4, wide-line | Release 1.5, low-power | Run |
 |---|---|---|---|---|---|---|---|
@@ -70,7 +62,7 @@ layout as it was) for release 1.5.
 | DRC, LVS | no marker, no waiver | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 015, 018, 021, 025 |
 | Planted faults | each caught | 10 of 10 | 4 of 4 | 2 of 2 | 9 of 9 (run 023) | 3 of 3 | 015, 016, 018, 019, 021, 023, 025 |
 | Widest line checked, workload line | 4,096 and 2,560 pixels for release 1.4 | | | | 4,096 and 2,560 |  | 021 (bench) |
-| Hand-off set | repeatable | equal to the release record | equal to the release record | equal SHA-256 lists from two builds; equal to its release record | equal SHA-256 lists from three builds; equal to its release record | built; no release record yet | 016, 018, 019, 021, 025 |
+| Hand-off set | repeatable | equal to the release record | equal to the release record | equal SHA-256 lists from two builds; equal to its release record | equal SHA-256 lists from three builds; equal to its release record | equal SHA-256 lists from two builds; equal to its release record | 016, 018, 019, 021, 027, 028 |
 | Utilization at placement start | 54% net of the keep-out; 54 +/- 1% for release 1.3, +/- 0.5% for release 1.4, at most 55% for release 1.5 | 53.88% | the same | 54.04% | 53.91% | 50.65%, at most 55% | 015, 018, 021, 025 |
 | Standard-cell power at full load | at most 29.82 mW for release 1.5 (90% of release 1.2's 33.134 mW) | | 33.134 mW (42.726 less 9.592 of RAMs) | | | 22.686 mW (32.278 less 9.593 of RAMs) | 025 |
 
@@ -84,7 +76,10 @@ latency of exactly 11 cycles, its outline, keep-out, pins, pin order, layers
 and chain ports, so it is a drop-in for release 1.2 on a new layout on every
 mask (Ossipee-DMS Integration Notes, section 18). Sign-off gives 22.686 mW of
 standard cells at full load against the goal of 29.82 mW, 68.5% of release
-1.2's 33.134 mW (run 025).
+1.2's 33.134 mW (run 025). The release commit is 4f7d607: `make signoff` on
+a clean checkout of it gave `SIGNOFF PASS ossipee_low_power` with the record
+written (run 027) and with the release bars (run 028), beside the four
+earlier releases.
 
 ![Layout of release 1.5 with its clock tree in green, the spare islands in
 yellow, the TopMetal1 supply straps and the four RAMs; other signal wires
@@ -131,11 +126,14 @@ hidden (make lp-picture, run 025)](doc/ossipee_low_power_layout.png)
   check holding the frozen outline and the 55% bound, each with its failing
   cases.
 
+- The hand-off set (`make lp-handoff`, 20 files with `SHA256SUMS`) came
+  out byte-identical in the working build and in the clean build of run 027,
+  and `eco/release-1.5.sha256` records it with the final GDS, DEF and
+  database (23 files). `make signoff` holds the build to it, as to the
+  records of releases 1.1 to 1.4.
+
 Left open in release 1.5:
 
-- The five-release `make signoff` from a clean checkout, with `--record`
-  and then `--release`, and the release record of the hand-off set with its
-  SHA-256 sums over two builds, have not been made.
 - One mutant in the new logic survives: the enable of a FIFO entry's gate
   stuck open, which changes no output. The gating check's rule for new gates
   counts an edge on an unknown value as a load and cannot see it, since those
@@ -463,7 +461,7 @@ the steps each runs, are described in the tool notes in `tools/`.
 | `flow/` | layout stages from floorplan to final, with their settings |
 | `scripts/` | project checks, hand-off scripts, feed points and the layout picture |
 | `signoff/` | sign-off configurations of the five releases and the locked limits |
-| `eco/` | the release records of releases 1.1 to 1.4, and the patches and ECO stage of release 1.2 |
+| `eco/` | the release records of releases 1.1 to 1.5, and the patches and ECO stage of release 1.2 |
 | `grade148/` | release 1.3's design description, tree, ECO and final stage scripts, and reset register list |
 | `wide/` | release 1.4's RTL and bench patches, design description, tree stage script and reset register list |
 | `low_power/` | release 1.5's RTL patch, the trial patch of its finer gates alone, design description, tree stage, utilization check and reset register list |
