@@ -63,6 +63,10 @@ equals the same files of the working build, which built the same sources
 for runs 025 and 026, and ``make release-checks`` there found all five
 records equal. ``make signoff`` checks it from the commit that adds it.
 
+CI (``make ci``, 44 steps in four lanes) then passed on a clean clone of
+commit fea6f85, which adds only this record, documents and release 1.5's
+release record, with an empty ``HOME``, in 1,010 s.
+
 4 Release 1.5 against release 1.2
 =================================
 

@@ -416,9 +416,9 @@ enable check, the spare lists, the hand-off scripts, the base check, the mask
 comparison, the change list, the reset check's register list, the hand-off
 SDC period check, the abstract comparison and the derivative's RAM schedule
 on `sizes`. Each lane logs to `build/ci/`. It passed on a clean clone of
-commit 9313247 with an empty HOME in 986 s (44 steps), while a sign-off run
-of release 1.5 shared the machine. Its longest lanes are the bench lane
-(releases 1.1 and 1.5, 934 s) and the proof lane (858 s).
+commit fea6f85 with an empty HOME in 1,010 s (44 steps), alone on the
+machine. Its longest lanes are the bench lane (releases 1.1 and 1.5, 951 s)
+and the proof lane (865 s).
 
 `make signoff` builds every result from a clean checkout: synthesis, the
 layout stages of release 1.1, of the grade, of the derivative and of the
