@@ -104,7 +104,7 @@ $(1)/inputs.sha: $(3) FORCE
 	$$(call update-stamp,$(2) $$(FLOW_SHARED) $(5) $(3),THREADS=$$(THREADS) $$(PNR_VERSION)$(if $(7), $(7)))
 
 $(1)/$(TOP).odb: $(1)/inputs.sha
-	rm -f $(1)/$(TOP).*
+	rm -f $(1)/$(TOP).* $(1)/congestion.rpt
 	THREADS=$$(THREADS) $(4)=$(3) OUT_DIR=$(1) $(6) $$(call pnr,$(2))
 	$$(pnr-log-check)
 	test -s $(1)/$(TOP).def
