@@ -5,6 +5,7 @@
 -include tools/sim.mk
 -include tools/checks.mk
 -include tools/low_power.mk
+-include tools/compact.mk
 
 # -----------------------------------------------------------------------------
 # Versions, part of every stage's stamp
