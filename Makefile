@@ -413,3 +413,4 @@ include scripts/wide.mk
 include scripts/low_power.mk
 include scripts/gating.mk
 include scripts/low_power_rtl.mk
+include scripts/area_budget.mk
