@@ -413,4 +413,6 @@ include scripts/wide.mk
 include scripts/low_power.mk
 include scripts/gating.mk
 include scripts/low_power_rtl.mk
+include scripts/compact.mk
+include scripts/compact_rtl.mk
 include scripts/area_budget.mk

@@ -26,6 +26,9 @@ set blocked_layers        {Metal1 Metal2 Metal3 Metal4 Metal5}
 set scan_enable_port      scan_en
 set scan_masters          {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2}
 set limits_file           [expr {[info exists ::env(LIMITS_FILE)] ? $::env(LIMITS_FILE) : "signoff/ossipee.limits.toml"}]
+# The compact release lowers the north-east RAM below the keep-out and puts it
+# at the core's east edge
+set ram_arrangement       [expr {[info exists ::env(RAM_ARRANGEMENT)] ? $::env(RAM_ARRANGEMENT) : "rows"}]
 
 # ------------------------------------------------------------------------------
 # Inputs
@@ -347,13 +350,20 @@ if {[llength $rams] == $ram_count} {
   } else {
     set north_east_height [expr {abs($ne_y2 + $keepout_clearance - $keepout_y1) < $near}]
   }
+  set north_east_rule [expr {abs($ne_x1 - $nw_x2 - $ram_gap) < $near && $north_east_height}]
+  set north_east_where "one gap east of the north-west RAM, under the keep-out only in a narrow die"
+  if {$ram_arrangement eq "north_east_lowered_at_east_edge"} {
+    set north_east_rule [expr {abs($ne_x2 - $core_x2) < $near \
+      && abs($ne_y2 + $keepout_clearance - $keepout_y1) < $near}]
+    set north_east_where "at the core's east edge, its clearance below the keep-out"
+  } elseif {$ram_arrangement ne "rows"} {
+    error "unknown RAM arrangement $ram_arrangement"
+  }
   set placements [list \
     $north_west MY \
       [expr {abs($nw_x1 - $core_x1) < $near && abs($nw_y2 - $core_y2) < $near}] \
       "flush with the core's north and west edges" \
-    $north_east R0 \
-      [expr {abs($ne_x1 - $nw_x2 - $ram_gap) < $near && $north_east_height}] \
-      "one gap east of the north-west RAM, under the keep-out only in a narrow die" \
+    $north_east R0 $north_east_rule $north_east_where \
     $south_west R180 \
       [expr {abs($sw_x1 - $core_x1) < $near && abs($sw_y1 - $core_y1) < $near}] \
       "flush with the core's south and west edges" \
