@@ -282,19 +282,22 @@ test-keepout-gds:
 # step of a lane in turn, at the pinned thread count: the bench runs of
 # releases 1.1 and 1.5; release 1.2's bench with release 1.5's equivalence,
 # early sign-off, floorplan and gating checks and its RTL in lockstep with
-# release 1.2's; equivalence and early sign-off of releases 1.1, 1.3 and 1.4
-# with the derivative's bench; and the rule checks and failing cases. Each
+# release 1.2's, then release 1.6's gating, latency and lockstep checks;
+# equivalence and early sign-off of releases 1.1, 1.3, 1.4 and 1.6 with the
+# derivative's bench; and the rule checks and failing cases with release
+# 1.6's floorplan check and bench. Each
 # lane writes build/ci/LANE.log, and all lanes run to their end before the
 # target fails on any.
-CI_FIRST      := scan eco-sources eco-synth g148-scan wide-scan lp-scan
+CI_FIRST      := scan eco-sources eco-synth g148-scan wide-scan lp-scan compact-scan
 CI_LANE_bench := bench lp-bench
 CI_LANE_eco   := eco-bench lp-equiv lp-early lp-check test-lp-check lp-gating-check test-gating-check test-lp-gating-check \
-                 lp-lockstep test-lp-lockstep
-CI_LANE_proof := equiv g148-equiv wide-equiv early g148-early wide-early wide-bench
-CI_LANE_rules := check check-faults g148-check wide-check own-checks-tests test-keepout-gds test-lef-antenna \
-                 test-handoff ram-schedule test-scan-enable test-spare-list test-reset-registers \
-                 test-base-check test-gds-masks test-spare-list-used test-eco-change-list \
-                 test-sdc-period test-lef-compare test-wide-ram-schedule-sizes
+                 lp-lockstep test-lp-lockstep compact-gating-check test-compact-gating-check compact-latency \
+                 test-compact-latency compact-lockstep test-compact-lockstep
+CI_LANE_proof := equiv g148-equiv wide-equiv compact-equiv early g148-early wide-early compact-early wide-bench
+CI_LANE_rules := check check-faults g148-check wide-check compact-check test-compact-check own-checks-tests \
+                 test-keepout-gds test-lef-antenna test-handoff ram-schedule test-scan-enable test-spare-list \
+                 test-reset-registers test-base-check test-gds-masks test-spare-list-used test-eco-change-list \
+                 test-sdc-period test-lef-compare test-wide-ram-schedule-sizes record-rows-test compact-bench
 CI_LANES      := bench eco proof rules
 CI_STEPS      := $(CI_FIRST) $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 
@@ -319,13 +322,11 @@ ci:
 # Every release from its sources to GDS, the sign-off command on each
 # configuration, then the project's own checks of each, and every release
 # record against the build. No result stops the others: each is kept, and
-# the target fails if any failed. The sign-off runs go side by side, each
-# logged to build/, but take turns when they record, since each then
-# rewrites runs/signoff.csv.
+# the target fails if any failed.
 #
 # Each release names its configuration, its sign-off folder and the targets
 # of its own checks.
-RELEASES := 1.1 1.2 1.3 1.4 1.5
+RELEASES := 1.1 1.2 1.3 1.4 1.5 1.6
 
 RELEASE_SIGNOFF_1.1 := $(SIGNOFF)
 RELEASE_OUT_1.1     := build/signoff
@@ -342,17 +343,56 @@ RELEASE_CHECKS_1.4  := wide-checks
 RELEASE_SIGNOFF_1.5  = $(LP_SIGNOFF)
 RELEASE_OUT_1.5      = build/signoff-$(LP)
 RELEASE_CHECKS_1.5  := lp-checks
+RELEASE_SIGNOFF_1.6  = $(CP_SIGNOFF)
+RELEASE_OUT_1.6      = build/signoff-$(CP)
+RELEASE_CHECKS_1.6  := compact-checks
 
-signoff: views build/final/$(TOP).def check g148-synth wide-synth lp-synth
+# Each release's layout builds in a make of its own, RELEASE_BUILD_JOBS side
+# by side at the pinned thread count, once the sources that they share are
+# patched. Releases 1.1 and 1.2 are one chain, since the ECO works on release
+# 1.1's layout.
+RELEASE_BUILD_JOBS ?= 3
+RELEASE_LAYOUTS     = build/final/$(TOP).odb@$(ECO_FINAL)/$(TOP).odb $(G148_FINAL)/$(TOP).odb \
+                      $(WIDE_FINAL)/$(TOP).odb $(LP_FINAL)/$(TOP).odb $(CP_FINAL)/$(TOP).odb
+
+.PHONY: release-layouts
+release-layouts:
+	$(MAKE) --no-print-directory eco-sources wide-sources lp-sources compact-sources
+	printf '%s\n' $(RELEASE_LAYOUTS) | tr '@' ' ' | xargs -P $(RELEASE_BUILD_JOBS) -I TARGETS \
+	  sh -c '$(MAKE) --no-print-directory TARGETS > /dev/null 2>&1 || { echo "release-layouts: TARGETS failed" >&2; exit 1; }'
+
+# The sign-off runs go side by side, each logged to build/, also when they
+# record. Each record run rewrites runs/signoff.csv, so one run may write over
+# what another side by side with it wrote: after the record runs, every
+# configuration must still have its rows, and the record check of the
+# release bar reads every figure back against its run.
+SIGNOFF_CONFIGS = $(foreach release,$(RELEASES),$(patsubst signoff/%.toml,%,$(word 3,$(RELEASE_SIGNOFF_$(release)))))
+
+RECORD_FILE ?= runs/signoff.csv
+
+.PHONY: record-rows
+record-rows:
+	for config in $(SIGNOFF_CONFIGS); do \
+	  rows=$$(grep -c "^$$config," $(RECORD_FILE) || true); \
+	  echo "record-rows: $$config has $$rows rows"; test "$$rows" -gt 0; done
+
+# A copy of the record without release 1.6's rows must fail
+.PHONY: record-rows-test
+record-rows-test:
+	@mkdir -p $(CHECKS_DIR)/tests
+	grep -v '^$(TOP)_$(CP),' runs/signoff.csv > $(CHECKS_DIR)/tests/signoff.csv
+	! $(MAKE) --no-print-directory record-rows RECORD_FILE=$(CHECKS_DIR)/tests/signoff.csv > $(CHECKS_DIR)/tests/record-rows.log 2>&1
+	grep -x 'record-rows: $(TOP)_$(CP) has 0 rows' $(CHECKS_DIR)/tests/record-rows.log
+	@echo "record-rows-test: a record without one configuration's rows fails"
+
+signoff: release-layouts
+	$(MAKE) --no-print-directory views build/final/$(TOP).def check g148-synth wide-synth lp-synth compact-synth
 	status=0; \
-	if [[ "$(SIGNOFF_FLAGS)" == *--record* ]]; then \
-	  $(foreach release,$(RELEASES),$(RELEASE_SIGNOFF_$(release)) $(SIGNOFF_FLAGS) --out $(RELEASE_OUT_$(release)) || status=1;) \
-	else \
-	  pids=(); $(foreach release,$(RELEASES),$(RELEASE_SIGNOFF_$(release)) $(SIGNOFF_FLAGS) --out $(RELEASE_OUT_$(release)) \
-	    > $(RELEASE_OUT_$(release)).log 2>&1 & pids+=($$!);) \
-	  index=0; for log in $(foreach release,$(RELEASES),$(RELEASE_OUT_$(release)).log); do \
-	    wait $${pids[$$index]} || status=1; cat $$log; index=$$((index + 1)); done; \
-	fi; \
+	pids=(); $(foreach release,$(RELEASES),$(RELEASE_SIGNOFF_$(release)) $(SIGNOFF_FLAGS) --out $(RELEASE_OUT_$(release)) \
+	  > $(RELEASE_OUT_$(release)).log 2>&1 & pids+=($$!);) \
+	index=0; for log in $(foreach release,$(RELEASES),$(RELEASE_OUT_$(release)).log); do \
+	  wait $${pids[$$index]} || status=1; cat $$log; index=$$((index + 1)); done; \
+	if [[ "$(SIGNOFF_FLAGS)" == *--record* ]]; then $(MAKE) --no-print-directory record-rows || status=1; fi; \
 	$(foreach release,$(RELEASES),$(MAKE) -k $(RELEASE_CHECKS_$(release)) || status=1;) \
 	$(MAKE) release-up-to-date release-checks test-release-record test-release-up-to-date || status=1; \
 	exit $$status
@@ -415,4 +455,5 @@ include scripts/gating.mk
 include scripts/low_power_rtl.mk
 include scripts/compact.mk
 include scripts/compact_rtl.mk
+include scripts/compact_views.mk
 include scripts/area_budget.mk

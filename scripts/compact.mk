@@ -215,15 +215,20 @@ CP_CHECK_ENV = THREADS=$(THREADS) SDC_FILE=$(CP_FLOW_SDC) UTILIZATION_TOLERANCE=
                RAM_ARRANGEMENT=$(CP_RAM_ARRANGEMENT) LIMITS_FILE=signoff/$(TOP)_$(CP).limits.toml
 
 $(CP_DIR)/check/done: $(CP_DIR)/pdn/$(TOP).def $(CP_DIR)/scan/$(TOP).def $(CP_DIR)/scan/chains.txt FORCE
-	rm -f $@
-	mkdir -p $(@D)
+	$(MAKE) --no-print-directory compact-check-placed
+
+# The check on the placed files where they stand, which never rebuilds them,
+# so that a fault planted in them is what it judges
+.PHONY: compact-check compact-check-placed test-compact-check
+compact-check-placed: private PNR_LOG = $(CP_DIR)/check/check.log
+compact-check-placed:
+	rm -f $(CP_DIR)/check/done
+	mkdir -p $(CP_DIR)/check
+	for file in $(CP_DIR)/pdn/$(TOP).def $(CP_DIR)/scan/$(TOP).def $(CP_DIR)/scan/chains.txt; do test -s $$file; done
 	$(CP_CHECK_ENV) START_DEF=$(CP_DIR)/pdn/$(TOP).def PLACED_DEF=$(CP_DIR)/scan/$(TOP).def \
-	  CHAINS=$(CP_DIR)/scan/chains.txt OUT_DIR=$(@D) $(PNR) scripts/check_floorplan.tcl
-	touch $@
+	  CHAINS=$(CP_DIR)/scan/chains.txt OUT_DIR=$(CP_DIR)/check $(PNR) scripts/check_floorplan.tcl
+	touch $(CP_DIR)/check/done
 
-$(CP_DIR)/check/done: private PNR_LOG = $(CP_DIR)/check/check.log
-
-.PHONY: compact-check test-compact-check
 compact-check: $(CP_DIR)/check/done
 
 # Each setting of the release's check fails once: a layout with one fault per
@@ -275,15 +280,19 @@ compact-fault-placement:
 # The final die against the area and aspect goals of the release's limits.
 # Sign-off holds the same goals, but its faults group cannot take a goal as
 # the check that catches a fault, so this check catches the planted outlines.
+# The DEF is read where it stands and never rebuilt, so that a planted
+# outline is what the check judges.
 .PHONY: compact-outline test-compact-outline
-compact-outline: $(CP_FINAL)/$(TOP).def
-	$(PYTHON_EXE) scripts/check_outline_goals.py $< signoff/$(TOP)_$(CP).limits.toml
+compact-outline:
+	test -s $(CP_FINAL)/$(TOP).def
+	$(PYTHON_EXE) scripts/check_outline_goals.py $(CP_FINAL)/$(TOP).def signoff/$(TOP)_$(CP).limits.toml
 
 # Release 1.5's die misses the area goal, and the release's die stretched 2%
 # east misses the aspect ratio
 CP_OUTLINE_CASE = $(CP_DIR)/tests/outline
 
-test-compact-outline: $(CP_FINAL)/$(TOP).def $(LP_FINAL)/$(TOP).def
+test-compact-outline:
+	test -s $(CP_FINAL)/$(TOP).def && test -s $(LP_FINAL)/$(TOP).def
 	rm -rf $(CP_OUTLINE_CASE) && mkdir -p $(CP_OUTLINE_CASE)
 	! $(PYTHON_EXE) scripts/check_outline_goals.py $(LP_FINAL)/$(TOP).def signoff/$(TOP)_$(CP).limits.toml \
 	  > $(CP_OUTLINE_CASE)/area.log
@@ -294,3 +303,122 @@ test-compact-outline: $(CP_FINAL)/$(TOP).def $(LP_FINAL)/$(TOP).def
 	  > $(CP_OUTLINE_CASE)/aspect.log
 	grep -E '^FAIL  die_aspect is 1\.63[0-9]+ ' $(CP_OUTLINE_CASE)/aspect.log
 	@echo "test-compact-outline: a die over the area goal and one off the aspect ratio fail"
+
+# -----------------------------------------------------------------------------
+# Equivalence of the stitched netlist with the release's RTL
+# -----------------------------------------------------------------------------
+CP_EQUIV = $(CP_DIR)/equiv
+
+$(CP_EQUIV)/scan.sha: $(CP_DIR)/scan/$(TOP).v FORCE
+	$(call update-stamp,$(CP_DESIGN) $(CP_RTL_FILES) $(CP_DIR)/scan/$(TOP).v $(EQUIV_INPUTS) $(RAM_LIB),TAPS=$(CP_TAPS) $(EQUIV_VERSION))
+
+$(CP_EQUIV)/scan.pass: RTL_FILES = $(CP_RTL_FILES)
+$(CP_EQUIV)/scan.pass: TAPS = $(CP_TAPS)
+$(CP_EQUIV)/scan.pass: SYNTH_DIR = $(CP_SYNTH_DIR)
+$(CP_EQUIV)/scan.pass: $(CP_EQUIV)/scan.sha $(CP_SYNTH_DIR)/$(TOP).v
+	rm -f $@
+	$(call prove,$(CP_EQUIV)/scan,$(CP_DIR)/scan/$(TOP).v,held)
+	touch $@
+
+# -----------------------------------------------------------------------------
+# Bench and early sign-off
+# -----------------------------------------------------------------------------
+CP_SIGNOFF = signoff run signoff/$(TOP)_$(CP).toml -j $(SIGNOFF_JOBS)
+
+.PHONY: compact-equiv compact-early compact-bench
+compact-equiv: $(CP_EQUIV)/scan.pass
+
+compact-early: $(CP_DIR)/scan/$(TOP).def
+	$(CP_SIGNOFF) --early $< --out build/signoff-$(CP)-early
+
+# The bench groups of sign-off on the release, for CI
+compact-bench: $(CP_SRC)/done
+	$(CP_SIGNOFF) --only $(BENCH_CHECKS) --out build/signoff-$(CP)-bench
+
+# -----------------------------------------------------------------------------
+# Checks and hand-off set of the release
+# -----------------------------------------------------------------------------
+# Release 1.1's checks on the release's files, with its own RTL and release
+# 1.2's bench where they simulate. Synthesis and the release stages keep their
+# own inputs in the sub-make: only the files that the checks read are
+# redirected.
+CP_CHECKS = $(CP_DIR)/checks
+CP_MAKE   = $(MAKE) --no-print-directory FINAL_DIR=$(CP_FINAL) HANDOFF=$(CP_DIR)/handoff \
+  CHECKS_DIR=$(CP_CHECKS) FINAL_NETLIST=$(CP_FINAL)/$(TOP).v FINAL_DEF=$(CP_FINAL)/$(TOP).def \
+  FINAL_GDS=$(CP_FINAL)/$(TOP).gds FINAL_SPEF=$(CP_FINAL)/$(TOP)_typ.spef \
+  FINAL_SLOW_SPEF=$(CP_FINAL)/$(TOP)_slow.spef SCAN_CHAINS=$(CP_DIR)/scan/chains.txt \
+  SCAN_NETLIST=$(CP_DIR)/scan/$(TOP).v SIM_PERIOD_NS=$(CP_PERIOD_NS) \
+  BENCH_FILES="$(CP_BENCH_FILES)" RAM_SCHEDULE_RTL="$(CP_RTL_FILES)" \
+  RAM_SCHEDULE_BENCH="$(addprefix $(ECO_SRC)/,tb/ossipee_model.sv tb/ossipee_ram_probe.sv tb/ossipee_tb.sv)" \
+  RESET_REGISTERS=compact VIEWS_DIR=$(CP_FINAL) VIEWS_SIGNOFF=build/signoff-$(CP) \
+  ABSTRACT_LEF=$(CP_FINAL)/$(TOP).lef ABSTRACT_DEF=$(CP_FINAL)/$(TOP).def \
+  HANDOFF_EXTRA=--compact LAYOUT_STAGE='final layout stage (flow/final.tcl) of the compact release'
+
+.PHONY: compact-handoff compact-checks compact-own-checks
+views: compact-handoff
+
+compact-handoff: $(CP_FINAL)/$(TOP).odb $(CP_SRC)/done
+	$(CP_MAKE) handoff
+
+compact-own-checks: $(CP_FINAL)/$(TOP).odb $(CP_SRC)/done
+	$(CP_MAKE) own-checks
+
+# Every check of release 1.5 on the release's layout: release 1.1's checks,
+# the floorplan check and the outline goals with their failing cases, the
+# hand-off SDC's period, the abstract's pins against release 1.5's, the
+# gating check on the final netlist with its failing case, the latency, and
+# the RTL in lockstep with release 1.2's with its failing case
+compact-checks: $(CP_FINAL)/$(TOP).odb $(CP_SRC)/done
+	status=0; \
+	$(CP_MAKE) own-checks scan-enable keepout-gds lef-antenna spare-list || status=1; \
+	$(CP_MAKE) compare-views || status=1; \
+	$(MAKE) --no-print-directory compact-check test-compact-check compact-outline test-compact-outline || status=1; \
+	$(CP_MAKE) sdc-period SDC_PERIOD_FILE=$(CP_DIR)/handoff/$(TOP)_func.sdc SDC_PERIOD_NS=$(CP_PERIOD_NS) || status=1; \
+	$(MAKE) --no-print-directory compact-lef-pins test-compact-lef-pins || status=1; \
+	$(MAKE) --no-print-directory compact-gating-check CP_GATING_NETLIST=$(CP_FINAL)/$(TOP).v \
+	  CP_GATING_DIR=$(CP_DIR)/gating-final || status=1; \
+	$(MAKE) --no-print-directory compact-gating-check test-compact-gating-check compact-latency test-compact-latency \
+	  compact-lockstep test-compact-lockstep || status=1; \
+	exit $$status
+
+# -----------------------------------------------------------------------------
+# Layout picture and clock tree
+# -----------------------------------------------------------------------------
+# The release's layout with the clock tree's nets highlighted, and the tree's
+# buffers by size and level
+CP_PICTURE ?= doc/ossipee_compact_layout.png
+
+.PHONY: compact-picture compact-tree
+compact-picture: $(CP_FINAL)/$(TOP).def
+	LAYOUT_DEF=$< PICTURE=$(CP_PICTURE) HIGHLIGHT_NETS='clknet_* core_clk' \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash scripts/layout_picture.tcl \
+	  > $(CP_FINAL)/picture.log 2>&1 || { tail -n 20 $(CP_FINAL)/picture.log; exit 1; }
+	tail -n 2 $(CP_FINAL)/picture.log
+
+compact-tree: private PNR_LOG = $(CP_DIR)/tree/tree.log
+compact-tree: $(CP_FINAL)/$(TOP).odb
+	mkdir -p $(CP_DIR)/tree
+	IN_DB=$(CP_FINAL)/$(TOP).odb REPORT=$(CP_DIR)/tree/release-1.6.rpt $(call pnr,scripts/clock_tree_report.tcl)
+	IN_DB=$(LP_FINAL)/$(TOP).odb REPORT=$(CP_DIR)/tree/release-1.5.rpt $(call pnr,scripts/clock_tree_report.tcl)
+	cat $(CP_DIR)/tree/release-1.6.rpt
+
+# -----------------------------------------------------------------------------
+# Glitches of the new paths
+# -----------------------------------------------------------------------------
+# Sign-off counts power without delays, so it counts no glitch. The set
+# selection now reaches the coefficient selection and its gate without a
+# register, so release 1.5's final layout and the release's, each driven by
+# its own RTL's workload ports, are replayed with delays.
+CP_GLITCH = $(CP_DIR)/glitch
+
+.PHONY: compact-glitch
+compact-glitch: $(CP_ACTIVITY) $(LP_ACTIVITY) $(CP_FINAL)/$(TOP).odb $(LP_FINAL)/$(TOP).odb
+	$(call glitch-power,$(LP_FINAL)/$(TOP).odb,$(LP_FINAL)/$(TOP)_typ.spef,$(LP_ACTIVITY),$(CP_GLITCH)/release-1.5)
+	$(call glitch-power,$(CP_FINAL)/$(TOP).odb,$(CP_FINAL)/$(TOP)_typ.spef,$(CP_ACTIVITY),$(CP_GLITCH)/release-1.6)
+	{ printf '%-12s %-10s %10s %10s %10s %10s\n' layout replay registers logic clock cells; \
+	  for layout in release-1.5 release-1.6; do for replay in zero_delay glitch; do \
+	    report=$(CP_GLITCH)/$$layout/$$replay.rpt; \
+	    awk -v l=$$layout -v r=$$replay '/^Sequential /{s=$$5} /^Combinational /{c=$$5} /^Clock /{k=$$5} \
+	      END {printf "%-12s %-10s %10.3f %10.3f %10.3f %10.3f\n", l, r, s*1e3, c*1e3, k*1e3, (s+c+k)*1e3}' $$report; \
+	  done; done; } > $(CP_GLITCH)/glitch.rpt
+	cat $(CP_GLITCH)/glitch.rpt

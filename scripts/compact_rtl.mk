@@ -62,7 +62,7 @@ test-compact-lockstep: $(CP_BASE_SRC)/done
 # that CP_GATING_NETLIST names. GATE_TABLE may name a file other than the
 # specification that holds the table.
 CP_GATING_NETLIST   ?= $(CP_SYNTH_DIR)/$(TOP).v
-CP_GATING_DIR       ?= build/compact-gating/check
+CP_GATING_DIR       ?= $(CP_DIR)/gating
 CP_GATE_TABLE_TITLE := The gate table of release 1.6 is given below.
 
 .PHONY: compact-gating-check

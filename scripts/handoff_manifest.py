@@ -2,7 +2,7 @@
 # ==============================================================================
 # handoff_manifest.py    File list with SHA-256 of the hand-off set
 # ==============================================================================
-"""Usage: handoff_manifest.py FOLDER COMMIT [--eco | --grade | --wide | --low-power]
+"""Usage: handoff_manifest.py FOLDER COMMIT [--eco | --grade | --wide | --low-power | --compact]
 
 Writes FOLDER/MANIFEST.txt (file, size, SHA-256, what generated it) and
 FOLDER/SHA256SUMS for every expected file of the hand-off set, and fails if
@@ -70,6 +70,14 @@ LOW_POWER_TEXTS = [
 ]
 
 
+# Release 1.6 runs the released stages, but for its own floorplan, placement
+# and tree stages, on its own outline
+COMPACT_TEXTS = [
+    ("final layout stage (flow/final.tcl)", "final layout stage (flow/final.tcl) of the compact release"),
+    ("chain text", "chain text of the compact release"),
+]
+
+
 def eco_text(generator, texts=ECO_TEXTS):
     for old, new in texts:
         generator = generator.replace(old, new)
@@ -99,8 +107,12 @@ def main():
     elif arguments[2:] == ["--low-power"]:
         expected = [(name, eco_text(generator, LOW_POWER_TEXTS)) for name, generator in expected]
         arguments = arguments[:2]
+    elif arguments[2:] == ["--compact"]:
+        expected = [(name, eco_text(generator, COMPACT_TEXTS)) for name, generator in expected]
+        arguments = arguments[:2]
     if len(arguments) != 2:
-        print("usage: handoff_manifest.py FOLDER COMMIT [--eco | --grade | --wide | --low-power]", file=sys.stderr)
+        print("usage: handoff_manifest.py FOLDER COMMIT [--eco | --grade | --wide | --low-power | --compact]",
+              file=sys.stderr)
         sys.exit(1)
     folder, commit = arguments
 

@@ -165,16 +165,16 @@ needs = ["build/low_power/final/ossipee.def", "build/compact/eco/ossipee.odb"]
 [[fault]]
 name    = "cp_pin_north"
 build   = "make compact-fault-placement CP_PLACEMENT_FAULT=pin_north"
-command = "make compact-check"
+command = "make compact-check-placed"
 says    = "FAIL  pin sides"
-needs   = ["build/compact/scan/ossipee.def", "build/compact/pdn/ossipee.def"]
+needs   = ["build/compact/scan/ossipee.def", "build/compact/pdn/ossipee.def", "build/compact/scan/chains.txt"]
 
 [[fault]]
 name    = "cp_cell_in_keepout"
 build   = "make compact-fault-placement CP_PLACEMENT_FAULT=cell_in_keepout"
-command = "make compact-check"
+command = "make compact-check-placed"
 says    = "FAIL  keep-out cells"
-needs   = ["build/compact/scan/ossipee.def", "build/compact/pdn/ossipee.def"]
+needs   = ["build/compact/scan/ossipee.def", "build/compact/pdn/ossipee.def", "build/compact/scan/chains.txt"]
 
 # One more output stage in both streams: the bench passes with a latency of
 # 12 cycles, which the project's latency check catches
