@@ -663,3 +663,79 @@ below.
        1.95 mW to release 1.2's logic and 1.09 mW to release 1.5's, so the
        merge adds none.
      - ``make lp-glitch``, run 024
+
+7 Compact release plan review
+=============================
+
+The plan of the compact release (Ossipee-DMS Specification, section 22) was
+reviewed once, by one independent reader who had the requirements, the block's
+plan, the low-power release's plan, the new plan, the locked limits of release
+1.5, the project's specification and floorplan scripts and the RAM abstract.
+The first plan asked for 85% of release 1.5's area. The reader recomputed the
+die at 85%, the row fill with 1.10 nF of decap, the pin spans on the shortened
+edges, the RAM rows against the keep-out and its clearance, and the IR drop,
+and found them to hold. The findings, their fixes as built and the tests and
+runs that cover them are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 4 32 32 27
+
+   * - ID
+     - Sev
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - S
+     - Release 1.5's cells and RAMs take 1,010,749 um2, so the 85% die would
+       start placement at 59.9%, while the block's rule is a 1.6:1 outline at
+       54%. That rule on release 1.5's netlist gives 94.0% of release 1.5's
+       area.
+     - The goal is 92% of release 1.5's area, and the outline follows the 54%
+       rule on release 1.6's own synthesis. Synthesis without its own buffer
+       trees and at a lower price of power, and an RTL patch that removes 377
+       flops, bring the cells at the start of placement from 410,339 to
+       383,116 um2, and the die to 1,907,103 um2 (91.6%).
+     - ``make compact-levers`` (the lever table of section 22.3), the
+       release's floorplan check (``make compact-check``), the area goal of
+       sign-off, run 029
+   * - C2
+     - S
+     - Release 1.5's floorplan check freezes its own die with a 55% ceiling
+       and the released RAM rows, and its abstract comparison fails on SIZE
+       by design, so release 1.5's checks fail on the new layout and nothing
+       holds the aspect ratio, the keep-out and the pin edges.
+     - The release's floorplan check has settings of its own: the outline
+       frozen at 3,595 sites by 283 rows, 1.6:1, 54 +- 0.5%, the keep-out,
+       the pin edges and the RAMs of the chosen arrangement. The abstract is
+       compared with release 1.5's on pin names, directions, layers, edges and
+       order, with its size and pin positions changed by design.
+     - ``make test-compact-check`` (each rule, another outline, another
+       aspect ratio and the released RAM rows fail), ``make
+       test-compact-lef-pins``, and the planted faults of a pin on the north
+       edge and a cell in the keep-out
+   * - C3
+     - M
+     - Sign-off refuses a goal as the check that catches a planted fault, so
+       an outline over the area goal cannot be a fault caught by that goal.
+     - ``make compact-outline`` reads the area and aspect goals from the
+       limits file and the die from the final DEF, and catches the planted
+       outlines.
+     - ``make test-compact-outline`` and the faults ``cp_outline_over_area``
+       and ``cp_outline_aspect`` of sign-off
+   * - C4
+     - M
+     - An area goal alone lets through dies off the slot's shape that are
+       under the area, such as 1.610:1 or 1.590:1.
+     - The locked limits add ``die_aspect`` from 1.595 to 1.605 beside the
+       area goal. The die is 1.598:1.
+     - Sign-off's goals, and ``make compact-outline``
+   * - C5
+     - M
+     - Release 1.5's power table holds feed points outside the new die, so
+       the IR drop check would feed points off the block.
+     - The table keeps release 1.5's workload, window, mode and corner, and
+       its 82 feed points are written from release 1.6's final DEF by
+       ``scripts/feed_points.py``.
+     - Sign-off's IR drop check on the new grid

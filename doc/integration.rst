@@ -49,6 +49,14 @@ and power are its own. Run 027 signed releases 1.1 to 1.5 off from a clean
 checkout with the record of their figures, and run 028 with the release
 bars.
 
+Release 1.6 is an area-recovery release of release 1.5 at 8.70 ns on a
+smaller outline of its own (section 19). Its function, latency, ports, pin
+edges, pin order, layers, clocks and port budgets are release 1.5's, while its
+outline, pin positions, abstract, timing views, chain definition and power
+are its own. Run 030 signed it off in the working checkout with the record of
+its figures. It is not yet a signed-off release: the six-release build from a
+clean checkout is still to run.
+
 Release 1.1 is a layout release on the RTL of release 1.0. Against release
 1.0 it carries spare cells for metal-only changes (section 13) and 1.6 nF of
 decap cells (section 5), its layout stages take the kit's wire and via
@@ -829,7 +837,87 @@ record of the project holds those files with the final GDS, DEF and
 database. Run 027 signed the release off with the record of its figures and
 run 028 with the release bars, on the release commit that the README names.
 
-19 Not checked or estimated
+19 Compact release (release 1.6)
+================================
+
+Release 1.6 is an area-recovery release of release 1.5 at 8.70 ns for an SoC
+whose slot for the block keeps the 1.6:1 shape, the north-east corner for the
+process monitor and thermal sensor and the pin edges, but holds at most 92%
+of release 1.5's area (Ossipee-DMS Specification, section 22). It is a new
+hard macro on a smaller outline, not a drop-in. What the SoC keeps and what
+changes is given below.
+
+======================================= ===========================================
+Item                                    Release 1.6 against release 1.5
+======================================= ===========================================
+Ports, registers and function           Same, the chroma order register included;
+                                        outputs equal to release 1.2's in every
+                                        cycle with ``scan_en`` low
+Latency                                 Same, exactly 11 cycles beyond the
+                                        window's lines (section 11)
+Pin edges, pin order and pin layers     Same: raw input on the west edge on
+                                        Metal3, both output streams on the east
+                                        edge on Metal3, clock, reset and scan on
+                                        the south edge on Metal4, each in release
+                                        1.5's order, which sign-off's frozen table
+                                        holds
+Keep-out corner and layers              Same size and rules, at the north-east
+                                        corner of the new outline (section 4);
+                                        signals on Metal1 to Metal5, the grid on
+                                        TopMetal1, TopMetal2 free for the SoC
+Clocks, modes and port budgets          Same: 8.70 ns in ``func``, 40 ns in
+                                        ``shift``, the budgets of section 8
+Outline                                 1,745.76 x 1,092.42 um (1,907,103 um2,
+                                        1.598:1), against 1,823.52 x 1,141.56 um
+Pin positions                           New: west pins at y = 216.30 to 707.28 um
+                                        (17.54 um apart), east pins at y = 212.94
+                                        to 710.64 um (10.59 um), south pins at x =
+                                        1,597.92 to 1,731.84 um (7.44 um)
+Supply straps and feed points           Same layers, width and pitch, on the new
+                                        outline; 82 feed points with the SoC
+                                        straps of section 5
+Abstract                                New size and pin positions; the same pin
+                                        names, directions, layers, edges and order
+Liberty and SDC views                   New, written from the release's layout
+Scan chains                             2,842 flops, 2 chains of 356 and 6 of 355
+Power at full load                      29.13 mW in sign-off's check, 19.54 mW of
+                                        it in standard cells, against 32.28 and
+                                        22.69 mW
+Decap                                   0.87 nF, sized from the release's own
+                                        power, against 1.10 nF
+Cells, places, routing and clock tree   New
+======================================= ===========================================
+
+The SoC's routing to the macro keeps its topology, since every port stays on
+its edge and in its order, but every pin centre moves, so the routes to the
+block must be drawn again from the release's abstract. The SoC's TopMetal2
+straps must cross the block's TopMetal1 straps as in section 5 for the drop
+figure to hold. The SoC's chain definition and scan patterns must be rebuilt
+from the release's ``ossipee_chains.txt`` or ``ossipee_scan.def``, as listed
+below.
+
+========= ======= ===================================
+Chains    Flops   Ports
+========= ======= ===================================
+0 to 1    356     ``scan_in[0:1]``, ``scan_out[0:1]``
+2 to 7    355     ``scan_in[2:7]``, ``scan_out[2:7]``
+========= ======= ===================================
+
+Sign-off timed the release at +0.885 ns of setup at the slow corner and
++0.037 ns of hold at the fast corner. The mean clock arrival at the port
+registers is 1.947 ns at the slow corner and 0.784 ns at the fast corner, and
+the port registers lie within 144 ps of it. The SoC must time the block
+again with release 1.6's views. Full-load power is 29.13 mW, of which the
+RAMs take 9.59 mW, and the static drop is 0.11% (run 030). Idle power is 2.4%
+and one stream 30.6% of the new full load at the typical corner. After a scan
+test a reset is needed, as for release 1.5.
+
+The hand-off set of release 1.6 holds every file of release 1.1's set
+(section 2), each written from the release's own layout (``make
+compact-handoff``). It has not yet been compared over two builds, and the
+project holds no release record of it yet.
+
+20 Not checked or estimated
 ===========================
 
 The following was not checked, or rests on an estimate:

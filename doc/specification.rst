@@ -2308,3 +2308,393 @@ Sign-off reads ``signoff/ossipee_low_power.toml``, with the release's limits,
 the released modes, the 512 x 64 RAM and release 1.2's feed points, a power
 table equal to release 1.2's, and a frozen table that holds the ports, pins,
 pin order and outline to release 1.2's final layout.
+
+22 Compact release
+==================
+
+Release 1.6 is an area-recovery release of release 1.5 at 8.70 ns. It has
+release 1.5's function, which is release 1.2's with the chroma order register,
+its latency of exactly 11 cycles, and its ports and pin order, on a smaller
+outline that the block's own rule gives its smaller netlist. It is a new
+layout on every mask and not a drop-in: the outline, the pin positions and the
+abstract change.
+
+22.1 Purpose and limits
+-----------------------
+
+A second SoC built around the low-power release has less room in its
+floorplan. The block's slot keeps the 1.6:1 shape, the north-east corner for
+the process monitor and thermal sensor, and the pin edges, but its area is at
+most 92% of release 1.5's. Releases 1.1 to 1.5 stay buildable and signed off,
+unchanged.
+
+The limits of release 1.6 equal the block's (section 1) except for the items
+below. Clocks, modes, uncertainty, port budgets, IR drop, cell ceiling,
+layers, throughput and the power and gating ratios are the block's.
+
+=========================================== ======================== ==========================
+Limit                                       Release 1.5              Release 1.6
+=========================================== ======================== ==========================
+Die area (``die_area_um2``)                 2,081,657 um2            1,915,000 um2 at most
+                                                                     (92.0% of release 1.5's)
+Aspect ratio (``die_width_um /              1.597                    1.595 to 1.605
+die_height_um``)
+Standard-cell power at full load            22.686 mW (goal          23.14 mW at most (release
+(``power_mw`` less ``macro_power_mw``,      29.82 mW)                1.5's plus 2%)
+typical corner, ``workload`` run)
+Latency beyond the window's two lines       exactly 11 cycles        exactly 11 cycles
+=========================================== ======================== ==========================
+
+The power limit keeps area from being bought with power. The power table of
+sign-off keeps release 1.5's ``workload`` run, window, mode and corner, and its
+feed points are written from release 1.6's final layout, since release 1.5's
+lie partly outside the new die (finding C5). Starting utilization is the
+block's 54% net of the keep-out, held at 54 +- 0.5%. The keep-out (160 x 160
+um at the north-east corner, no cells and no routing below TopMetal1), the pin
+edges and the pin order are release 1.5's. The testbench is release 1.2's,
+unchanged.
+
+22.2 Area of release 1.5
+------------------------
+
+Release 1.5's final layout, grouped by ``make area-budget``, is given below.
+Each instance falls in exactly one group. Logic is counted by the unit of the
+nearest register, gate, RAM or port that it feeds, since the netlist is flat.
+The shares are of the core less the keep-out, 1,995,456 um2.
+
+=============================================== ======== ============ ========
+Group                                           Cells    Area (um2)   Share
+=============================================== ======== ============ ========
+Four RAMs                                       4        600,410      30.09%
+Rows cut around the RAMs (halo)                          22,481       1.13%
+Scan flops                                      3,197    203,040      10.18%
+Clock gates                                     58       1,789        0.09%
+Logic of the luma filter                        12,820   122,223      6.13%
+Logic of the chroma unit                        2,481    24,115       1.21%
+Logic of the window                             1,832    16,843       0.84%
+Logic of the configuration                      1,486    12,409       0.62%
+Logic of the direction unit                     891      9,281        0.47%
+Logic of the output, input and line buffer      1,468    12,730       0.64%
+and glue
+Clock tree buffers                              920      9,564        0.48%
+Repair and port buffers                         3,345    23,689       1.19%
+Tie cells added by repair                       892      6,474        0.32%
+Spare cells and scan output buffers             248      3,741        0.19%
+Decap                                           33,825   415,496      20.82%
+Fill                                            48,546   510,721      25.59%
+Rows cut at the keep-out, antenna diodes        4        451          0.02%
+=============================================== ======== ============ ========
+
+The rows hold 1,372,136 um2. Cells without fill take 861,415 um2 of them,
+62.8% with the decap and 32.5% without. At the start of placement the
+standard cells take 410,339 um2 (203,035 um2 of scan flops and 205,515 um2 of
+logic, of which the luma filter's is 123,091 um2), and the layout later adds
+43,489 um2 of tree, repair, tie, spare and scan cells and removes 7,822 um2 of
+synthesized buffers and inverters.
+
+The block's outline rule applied to release 1.5's netlist gives a die of
+1,769.28 x 1,107.54 um (1,959,548 um2, 94.1% of release 1.5's), so the outline
+alone recovers about 6%. The goal of 92% needs the cells at the start of
+placement at about 389,000 um2 or less. With full scan the flops shrink only
+in number, so the cells to remove are mostly flops and the logic around them
+(finding C1).
+
+22.3 Levers and their budgets
+-----------------------------
+
+The levers were taken in the plan's order and each was judged at the tree
+stage, on top of the ones before it, by its cell area at the start of
+placement, the die that the rule gives, the power by group with the
+``workload`` activity and the placed timing at the slow corner (``make
+compact-levers``, run 029). The outline of each step is derived from its own
+netlist. The tree-stage power uses placement parasitics and reads about 0.4
+mW above sign-off on release 1.5's netlist (23.11 against 22.686 mW).
+
+================================ ======== ======= ========== ========== ====== ====== ====== ====== ====== =======
+Step                             Cells    Flops   Start      Die        Tree   Regs   Logic  Cells  Saving Setup
+                                                  (um2)      (um2)      (mW)   (mW)   (mW)   (mW)   (um2)  (ns)
+================================ ======== ======= ========== ========== ====== ====== ====== ====== ====== =======
+Outline, release 1.5's netlist   25,090   3,197   410,339    1,959,548  4.39   13.78  4.94   23.11         +0.640
+Synthesis without buffer trees   25,000   3,197   406,848    1,956,359  4.70   13.95  4.94   23.59  3,491  +0.698
+RTL patch                        25,195   2,820   389,154    1,919,490  3.83   10.77  5.59   20.19  17,694 +0.409
+Price of power 0.3 in place of 1 24,774   2,820   383,116    1,907,103  3.67   10.72  5.41   19.80  6,038  +0.784
+================================ ======== ======= ========== ========== ====== ====== ====== ====== ====== =======
+
+- The outline alone gives 94.1% of release 1.5's area, as the plan found.
+- Release 1.5's synthesis builds 736 buffers (7,153 um2) into trees for
+  fan-out limits, which the layout keeps, while its repair after placement
+  builds the trees it needs. Synthesis without its own trees (the layout
+  estimate's ``hand_over`` set to 0) keeps 8 buffers and saves 3,491 um2.
+  The repair's trees draw 0.48 mW more at the tree stage. Mapping for area
+  (``-goal area``), higher effort and a later aim of the period each left the
+  area of release 1.5's netlist within 0.5%, since its logic is mapped at the
+  smallest drive strengths already, and a free period made it larger.
+- The RTL patch (section 22.4) removes 377 flops and saves 17,694 um2 and
+  3.40 mW, most of it in the registers that changed on every beat. Synthesis
+  sized the new path from the window to the coefficient operands up, which
+  took back 211 cells of logic.
+- Synthesis priced power at 1% of power to 1% of area in release 1.5. On the
+  patched RTL the price cost 7,325 um2 of synthesized area (348,140 against
+  340,815 um2 unpriced), and a price of 0.3 costs 1,254 um2 and draws the
+  least power of the three prices tried (19.87 mW, against 20.10 at 1 and
+  20.18 at 0, at the tree stage of the first arrangement tried, run 029).
+  The release takes 0.3, as a second setting of synthesis for area, judged
+  after the RTL patch because the price acts on the patched logic.
+
+Together the levers save 27,223 um2 (6.6%) at the start of placement and
+3.31 mW at the tree stage, and the die is 91.6% of release 1.5's. A replay of
+both final layouts with delays over the ``workload`` run (``make
+compact-glitch``) gives 1.09 mW of glitches in the logic of each, so the set
+selection without a register adds none.
+
+22.4 Pipeline of release 1.6
+----------------------------
+
+Release 1.6's RTL is release 1.5's with one patch (``compact/rtl.patch``),
+which removes 377 flops. The stages of a luma beat of section 3.1 become those
+below, with the same 11 edges from ``a`` to ``b``.
+
+====== ============================================= =============================================
+Edge   Release 1.5                                   Release 1.6
+====== ============================================= =============================================
+a+2    Window holds pair ``j``                       Window holds pair ``j``
+a+3    Gradients, pixel copy, quad copy for chroma   Set selection from the window; pixel and
+                                                     coefficient operands; quad copy for chroma
+a+4    Set selection; pixel and coefficient          Sums of three taps of products
+       operands
+a+5    Sums of three taps of products                Total, rounded half up
+a+6    Total, rounded half up                        Saturation to 10 bits
+a+7    Saturation to 10 bits                         Delay
+a+8    Delay                                         Delay
+a+9    Datapath output register                      Datapath output register
+====== ============================================= =============================================
+
+- The direction unit forms its gradients and set selection from the window's
+  output registers in the same cycle, so its 52 gradient flops and its valid
+  bit are removed. The path from the window through the gradients, the
+  threshold compare and the 3:1 coefficient selection to the coefficient
+  operands is the new long path of the block.
+- The two lanes load their pixel operands straight from the window. A lane-1
+  tap that reads the same window pixel as a lane-0 tap uses that tap's
+  register, so 18 registers of 12 bits (216 flops) replace the 216 flops of
+  the pixel copy and the 312 of the two lanes' operands.
+- The coefficient operands and the set they hold load one stage earlier, by
+  release 1.5's rule (section 21.3), and a second 10-bit delay per lane keeps
+  the latency.
+- The chroma products read the active matrix without operand registers (32
+  flops).
+
+The active registers load one edge after a start of frame, and a start of
+frame is taken only from IDLE, from a short frame whose window has given no
+beat, or from a held start once the pipeline is empty (section 4.3). No beat
+is therefore between the window and the output FIFOs when the threshold, the
+coefficients or the matrix change, and an operand taken one stage earlier, or
+a matrix read without an operand register, gives the same results at the
+ports. The lockstep bench holds release 1.6 to release 1.2 at every port and
+FIFO entry at every edge, and the coefficient operands beat by beat
+(Ossipee-DMS Verification, section 15).
+
+22.5 Clock gates
+----------------
+
+Release 1.6 keeps 47 of the 49 gates of release 1.2 and the 9 gates of
+release 1.5, so that 56 gates stand in its netlist. The direction unit has no
+registers left. Its gradients and set selection are formed from the window's
+output registers, which hold through a stall, so its two gates
+(``u_direction.u_control_gate`` and ``u_direction.u_gradient_gate``) are
+removed, and the luma region gate opens on window valid and luma busy alone.
+
+The luma filter's pixel copy stage is removed. The 18 pixel operands that the
+two lanes share load straight from the window at stage 4 on
+``u_luma_filter.u_copy_gate``, which keeps its name and its enable. The
+coefficient operands and the set they hold also load at stage 4, by release
+1.5's rule, so each lane's sums of products load at stage 5 (``g_gate[5]``),
+the rounding at stage 6 and the saturation at stage 7. Two delay stages at
+stages 8 and 9 keep the latency at 11 cycles. The chroma products of stage 6
+read the active matrix without an operand register, so the chroma gate of
+stage 5 clocks the colour differences alone.
+
+No gate is added, so every row names release 1.2 or 1.5, and the cycle kinds
+and rules of section 21.3 apply unchanged.
+
+The gate table of release 1.6 is given below.
+
+====================================================== ======================= ======================== ================================== ====== ====== ======= =======
+Gate                                                   Unit                    Bank                     Enable                             Idle   Stall  Drained Release
+====================================================== ======================= ======================== ================================== ====== ====== ======= =======
+``u_line_buffer_gate``                                 ``ossipee``             Line buffer region       Beat register valid                Closed Open   Closed  1.2
+``u_window_gate``                                      ``ossipee``             Window region            Beat register valid, window busy   Closed Open   Closed  1.2
+``u_luma_gate``                                        ``ossipee``             Luma region              Window valid, luma busy            Closed Open   Closed  1.2
+``u_chroma_gate``                                      ``ossipee``             Chroma region            Window valid, chroma busy          Closed Open   Closed  1.2
+``u_output_gate``                                      ``ossipee``             Output region            Luma valid, chroma valid, either   Closed Open   Closed  1.2
+                                                                                                        port valid bit
+``u_input.u_control_gate``                             ``ossipee_input``       Framing state, beat      Beat transferred, beat register    Closed Open   Closed  1.2
+                                                                               fields                   valid, or a phase other than IDLE
+                                                                                                        and OPEN
+``u_input.u_ready_gate``                               ``ossipee_input``       Ready                    Next ready differs                 Closed Open   Closed  1.2
+``u_input.u_pixel_gate``                               ``ossipee_input``       Beat pixels              Pixel beat or start of frame       Closed Closed Closed  1.2
+                                                                                                        loaded
+``u_input.u_held_gate``                                ``ossipee_input``       Held start of frame      Start of frame held                Closed Closed Closed  1.2
+``u_config.u_request_gate``                            ``ossipee_config``      Write and load requests  Configuration beat, frame start,   Closed Open   Closed  1.2
+                                                                                                        either request
+``u_config.u_beat_gate``                               ``ossipee_config``      Configuration beat       Configuration beat transferred     Closed Closed Closed  1.2
+``u_config.u_shadow_gate``                             ``ossipee_config``      Shadow                   Write request                      Closed Open   Closed  1.2
+``u_config.u_active_gate``                             ``ossipee_config``      Active                   Load request, one edge after the   Closed Closed Closed  1.2
+                                                                                                        frame start
+``u_line_buffer.g_ram[0..3].u_ram_gate``               ``ossipee_line_buffer`` RAM clock (four)         RAM select                         Closed Closed Closed  1.2
+``u_line_buffer.u_capture_gate``                       ``ossipee_line_buffer`` Capture                  Step of an odd beat                Closed Closed Closed  1.2
+``u_line_buffer.u_assembly_gate``                      ``ossipee_line_buffer`` Assembly                 Step of an even beat               Closed Closed Closed  1.2
+``u_line_buffer.u_tail_gate``                          ``ossipee_line_buffer`` Tail                     Step of the last beat of a line of Closed Closed Closed  1.2
+                                                                                                        an odd beat count
+``u_line_buffer.u_map_gate``                           ``ossipee_line_buffer`` Row select               Step of beat 0                     Closed Closed Closed  1.2
+``u_window.u_pixel_gate``                              ``ossipee_window``      Window pixels            Window load (section 3.2)          Closed Closed Closed  1.2
+``u_window.u_control_gate``                            ``ossipee_window``      Flags                    Stall low and any beat or valid    Closed Closed Closed  1.2
+``u_luma_filter.u_control_gate``                       ``ossipee_luma_filter`` Valid and sideband       Stall low                          Closed Closed Closed  1.2
+``u_luma_filter.u_copy_gate``                          ``ossipee_luma_filter`` 18 pixel operands shared Window valid, stall low            Closed Closed Closed  1.2
+                                                                               by both lanes
+``u_luma_filter.g_lane[0..1].g_gate[5..10].u_gate``    ``ossipee_luma_filter`` Sums of products,        Valid beat entering the stage,     Closed Closed Closed  1.2
+                                                                               rounding, saturation,    stall low
+                                                                               two delays, output
+``u_chroma.u_control_gate``                            ``ossipee_chroma``      Valid and sideband       Stall low                          Closed Closed Closed  1.2
+``u_chroma.g_gate[4].u_gate``                          ``ossipee_chroma``      Quad copy                Window valid on an even line,      Closed Closed Closed  1.2
+                                                                                                        stall low
+``u_chroma.g_gate[5..10].u_gate``                      ``ossipee_chroma``      Differences, products,   Valid quad entering the stage,     Closed Closed Closed  1.2
+                                                                               sums, saturation,        stall low
+                                                                               alignment
+``u_output.g_stream[0..1].u_entry_gate``               ``ossipee_output``      FIFO entries             Push or pop                        Closed Open   Closed  1.2
+``u_config.u_activated_gate``                          ``ossipee_config``      Activation flag          Active load request, or the flag   Closed Closed Closed  1.5
+                                                                                                        set and an operand load
+``u_luma_filter.g_lane[0..1].u_coefficient_gate``      ``ossipee_luma_filter`` Coefficient operands and Valid beat entering stage 4, stall Closed Closed Closed  1.5
+                                                                               the set they hold        low, and the lane's set changed or
+                                                                                                        the activation flag set
+``u_output.g_stream[0..1].g_entry[1..3].u_gate``       ``ossipee_output``      FIFO entries 1 to 3, one Push into the entry, or a pop that Closed Open   Closed  1.5
+                                                                               gate each                changes it
+====================================================== ======================= ======================== ================================== ====== ====== ======= =======
+
+22.6 Outline, floorplan, clock tree, decap and chains
+-----------------------------------------------------
+
+The outline follows the rule of section 12.1 from release 1.6's own synthesis
+(``make compact-floorplan``), and is frozen for the release at 3,595 sites by
+283 rows.
+
+======================================== ============
+Item                                     Release 1.6
+======================================== ============
+Standard cells as synthesized            342,183 um2
+Scan twins of the 2,820 flops            40,933 um2
+Standard cells at the start of placement 383,116 um2
+Four RAMs                                600,410 um2
+Core less the keep-out at 54%            1,821,344 um2
+Keep-out inside the core                 22,287 um2
+Die before rounding                      1,745.7 x 1,091.1 um
+Core (3,595 sites x 283 rows)            1,725.60 x 1,069.74 um
+Die                                      1,745.76 x 1,092.42 um
+Die area                                 1,907,103 um2 (91.6% of release 1.5's)
+Aspect ratio                             1.598
+Utilization at the start of placement    53.93%
+======================================== ============
+
+The floorplan follows the data flow. Raw pixels enter on the west edge, the
+line buffer writes and reads the four RAMs, the window sits where the RAMs'
+read data meet, and the filter lanes, the chroma unit and the output FIFOs
+follow it eastward to the east edge. The RAMs stand as in section 12.2, in a
+south row flush with the core's south edge and a north row, each with its
+pins towards the channel between the rows and the west RAM mirrored so that
+the used bits 0 to 47 of a row meet in its middle. A row of two RAMs is 1,579.04
+um wide, and beside the keep-out and its 20 um of clearance only 1,555.68 um
+of the core's width remain, so the north-east RAM cannot stand in the north
+row. Three arrangements were placed and globally routed (run 029).
+
+- With the north-east RAM dropped below the keep-out, one gap east of the
+  north-west RAM, routes overflowed at the RAM's south-west corner, where the
+  read data of both north RAMs, their capture flops and the window meet.
+- With the whole north row lowered below the keep-out, the channel shrank to
+  508 um over the full width, and the output nets between the north-east RAM
+  and the keep-out overflowed by up to 13 tracks.
+- With the north-east RAM below the keep-out and at the core's east edge
+  (``north_east_lowered_at_east_edge``), a gap of 156.64 um opens between the
+  two north RAMs, through which the logic under the north-west RAM reaches
+  east. This arrangement is the release's. Placement aims its routes at 90%
+  of the tracks (``-routability_target_rc_metric 0.90``) in place of the
+  released 100%, since single tracks of overflow were otherwise left at
+  scattered edges of the denser channel, and global routing then leaves no
+  overflow.
+
+The RAMs stand at the places and orientations below.
+
+=============== ============ ===================== =====================================
+RAM             Orientation  Lower-left (um)       Rule
+=============== ============ ===================== =====================================
+``g_ram[0]``    MY (FN)      10.08, 889.74         Flush with the core's north and west
+                                                   edges
+``g_ram[1]``    R0 (N)       951.20, 721.08        At the core's east edge, 20 um below
+                                                   the keep-out
+``g_ram[2]``    R180 (S)     10.08, 11.34          Flush with the core's south and west
+                                                   edges
+``g_ram[3]``    MX (FS)      804.64, 11.34         One gap east of ``g_ram[2]``
+=============== ============ ===================== =====================================
+
+Both streams keep release 1.5's edges and order on a span between the south
+RAM row and the lowered north-east RAM (207.68 to 716.08 um), so the west pins
+stand about 17.5 um apart and the east pins 10.6 um. Clock, reset and scan
+keep the south edge east of the south-east RAM. The power grid is release
+1.5's, TopMetal1 straps of 2.20 um at a pitch of 75.60 um over Metal1 rails,
+and the SoC's TopMetal2 straps feed it at 82 crossings on the new outline,
+which ``scripts/feed_points.py`` writes from the final DEF into sign-off's
+power table. The five spare islands stand at the centroids of their units'
+flops, as in release 1.1.
+
+The tree is release 1.5's, built for power: ``sg13g2_buf_2`` leaves for at
+most eight clock pins, ``sg13g2_buf_4`` trunks and an ``sg13g2_buf_8`` root.
+Its cells are given below beside release 1.5's (``make compact-tree``).
+
+================== ============== ==============
+Cell               Release 1.5    Release 1.6
+================== ============== ==============
+``sg13g2_buf_8``   52             50
+``sg13g2_buf_4``   85             63
+``sg13g2_buf_2``   783            622
+Buffers            920            735
+Clock gates        58             56
+Clock pins         3,223          2,846
+Levels             11             12
+Routed clock wire  101,718 um     88,548 um
+================== ============== ==============
+
+After the tree the port registers lie within -0.031 to +0.142 ns of the mean
+arrival at the slow corner, and the RAM clock leads are 0.459 to 0.599 ns.
+
+The decap follows the rule of section 11.1 from the release's own power. Clock
+tree and registers draw 3.67 and 10.72 mW at full load at the tree stage
+(typical corner), so each cycle of 8.70 ns draws 14.39 mW x 8.70 ns / 1.20 V =
+104.3 pC at the edge, and 120 mV of droop needs 0.869 nF. The block carries
+0.87 nF, 24,317 ``sg13g2_decap_8`` and 2,812 ``sg13g2_decap_4``, placed in the
+free rows.
+
+The chains hold 2,842 flops (2,820 and the 22 spares), two chains of 356 and
+six of 355, so the SoC's chain definition changes.
+
+22.7 Build
+----------
+
+Release 1.6 is built from its own design description
+(``compact/design.json``), whose RTL is release 1.5's patched copy with
+``compact/rtl.patch`` on top and whose bench is release 1.2's, read where
+release 1.2 keeps it. Its clock is 8.70 ns and its modes use the released
+constraints. Its results go to ``build/compact``. Synthesis is release 1.5's,
+priced by the ports' activity in the ``workload`` run of the release's own
+RTL, with two settings of its own (section 22.3). The floorplan stage is the
+release's own (``compact/floorplan.tcl``), which finds the RAMs by their master
+and line-buffer slot and the ports by name. The placement stage is the
+released script with the routing aim of section 22.6, written into the build
+folder, and the tree stage is release 1.5's (``low_power/cts.tcl``). The
+other stages run the released scripts with the outline, the RAM arrangement
+and the decap total from the environment. None of the release's files is
+hashed by a stage of releases 1.1 to 1.5, and ``make release-up-to-date``
+lists any release stage that would run and fails on one.
+
+Sign-off reads ``signoff/ossipee_compact.toml``, with the release's limits,
+the released modes, the 512 x 64 RAM, release 1.5's power run with the feed
+points of the release's grid, and a frozen table that holds the ports and
+their order along each edge to release 1.5's final layout.

@@ -994,3 +994,91 @@ figure on the release itself.
 - The glitch replay of finding L8 uses the layout tool's power on 3,745
   clock edges of the ``workload`` run, not sign-off's engine, and its
   figures carry two significant digits.
+
+15 Release 1.6, compact release
+===============================
+
+15.1 Bench and lockstep
+-----------------------
+
+Release 1.6 runs release 1.2's bench unchanged, in all twelve runs, on its
+patched RTL (Ossipee-DMS Specification, section 22). Its patch moves the
+coefficient operands one stage earlier and removes registers that the bench
+cannot see, so the project's checks of release 1.5 run on it with their
+release 1.6 forms.
+
+The lockstep bench (``tests/compact_lockstep_tb.sv``, ``make
+compact-lockstep``) simulates release 1.2's RTL, with its modules renamed,
+and release 1.6's RTL side by side on the same inputs, with the stimulus of
+release 1.5's lockstep bench. At every edge it compares every port in four
+states and the output FIFO entries. The coefficient operands are compared
+beat by beat: each design's operands are queued at the edge where that beat's
+products are taken (release 1.2's partial products at stage 6, release
+1.6's sums of products at stage 5), and the queues must agree and end empty.
+16 seeds of 200,000 cycles pass, with 3,224,127 edges, 6,016 frames, 504
+resets and 1,188,231 beats of operands compared. Its failing case (``make
+test-compact-lockstep``) plants coefficient operands that reload on a change
+of the set alone, which leave lockstep at edge 256 on an operand difference
+before any port differs.
+
+The gating check (``make compact-gating-check``) reads the release's own
+gate table (section 22.5 of the specification) and passes on the release's
+synthesized and final netlists, 56 gates in 30 rows. Its failing case ties
+the enable of lane 0's coefficient gate high in a copy of the netlist, which
+then passes 2,230 of 2,238 stall edges and opens on 16,398 edges against 6,492
+loads. The latency check (``make compact-latency``) holds the ``workload``
+run's latency to the goal of the release's limits, 11 to 11, and fails on one
+more output stage.
+
+15.2 Sign-off's bench groups
+----------------------------
+
+Sign-off's bench groups on release 1.6 pass (run 030): bench 15 of 15 items,
+coverage 3 of 3 (lines 100%, 422 of 422, branches 99.45%, 180 of 181), and
+mutants 2 of 2 (28 of 30 and 19 of 20, one of each proved equivalent and one
+set aside). The three survivors lie in lines that release 1.6's patch does
+not change: two of release 1.2 in the line buffer's read step and the input's
+beat output, and release 1.5's FIFO entry gate enable stuck open (section
+14.4).
+
+15.3 Planted faults
+-------------------
+
+Six faults are planted in the release's configuration, and sign-off caught
+6 of 6 (run 030).
+
+============================== ========================================= ==============================
+Fault                          Hazard                                    Caught by
+============================== ========================================= ==============================
+Die 1% larger each way         Over the slot's area                      ``make compact-outline``, the
+                                                                         area goal of the limits
+Die 1% wider, 1% lower         Off the slot's shape                      ``make compact-outline``, the
+                                                                         aspect goal of the limits
+Two raw data pins swapped      The SoC's routing to the macro changes    ``frozen`` (pin order)
+Raw data pin on the north edge The pin leaves its edge                   The release's floorplan check
+A cell in the keep-out         The SoC's sensors lose their corner       The release's floorplan check
+One more output stage          Both streams leave 12 cycles after the    ``make compact-latency``, the
+                               window; the bench passes                  latency goal of the limits
+============================== ========================================= ==============================
+
+Sign-off's faults group cannot take a goal as the check that catches a
+fault, so the outline and latency faults are caught by the project's checks
+of the same goals, and sign-off's own goal items hold the same figures on the
+release itself. The checks of the placed layout and of the outline read their
+files where they stand, so that a fault planted in them is what they judge.
+
+15.4 Weaknesses
+---------------
+
+- Beats that a reset cuts off are not compared by the lockstep bench, since a
+  reset empties both queues, and the pixel operands are compared only
+  through the ports.
+- The chroma products read the active matrix without an operand register.
+  This holds because the active registers load only with the pipeline
+  empty, which the framing ensures (specification, section 22.4); the
+  lockstep bench checks it at the ports, and no formal proof of the framing
+  rule was made.
+- The release 1.5 weaknesses of section 14.4 stand: the FIFO entry gate's
+  mutant survives, and equality with release 1.2 holds with ``scan_en`` low.
+- The glitch replay (``make compact-glitch``) uses the layout tool's power,
+  not sign-off's engine.

@@ -36,3 +36,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 026,2026-12-27,1130825,signoff,1.063,0.000,0.034,0,0,445920,release 1.5 (low-power): SIGNOFF PASS ossipee_low_power (32 passed) with the release bars and the record check (19 of 19); faults 3 of 3; release 1.5 alone in the working checkout
 027,2026-12-27,4f7d607,signoff,1.063,0.000,0.034,0,0,445920,releases 1.1 to 1.5: SIGNOFF PASS for all five with the record written from a clean clone; runs/signoff.csv unchanged; faults 10 of 10 and 4 of 4 and 2 of 2 and 9 of 9 and 3 of 3; every project check passed; release 1.5 hand-off equal to the working build's; 9220 s
 028,2026-12-27,4f7d607,signoff,1.063,0.000,0.034,0,0,445920,release 1.5 (low-power): SIGNOFF PASS for releases 1.1 to 1.5 with the release bars the lock and the record check on a clean checkout of the release commit; faults 10 of 10 and 4 of 4 and 2 of 2 and 9 of 9 and 3 of 3; every project check passed; release 1.5 record written (23 files) and equal to the working build; 4531 s
+029-levers,2026-12-27,560b665,cts,0.784,0.000,0.100,,,383116,release 1.6 (compact) levers at the tree stage: outline 410339 um2 and 23.11 mW; synthesis without buffer trees 406848 um2; RTL patch 389154 um2 and 20.19 mW; price of power 0.3 383116 um2 and 19.80 mW; die 1907103 um2 (91.6%)
+029-floorplan,2026-12-27,560b665,groute,1.025,0.000,0.102,0,,1907103,release 1.6 floorplans: north-east RAM lowered one gap east overflowed (6 edges); north row lowered overflowed (39 edges); north-east RAM lowered at the core's east edge with routes aimed at 90% left no overflow and was kept
+030,2026-12-27,08c7282,signoff,0.885,0.000,0.037,0,0,420857,release 1.6 (compact): SIGNOFF PASS ossipee_compact (31 passed) with the record written in the working checkout; goals 7 of 7 (die 1907103 um2 aspect 1.598 cell power 19.542 mW latency 11); faults 6 of 6; every project check passed; 1546 s

@@ -31,6 +31,24 @@ ossipee_148,setup_slack_ns,0.125963
 ossipee_148,synth_cells,28103
 ossipee_148,timed_endpoints,20283
 ossipee_148,wire_length_um,1.56213e+06
+ossipee_compact,bench_latency_cycles,11
+ossipee_compact,bench_pixels_per_cycle,2
+ossipee_compact,bench_power_from_ns,18378
+ossipee_compact,bench_power_to_ns,89641
+ossipee_compact,cell_area_um2,420857
+ossipee_compact,cell_power_mw,19.5419
+ossipee_compact,core_area_um2,1.84594e+06
+ossipee_compact,die_area_um2,1.9071e+06
+ossipee_compact,die_aspect,1.59807
+ossipee_compact,excepted_endpoints,0
+ossipee_compact,exceptions,1
+ossipee_compact,hold_slack_ns,0.036661
+ossipee_compact,period_ns,8.7
+ossipee_compact,power_mw,29.1349
+ossipee_compact,setup_slack_ns,0.884792
+ossipee_compact,synth_cells,24774
+ossipee_compact,timed_endpoints,14924
+ossipee_compact,wire_length_um,1.45921e+06
 ossipee_eco1,bench_latency_cycles,11
 ossipee_eco1,bench_pixels_per_cycle,2
 ossipee_eco1,bench_power_from_ns,18378

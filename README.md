@@ -14,7 +14,9 @@ release 1.2 with four 1024 x 64 RAMs for lines of up to 4,096 pixels, on a
 larger outline of its own with release 1.2's ports and pin order. Release
 1.5 is a low-power implementation of release 1.2 at 8.70 ns, a drop-in with
 its outline, pins and latency, whose standard cells draw 22.69 mW at full load
-against release 1.2's 33.13 mW.
+against release 1.2's 33.13 mW. Release 1.6 is an area-recovery release of
+release 1.5 at 8.70 ns on a smaller outline of its own, 91.6% of release
+1.5's area, with release 1.5's function, latency, ports and pin order.
 
 ![Layout of release 1.2 with the spare islands in yellow, the nets of the
 metal-only change in green, the TopMetal1 supply straps and the four RAMs;
@@ -45,26 +47,107 @@ the figures below come from runs 015 and 016 for releases 1.1 and 1.2, from
 runs 018 and 019 for release 1.3, from runs 020 and 021 for release 1.4 and
 from run 025 for release 1.5, and runs 027 and 028 gave each of them again.
 
-| Target | Specification | Release 1.1 | Release 1.2 | Release 1.3, 148.5 MHz | Release 1.4, wide-line | Release 1.5, low-power | Run |
-|---|---|---|---|---|---|---|---|
-| Clock period, `func` | 8.70 ns; 6.73 ns for release 1.3 | setup slack +1.528 ns (slow), hold +0.088 ns (fast) | setup +1.531 ns, hold +0.088 ns | setup +0.126 ns, hold +0.070 ns | setup +0.979 ns, hold +0.071 ns | setup +1.063 ns, hold +0.034 ns | 015, 018, 021, 025 |
-| Clock period, `shift` | 40 ns | setup slack +32.29 ns, `scan_en` timed | +32.25 ns | +32.95 ns | +32.16 ns | +32.05 ns | 015, 018, 021, 025 |
-| Throughput | 2.0 pixels per cycle | 2.000 | 2.000 | 2.000 | 2.000, lines of 2,560 pixels | 2.000 | 015, 018, 021, 025 (bench `workload`) |
-| Latency beyond the window's lines | at most 14 cycles; exactly 11 for release 1.5 | 11 | 11 | 11 | 11 | 11 | 015, 018, 021, 025 (bench `workload`) |
-| Size | about 32,000 cells (ceiling 64,000) | 27,941 after synthesis (26,963 logic), TAPS 13; 32,026 placed, 240 spares, 49,780 decap | the same cells; 32 spares used, 208 free | 28,103 after synthesis (27,180 logic), TAPS 13; 33,134 placed, 240 spares, 49,690 decap | 27,918 after synthesis (26,913 logic), TAPS 13; 32,386 placed, 240 spares, 49,764 decap | 25,090 after synthesis (24,352 logic), TAPS 13; 29,642 placed, 240 spares, 33,825 decap | 015, 018, 021, 025 |
-| Metal-only change | no cell added, removed, moved or resized | | 0, 0, 0, 0; 87 nets routed again; 9 masks changed, Metal1 to Metal5 and Via1 to Via4 | new layout on every mask; ports, pins, pin order and outline of release 1.2 | new layout and outline; ports and pin order of release 1.2 | new layout on every mask; ports, pins, pin order and outline of release 1.2 | 015, 018, 021, 025 |
-| Die area | 2,081,000 to 2,082,300 um2; 2,889,000 to 2,989,000 um2 for release 1.4 | 2,081,657 um2 | the same | the same | 2,941,585 um2 | 2,081,657 um2 | 015, 018, 021, 025 |
-| Static IR drop | at most 3% per rail | 0.10% | 0.10% | 0.18% | 0.11% | 0.10% | 015, 018, 021, 025 |
-| Idle power, slow / typical corner | at most 15% of full load | 1.6% / 1.6% | 1.6% / 1.6% | 1.7% / 1.8% | 1.8% / 1.8% | 2.8% / 2.9% | 015, 018, 021, 025 |
-| One 1080p30 stream, slow / typical | at most 42% of full load | 29.7% / 29.7% | 29.7% / 29.7% | 29.9% / 29.8% | 29.9% / 29.9% | 31.0% / 30.9% | 015, 018, 021, 025 |
-| Flops behind clock gates | at least 90% | 99.2% (3,884 of 3,916, spare flops ungated) | 99.2% | 99.1% (3,884 of 3,918) | 99.1% (3,890 of 3,924) | 98.9% (3,185 of 3,219) | 015, 018, 021, 025 |
-| Port register skew, `func` | within 500 ps of the mean | 100 ps | 100 ps | 434 ps | 242 ps (267 ps in `shift`, against 1.2 ns) | 189 ps | 015, 018, 021, 025 |
-| DRC, LVS | no marker, no waiver | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 015, 018, 021, 025 |
-| Planted faults | each caught | 10 of 10 | 4 of 4 | 2 of 2 | 9 of 9 (run 023) | 3 of 3 | 015, 016, 018, 019, 021, 023, 025 |
-| Widest line checked, workload line | 4,096 and 2,560 pixels for release 1.4 | | | | 4,096 and 2,560 |  | 021 (bench) |
-| Hand-off set | repeatable | equal to the release record | equal to the release record | equal SHA-256 lists from two builds; equal to its release record | equal SHA-256 lists from three builds; equal to its release record | equal SHA-256 lists from two builds; equal to its release record | 016, 018, 019, 021, 027, 028 |
-| Utilization at placement start | 54% net of the keep-out; 54 +/- 1% for release 1.3, +/- 0.5% for release 1.4, at most 55% for release 1.5 | 53.88% | the same | 54.04% | 53.91% | 50.65%, at most 55% | 015, 018, 021, 025 |
-| Standard-cell power at full load | at most 29.82 mW for release 1.5 (90% of release 1.2's 33.134 mW) | | 33.134 mW (42.726 less 9.592 of RAMs) | | | 22.686 mW (32.278 less 9.593 of RAMs) | 025 |
+Release 1.6, the compact release, gave `SIGNOFF PASS ossipee_compact` (31
+passed, with the planted faults) in the working checkout, with its figures
+written to the record (run 030), and every project check of the release
+passed. It is not yet a signed-off release: the six-release build and its
+record and release bars from a clean checkout are still to run, and so are its
+release commit and release record. Its figures below come from run 030.
+
+| Target | Specification | Release 1.1 | Release 1.2 | Release 1.3, 148.5 MHz | Release 1.4, wide-line | Release 1.5, low-power | Release 1.6, compact | Run |
+|---|---|---|---|---|---|---|---|---|
+| Clock period, `func` | 8.70 ns; 6.73 ns for release 1.3 | setup slack +1.528 ns (slow), hold +0.088 ns (fast) | setup +1.531 ns, hold +0.088 ns | setup +0.126 ns, hold +0.070 ns | setup +0.979 ns, hold +0.071 ns | setup +1.063 ns, hold +0.034 ns | setup +0.885 ns, hold +0.037 ns | 015, 018, 021, 025, 030 |
+| Clock period, `shift` | 40 ns | setup slack +32.29 ns, `scan_en` timed | +32.25 ns | +32.95 ns | +32.16 ns | +32.05 ns | +32.19 ns | 015, 018, 021, 025, 030 |
+| Throughput | 2.0 pixels per cycle | 2.000 | 2.000 | 2.000 | 2.000, lines of 2,560 pixels | 2.000 | 2.000 | 015, 018, 021, 025, 030 (bench `workload`) |
+| Latency beyond the window's lines | at most 14 cycles; exactly 11 for releases 1.5 and 1.6 | 11 | 11 | 11 | 11 | 11 | 11 | 015, 018, 021, 025, 030 (bench `workload`) |
+| Size | about 32,000 cells (ceiling 64,000) | 27,941 after synthesis (26,963 logic), TAPS 13; 32,026 placed, 240 spares, 49,780 decap | the same cells; 32 spares used, 208 free | 28,103 after synthesis (27,180 logic), TAPS 13; 33,134 placed, 240 spares, 49,690 decap | 27,918 after synthesis (26,913 logic), TAPS 13; 32,386 placed, 240 spares, 49,764 decap | 25,090 after synthesis (24,352 logic), TAPS 13; 29,642 placed, 240 spares, 33,825 decap | 24,774 after synthesis (24,764 logic), TAPS 13; 29,206 placed, 240 spares, 27,129 decap | 015, 018, 021, 025, 030 |
+| Metal-only change | no cell added, removed, moved or resized | | 0, 0, 0, 0; 87 nets routed again; 9 masks changed, Metal1 to Metal5 and Via1 to Via4 | new layout on every mask; ports, pins, pin order and outline of release 1.2 | new layout and outline; ports and pin order of release 1.2 | new layout on every mask; ports, pins, pin order and outline of release 1.2 | new layout on every mask and a new outline; ports and pin order of release 1.5 | 015, 018, 021, 025, 030 |
+| Die area | 2,081,000 to 2,082,300 um2; 2,889,000 to 2,989,000 um2 for release 1.4; at most 1,915,000 um2 and 1.595 to 1.605:1 for release 1.6 | 2,081,657 um2 | the same | the same | 2,941,585 um2 | 2,081,657 um2 | 1,907,103 um2 (1,745.76 x 1,092.42 um, 1.598:1) | 015, 018, 021, 025, 030 |
+| Static IR drop | at most 3% per rail | 0.10% | 0.10% | 0.18% | 0.11% | 0.10% | 0.11% | 015, 018, 021, 025, 030 |
+| Idle power, slow / typical corner | at most 15% of full load | 1.6% / 1.6% | 1.6% / 1.6% | 1.7% / 1.8% | 1.8% / 1.8% | 2.8% / 2.9% | 2.4% / 2.4% | 015, 018, 021, 025, 030 |
+| One 1080p30 stream, slow / typical | at most 42% of full load | 29.7% / 29.7% | 29.7% / 29.7% | 29.9% / 29.8% | 29.9% / 29.9% | 31.0% / 30.9% | 30.7% / 30.6% | 015, 018, 021, 025, 030 |
+| Flops behind clock gates | at least 90% | 99.2% (3,884 of 3,916, spare flops ungated) | 99.2% | 99.1% (3,884 of 3,918) | 99.1% (3,890 of 3,924) | 98.9% (3,185 of 3,219) | 98.8% (2,808 of 2,842) | 015, 018, 021, 025, 030 |
+| Port register skew, `func` | within 500 ps of the mean | 100 ps | 100 ps | 434 ps | 242 ps (267 ps in `shift`, against 1.2 ns) | 189 ps | 144 ps | 015, 018, 021, 025, 030 |
+| DRC, LVS | no marker, no waiver | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 015, 018, 021, 025, 030 |
+| Planted faults | each caught | 10 of 10 | 4 of 4 | 2 of 2 | 9 of 9 (run 023) | 3 of 3 | 6 of 6 | 015, 016, 018, 019, 021, 023, 025, 030 |
+| Widest line checked, workload line | 4,096 and 2,560 pixels for release 1.4 | | | | 4,096 and 2,560 |  |  | 021 (bench) |
+| Hand-off set | repeatable | equal to the release record | equal to the release record | equal SHA-256 lists from two builds; equal to its release record | equal SHA-256 lists from three builds; equal to its release record | equal SHA-256 lists from two builds; equal to its release record | written (`make compact-handoff`); not yet compared over two builds | 016, 018, 019, 021, 027, 028 |
+| Utilization at placement start | 54% net of the keep-out; 54 +/- 1% for release 1.3, +/- 0.5% for release 1.4, at most 55% for release 1.5, +/- 0.5% for release 1.6 | 53.88% | the same | 54.04% | 53.91% | 50.65%, at most 55% | 53.93% | 015, 018, 021, 025, 030 |
+| Standard-cell power at full load | at most 29.82 mW for release 1.5 (90% of release 1.2's 33.134 mW); at most 23.14 mW for release 1.6 (release 1.5's plus 2%) | | 33.134 mW (42.726 less 9.592 of RAMs) | | | 22.686 mW (32.278 less 9.593 of RAMs) | 19.542 mW (29.135 less 9.593 of RAMs) | 025, 030 |
+
+## Release 1.6
+
+Release 1.6 is an area-recovery release of release 1.5 at 8.70 ns for a
+second SoC whose slot for the block keeps the 1.6:1 shape, the north-east
+corner and the pin edges, but holds at most 92% of release 1.5's area
+(Ossipee-DMS Specification, section 22). It keeps release 1.5's function,
+the chroma order register included, its latency of exactly 11 cycles, its
+ports and their order along each edge, on a new layout and a smaller outline:
+1,745.76 x 1,092.42 um, 91.6% of release 1.5's 2,081,657 um2. It is not a
+drop-in, since the outline, the pin positions and the abstract change
+(Ossipee-DMS Integration Notes, section 19). Its standard cells draw 19.54 mW
+at full load against release 1.5's 22.69 mW and the limit of 23.14 mW.
+
+![Layout of release 1.6 with its clock tree in green, the spare islands in
+yellow, the TopMetal1 supply straps and the four RAMs, the north-east one
+below the keep-out at the core's east edge; other signal wires hidden (make
+compact-picture, run 030)](doc/ossipee_compact_layout.png)
+
+- Release 1.5's final layout was measured by cell group first (`make
+  area-budget`, section 22.2). Its outline rule alone gives 94.1% of its
+  area, so the cells at the start of placement had to lose about 21,000 um2.
+- The levers were taken in the plan's order and each was judged at the tree
+  stage by area, die, power by group and placed timing (`make
+  compact-levers`, run 029). Synthesis without its own buffer trees saved
+  3,491 um2. An RTL patch (`compact/rtl.patch`) removed 377 flops and saved
+  17,694 um2 and 3.40 mW: the direction unit forms its set from the window's
+  registers, the two luma lanes load 18 shared pixel operands straight from
+  the window in place of a copy stage and two sets of operands, and the
+  chroma products read the active matrix. A second delay stage keeps the
+  latency. A price of power of 0.3 in place of 1 in synthesis saved 6,038
+  um2 more and drew the least power of the prices tried. Together the cells
+  at the start of placement fell from 410,339 to 383,116 um2.
+- The lockstep bench holds release 1.6's RTL to release 1.2's at every port
+  and FIFO entry at every edge, and the coefficient operands beat by beat
+  (`make compact-lockstep`, 16 seeds). The gating check holds the
+  synthesized and final netlists to the release's own gate table of 56 gates
+  (section 22.5), and the latency check holds the bench's latency to the
+  limits' goal. Release 1.2's bench passes unchanged, and no mutant in the
+  patched lines survives. A replay with delays shows no more glitch power in
+  the logic than release 1.5's (`make compact-glitch`).
+- The outline follows the 54% rule from the release's own netlist and is
+  frozen at 3,595 sites by 283 rows. The north-east RAM stands below the
+  keep-out at the core's east edge, which opens a gap between the north RAMs
+  for the logic under the north-west one (`compact/floorplan.tcl`), and
+  placement aims its routes at 90% of the tracks. Of the three arrangements
+  tried, only this one left global routing without overflow (run 029).
+- The tree is release 1.5's, built for power: 735 buffers for 2,846 clock
+  pins and 88,548 um of clock wire, against 920, 3,223 and 101,718 um. Decap
+  is 0.87 nF, from the release's own power.
+- `signoff/ossipee_compact.toml` includes the release's locked limits, the
+  released modes, release 1.5's power run with the feed points of the new
+  grid, and a frozen table that holds release 1.5's ports and pin order. Six
+  planted faults are caught: an outline over the area goal and one off the
+  aspect ratio by `make compact-outline`, since sign-off's faults group
+  cannot take a goal as the catcher, two swapped pins by the frozen table, a
+  pin on the north edge and a cell in the keep-out by the release's floorplan
+  check, and one more output stage by the latency check.
+- Every project check of release 1.5 runs on the release's layout (`make
+  compact-checks`), with the floorplan check holding the frozen outline,
+  54 +/- 0.5%, the keep-out, the pin edges and the RAM arrangement, and the
+  abstract compared with release 1.5's on pin names, directions, layers,
+  edges and order (`make compact-lef-pins`), each with its failing cases.
+
+Left open in release 1.6:
+
+- The release is signed off in the working checkout only. The six-release
+  build with the record and release bars from a clean checkout, its release
+  commit, the hand-off set over two builds and the release record are still
+  to come.
+- The price of power was judged at three values, on the first floorplan tried.
+- Equality with release 1.2 holds with `scan_en` low, and a reset is needed
+  after scan, as in release 1.5. The FIFO entry gate's mutant of release 1.5
+  survives here too (Ossipee-DMS Verification, section 15.4).
 
 ## Release 1.5
 
@@ -401,16 +484,19 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It first runs synthesis and the layout through scan stitching of release
-1.1, of the 148.5 MHz grade, of the wide-line derivative and of the
-low-power release, and patches the sources of releases 1.2 and 1.4. Four
+1.1, of the 148.5 MHz grade, of the wide-line derivative, of the low-power
+release and of the compact release, and patches the sources of releases 1.2
+and 1.4. Four
 lanes then run side by side at the pinned thread count: the sign-off
 command's lock, design, bench, coverage and mutant checks of releases 1.1
 and 1.5; the same of release 1.2 on the patched copy, with release 1.5's
 equivalence proof, early sign-off, floorplan check, gating check on its
-synthesized netlist and lockstep bench, each with its failing cases; the
-equivalence proofs of the other three stitched netlists against their RTL,
-their early sign-off runs and the bench checks of the derivative; and the
-floorplan and scan rule checks of the three with the planted faults, the RAM
+synthesized netlist and lockstep bench, and release 1.6's gating,
+latency and lockstep checks, each with its failing cases; the equivalence
+proofs of the other four stitched netlists against their RTL, their early
+sign-off runs and the bench checks of the derivative; and the floorplan and
+scan rule checks of the four with the planted faults, release 1.6's bench
+checks, the record rows of each configuration, the RAM
 schedule check, and the failing cases of the project's own checks, the scan
 enable check, the spare lists, the hand-off scripts, the base check, the mask
 comparison, the change list, the reset check's register list, the hand-off
@@ -420,11 +506,12 @@ commit fea6f85 with an empty HOME in 1,010 s (44 steps), alone on the
 machine. Its longest lanes are the bench lane (releases 1.1 and 1.5, 951 s)
 and the proof lane (865 s).
 
-`make signoff` builds every result from a clean checkout: synthesis, the
-layout stages of release 1.1, of the grade, of the derivative and of the
-low-power release to GDS, the five hand-off sets of `make views` (the base
-check and the ECO stage of release 1.2 among them), then the full sign-off of
-the five configurations, one list of releases in the Makefile, and the
+`make signoff` builds every result from a clean checkout: synthesis and the
+layout stages of the six releases to GDS, `RELEASE_BUILD_JOBS` (3) of them
+side by side at the pinned thread count, the six hand-off sets of `make
+views` (the base check and the ECO stage of release 1.2 among them), then the
+full sign-off of the six configurations side by side, one list of releases
+in the Makefile, with `make record-rows` after a record run, and the
 project's own checks of each, the scan enable check, the view
 comparison, the antenna check of the abstract, the grade's two own checks,
 the derivative's checks with the failing case of its tree stage's lead
@@ -432,7 +519,10 @@ floor, `make release-up-to-date` and the release records. `SIGNOFF_FLAGS=--relea
 `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`. `THREADS` (default 4)
 pins the layout's thread count, and `SIGNOFF_JOBS` the sign-off command's.
 `make picture`, `make eco-picture`, `make g148-picture`, `make
-wide-picture` and `make lp-picture` draw the layout pictures, `make eco-paths` reports the new
+wide-picture`, `make lp-picture` and `make compact-picture` draw the layout
+pictures, `make area-budget` gives a layout's area by cell group, `make
+compact-levers`, `make compact-glitch` and `make compact-classes` the compact
+release's lever trials, glitch replay and path classes, `make eco-paths` reports the new
 paths of release 1.2, `make g148-classes`, `make wide-classes` and `make lp-classes` the slack
 of each path class at each stage of the grade, the derivative and the
 low-power release, `make lp-levers` and `make lp-glitch` the low-power
@@ -460,11 +550,12 @@ the steps each runs, are described in the tool notes in `tools/`.
 | `constraints/` | SDC per mode (`func`, `shift`) and the layout flow's SDC |
 | `flow/` | layout stages from floorplan to final, with their settings |
 | `scripts/` | project checks, hand-off scripts, feed points and the layout picture |
-| `signoff/` | sign-off configurations of the five releases and the locked limits |
+| `signoff/` | sign-off configurations of the six releases and the locked limits |
 | `eco/` | the release records of releases 1.1 to 1.5, and the patches and ECO stage of release 1.2 |
 | `grade148/` | release 1.3's design description, tree, ECO and final stage scripts, and reset register list |
 | `wide/` | release 1.4's RTL and bench patches, design description, tree stage script and reset register list |
 | `low_power/` | release 1.5's RTL patch, the trial patch of its finer gates alone, design description, tree stage, utilization check and reset register list |
+| `compact/` | release 1.6's RTL patch, design description, floorplan stage and reset register list |
 | `doc/` | specification, interface, integration notes, verification, design review |
 | `runs/` | run table and a record of each run that decided something |
 | `tools/` | tool commands and notes |
