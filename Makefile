@@ -400,16 +400,17 @@ signoff: release-layouts
 # -----------------------------------------------------------------------------
 # Releases kept
 # -----------------------------------------------------------------------------
-# make -n over every stage of releases 1.1 to 1.5, from synthesis to
-# release 1.2's ECO stage and the final stages of the grade, the derivative
-# and the low-power release: a stage that would run shows as its "rm" of the old results,
+# make -n over every stage of releases 1.1 to 1.6, from synthesis to
+# release 1.2's ECO stage and the final stages of the grade, the derivative,
+# the low-power and the compact release: a stage that would run shows as its "rm" of the old results,
 # and any one fails the check. The stages after a stale one show
 # only once it has run, since their stamps hash its results. The failing case
 # adds a line to the tree stage's stamp, as a changed input would, and the
 # tree stage must be listed. The stamp is kept with its date and put back
 # afterwards, so nothing is rebuilt.
 RELEASE_STAGE_TARGETS = build/final/$(TOP).odb $(ECO_SYNTH_DIR)/$(TOP).v $(ECO_FINAL)/$(TOP).odb \
-                        $(G148_FINAL)/$(TOP).odb $(WIDE_FINAL)/$(TOP).odb $(LP_FINAL)/$(TOP).odb
+                        $(G148_FINAL)/$(TOP).odb $(WIDE_FINAL)/$(TOP).odb $(LP_FINAL)/$(TOP).odb \
+                        $(CP_FINAL)/$(TOP).odb
 STALE_PATTERN         = ^rm -(f|rf) build/[a-z0-9/]+/($(TOP)\.\*|stages)( |$$)
 STALE_REPORT         ?= $(CHECKS_DIR)/release-stages.txt
 
@@ -421,7 +422,7 @@ release-up-to-date:
 	  echo "FIGURE release_stages_stale $$(grep -c -E '$(STALE_PATTERN)' $(STALE_REPORT).make)"; } > $(STALE_REPORT)
 	cat $(STALE_REPORT)
 	grep -q -x 'FIGURE release_stages_stale 0' $(STALE_REPORT)
-	@echo "release-up-to-date: no stage of release 1.1, 1.2, 1.3, 1.4 or 1.5 out of date"
+	@echo "release-up-to-date: no stage of release 1.1, 1.2, 1.3, 1.4, 1.5 or 1.6 out of date"
 
 test-release-up-to-date: build/cts/inputs.sha
 	@mkdir -p $(CHECKS_DIR)/tests
@@ -456,4 +457,5 @@ include scripts/low_power_rtl.mk
 include scripts/compact.mk
 include scripts/compact_rtl.mk
 include scripts/compact_views.mk
+include scripts/compact_classes.mk
 include scripts/area_budget.mk

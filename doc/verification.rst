@@ -1082,3 +1082,12 @@ files where they stand, so that a fault planted in them is what they judge.
   mutant survives, and equality with release 1.2 holds with ``scan_en`` low.
 - The glitch replay (``make compact-glitch``) uses the layout tool's power,
   not sign-off's engine.
+- The layout tool's own extraction reads the path classes optimistic by 50
+  ps of setup and 30 ps of hold against sign-off's parasitics on release
+  1.6's final layout, so only the classes timed on sign-off's parasitics are
+  compared with sign-off (run 030). The final stage's own view SPEF of
+  release 1.5 gives a worst setup of 0.931 ns against sign-off's 1.063 ns,
+  so the hand-off timing models may be pessimistic. This was read from the
+  logs and not looked into.
+- The check that sign-off's figures belong to the layout it reads compares
+  file dates only.

@@ -88,3 +88,46 @@ operands now drive both lanes through larger cells.
 The worst setup path of sign-off runs from a coefficient operand through the
 merged multiply and sum to a group sum, as in release 1.5, and the worst hold
 path from the beat register to a RAM's data input at the fast corner.
+
+3 Path classes
+==============
+
+``make compact-classes`` times each path class at the slow and fast corners
+at every stage of the release and on release 1.5's final layout, first with
+the layout tool's own extraction and then, for both final layouts, on
+sign-off's own parasitics. The rows below are in ns (setup slow, setup fast,
+hold slow, hold fast).
+
+.. code-block:: text
+
+   stage                  class                setup_slow setup_fast  hold_slow  hold_fast
+   place                  all                       1.248      3.373     -0.515     -0.214
+   cts                    all                       0.845      3.143      0.287      0.082
+   groute                 all                       1.030      3.239      0.268      0.089
+   droute                 all                       0.935      3.274      0.243      0.067
+   final                  filter_lanes              0.935      3.607      0.307      0.100
+   final                  ram_inputs                2.830      6.149      0.243      0.067
+   release-1.5-signoff    filter_lanes              1.063      3.548      0.355      0.109
+   release-1.5-signoff    ram_inputs                2.748      6.368      0.189      0.034
+   release-1.5-signoff    input_ports               1.200      3.178      0.302      0.092
+   final-signoff          filter_lanes              0.884      3.609      0.320      0.096
+   final-signoff          ram_inputs                2.543      6.307      0.267      0.036
+   final-signoff          input_ports               1.430      3.285      0.410      0.132
+
+Placement reads hold before the tree, with ideal clocks and no RAM clock
+lead, so its negative hold on the RAM inputs is not a miss. The release's
+setup at placement, +1.248 ns, is within 5% of the period.
+
+Release 1.5's sign-off hold slack of +0.034 ns at the fast corner, which lay
+in none of the classes of run 028, runs from
+``u_line_buffer.assembly[21]`` to ``A_DIN[21]`` of RAM ``g_ram[0]``. It is
+the worst path of the class ``ram_inputs``, which run 028 gave as +0.057 ns
+from the layout tool's own extraction. Sign-off sets the via resistances and
+scales the capacitance by 0.88 at the fast corner, which moves the launch and
+capture clocks apart by 23 ps on this path. Timed on sign-off's parasitics,
+with the constraints read after them as sign-off reads them, every worst
+slack of sign-off of releases 1.5 and 1.6 equals a named class's worst
+within 0.8 ps, and the check fails where one does not (``make
+test-compact-classes``). Release 1.6's worst hold path at the fast corner,
++0.037 ns, runs from ``u_input.beat_pixels[19]`` to ``A_DIN[43]`` of the same
+RAM, in the same class.

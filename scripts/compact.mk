@@ -366,8 +366,9 @@ compact-own-checks: $(CP_FINAL)/$(TOP).odb $(CP_SRC)/done
 # Every check of release 1.5 on the release's layout: release 1.1's checks,
 # the floorplan check and the outline goals with their failing cases, the
 # hand-off SDC's period, the abstract's pins against release 1.5's, the
-# gating check on the final netlist with its failing case, the latency, and
-# the RTL in lockstep with release 1.2's with its failing case
+# gating check on the final netlist with its failing case, the latency, the
+# RTL in lockstep with release 1.2's with its failing case, and the path
+# classes with every worst slack of sign-off in one
 compact-checks: $(CP_FINAL)/$(TOP).odb $(CP_SRC)/done
 	status=0; \
 	$(CP_MAKE) own-checks scan-enable keepout-gds lef-antenna spare-list || status=1; \
@@ -379,6 +380,7 @@ compact-checks: $(CP_FINAL)/$(TOP).odb $(CP_SRC)/done
 	  CP_GATING_DIR=$(CP_DIR)/gating-final || status=1; \
 	$(MAKE) --no-print-directory compact-gating-check test-compact-gating-check compact-latency test-compact-latency \
 	  compact-lockstep test-compact-lockstep || status=1; \
+	$(MAKE) --no-print-directory compact-classes test-compact-classes || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------------------

@@ -40,8 +40,29 @@ switch $wires {
   extracted {
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
   }
+  signoff {
+    set signoff_dir $::env(SIGNOFF_DIR)
+    foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+      set spef $signoff_dir/parasitics/$name.spef
+      if {![file readable $spef]} {
+        error "no sign-off parasitics $spef"
+      }
+      set log $out_dir/classes_parasitics_$corner.log
+      tee -file $log [list read_spef -corner $corner $spef]
+      set channel [open $log r]
+      set warnings [regexp -all -inline -line {^.*WARNING.*$} [read $channel]]
+      close $channel
+      if {[llength $warnings] > 0} {
+        error "$spef does not fit this layout: [llength $warnings] warnings\n[join [lrange $warnings 0 9] \n]"
+      }
+    }
+    # Sign-off reads its parasitics ahead of the constraints. The port budgets
+    # take as reference the register nearest the mean clock arrival at the
+    # time they are read, so they are read again here on sign-off's wires.
+    read_tree_constraints $flow_sdc $out_dir/classes_signoff_constraints.log
+  }
   default {
-    error "WIRES is placement, global_routing or extracted, not $wires"
+    error "WIRES is placement, global_routing, extracted or signoff, not $wires"
   }
 }
 
@@ -76,11 +97,25 @@ proc first_slack {text} {
 
 set lines [list [format "%-22s %-20s %10s %10s %10s %10s" stage class \
   setup_slow setup_fast hold_slow hold_fast]]
+set class_exact {}
+set class_paths {}
 foreach {class selection} $classes {
+  # A class whose start or end cells a release has dropped (release 1.6 keeps
+  # no register in u_direction) has no path, and the timer refuses an empty
+  # -from or -to, so its slacks are reported as none.
+  set members 1
+  foreach {option objects} $selection {
+    if {[llength $objects] == 0} {
+      set members 0
+    }
+  }
   set slacks {}
   foreach {delay corner} {max slow max fast min slow min fast} {
-    with_output_to_variable text {
-      report_checks -path_delay $delay -corner $corner {*}$selection -format end -digits 3
+    set text ""
+    if {$members} {
+      with_output_to_variable text {
+        report_checks -path_delay $delay -corner $corner {*}$selection -format end -digits 3
+      }
     }
     set slack [first_slack $text]
     lappend slacks $slack
@@ -88,8 +123,10 @@ foreach {class selection} $classes {
     puts "FIGURE ${class}_${check}_$corner $slack"
     if {$slack ne "none"} {
       set worst [find_timing_paths -path_delay $delay -corner $corner {*}$selection]
-      puts [format "worst %-20s %-5s %-4s %8s  %s -> %s" $class $check $corner $slack \
-        [get_full_name [[lindex $worst 0] startpoint]] [get_full_name [[lindex $worst 0] endpoint]]]
+      set path "[get_full_name [[lindex $worst 0] startpoint]] -> [get_full_name [[lindex $worst 0] endpoint]]"
+      dict set class_paths $class ${check}_$corner $path
+      dict set class_exact $class ${check}_$corner [get_property [lindex $worst 0] slack]
+      puts [format "worst %-20s %-5s %-4s %8s  %s" $class $check $corner $slack $path]
     }
   }
   lappend lines [format "%-22s %-20s %10s %10s %10s %10s" $stage_label $class {*}$slacks]
@@ -111,7 +148,73 @@ if {$::env(TREE) eq "1"} {
   }
 }
 
+# ==============================================================================
+# Sign-off's worst slacks against the classes
+# ==============================================================================
+# Each worst slack of sign-off's functional mode at the slow and fast corners
+# must be a named class's worst slack, so that its path lies in that class.
+# The classes time neither the typical corner nor the shift mode, so the
+# design's overall worst setup and hold slack must come from these four.
+proc signoff_figure {figures key} {
+  if {![regexp "\"$key\":\\s*(-?\[0-9.eE+-\]+)" $figures -> value]} {
+    error "no $key in the sign-off figures"
+  }
+  return $value
+}
+
+if {$wires eq "signoff"} {
+  # Both timers read the same parasitics and constraints, and agreed within
+  # 1 ps on releases 1.5 and 1.6
+  set tolerance 0.003
+  set figures_file $signoff_dir/report.json
+  if {![file readable $figures_file]} {
+    error "no sign-off figures $figures_file"
+  }
+  set channel [open $figures_file r]
+  set figures [read $channel]
+  close $channel
+
+  lappend lines "" [format "%-22s %-10s %9s  %-20s %9s %13s  %s" stage figure signoff class slack \
+    difference_ps path]
+  set misses {}
+  set found {setup {} hold {}}
+  foreach {check corner name} {setup slow slow_1p08V_125C setup fast fast_1p32V_m40C \
+      hold slow slow_1p08V_125C hold fast fast_1p32V_m40C} {
+    set figure ${check}_$corner
+    set signoff [signoff_figure $figures ${check}_slack_func_${name}_ns]
+    dict lappend found $check $signoff
+    set worst_class ""
+    dict for {class slacks} $class_exact {
+      if {$class eq "all" || ![dict exists $slacks $figure]} continue
+      if {$worst_class eq "" || [dict get $slacks $figure] < [dict get $class_exact $worst_class $figure]} {
+        set worst_class $class
+      }
+    }
+    if {$worst_class eq ""} {
+      lappend misses "$figure: sign-off $signoff ns, no named class has a path"
+      continue
+    }
+    set slack [dict get $class_exact $worst_class $figure]
+    set difference [expr {$slack - $signoff}]
+    lappend lines [format "%-22s %-10s %9.4f  %-20s %9.4f %13.1f  %s" $stage_label $figure $signoff \
+      $worst_class $slack [expr {1000 * $difference}] [dict get $class_paths $worst_class $figure]]
+    if {abs($difference) > $tolerance} {
+      lappend misses [format "%s: sign-off %s ns, worst class %s %.4f ns" $figure $signoff $worst_class $slack]
+    }
+  }
+  foreach check {setup hold} {
+    set overall [signoff_figure $figures ${check}_slack_ns]
+    if {abs($overall - [tcl::mathfunc::min {*}[dict get $found $check]]) > 1e-6} {
+      lappend misses "$check: sign-off's worst $overall ns is set at a corner or mode the classes do not time"
+    }
+  }
+}
+
 set channel [open $report w]
 puts $channel [join $lines \n]
 close $channel
 puts [join $lines \n]
+
+if {$wires eq "signoff" && [llength $misses] > 0} {
+  error "path classes: sign-off's worst slack lies in no class\n[join $misses \n]"
+}
