@@ -350,16 +350,22 @@ RELEASE_CHECKS_1.6  := compact-checks
 # Each release's layout builds in a make of its own, RELEASE_BUILD_JOBS side
 # by side at the pinned thread count, once the sources that they share are
 # patched. Releases 1.1 and 1.2 are one chain, since the ECO works on release
-# 1.1's layout.
+# 1.1's layout and first checks release 1.1's final layout and hand-off set
+# against its release record. Each chain logs to build/release-layouts/, and
+# a failed chain prints the end of its log.
 RELEASE_BUILD_JOBS ?= 3
-RELEASE_LAYOUTS     = build/final/$(TOP).odb@$(ECO_FINAL)/$(TOP).odb $(G148_FINAL)/$(TOP).odb \
+RELEASE_LAYOUTS     = build/final/$(TOP).odb@handoff@$(ECO_FINAL)/$(TOP).odb $(G148_FINAL)/$(TOP).odb \
                       $(WIDE_FINAL)/$(TOP).odb $(LP_FINAL)/$(TOP).odb $(CP_FINAL)/$(TOP).odb
+RELEASE_LAYOUT_LOGS = build/release-layouts
 
 .PHONY: release-layouts
 release-layouts:
 	$(MAKE) --no-print-directory eco-sources wide-sources lp-sources compact-sources
+	@mkdir -p $(RELEASE_LAYOUT_LOGS)
 	printf '%s\n' $(RELEASE_LAYOUTS) | tr '@' ' ' | xargs -P $(RELEASE_BUILD_JOBS) -I TARGETS \
-	  sh -c '$(MAKE) --no-print-directory TARGETS > /dev/null 2>&1 || { echo "release-layouts: TARGETS failed" >&2; exit 1; }'
+	  sh -c 'log=$(RELEASE_LAYOUT_LOGS)/$$(echo TARGETS | cut -d " " -f 1 | tr / _).log; \
+	    $(MAKE) --no-print-directory TARGETS > $$log 2>&1 \
+	      || { tail -n 40 $$log; echo "release-layouts: TARGETS failed, see $$log" >&2; exit 1; }'
 
 # The sign-off runs go side by side, each logged to build/, also when they
 # record. Each record run rewrites runs/signoff.csv, so one run may write over
