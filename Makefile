@@ -367,11 +367,16 @@ release-layouts:
 	    $(MAKE) --no-print-directory TARGETS > $$log 2>&1 \
 	      || { tail -n 40 $$log; echo "release-layouts: TARGETS failed, see $$log" >&2; exit 1; }'
 
-# The sign-off runs go side by side, each logged to build/, also when they
-# record. Each record run rewrites runs/signoff.csv, so one run may write over
-# what another side by side with it wrote: after the record runs, every
-# configuration must still have its rows, and the record check of the
-# release bar reads every figure back against its run.
+# The sign-off runs go side by side, SIGNOFF_PARALLEL at a time at
+# SIGNOFF_JOBS each, each logged to build/, also when they record. One run
+# held up to about 12 GB at once (its own process about 4 GB, the kit's DRC
+# deck up to about 5 GB, a routing tile about 3 GB), and six at once ran the
+# machine's 47 GB out of memory, which stopped two DRC runs. Each record run
+# rewrites runs/signoff.csv, so one run may write over what another side by
+# side with it wrote: after the record runs, every configuration must still
+# have its rows, and the record check of the release bar reads every figure
+# back against its run.
+SIGNOFF_PARALLEL ?= 3
 SIGNOFF_CONFIGS = $(foreach release,$(RELEASES),$(patsubst signoff/%.toml,%,$(word 3,$(RELEASE_SIGNOFF_$(release)))))
 
 RECORD_FILE ?= runs/signoff.csv
@@ -394,10 +399,9 @@ record-rows-test:
 signoff: release-layouts
 	$(MAKE) --no-print-directory views build/final/$(TOP).def check g148-synth wide-synth lp-synth compact-synth
 	status=0; \
-	pids=(); $(foreach release,$(RELEASES),$(RELEASE_SIGNOFF_$(release)) $(SIGNOFF_FLAGS) --out $(RELEASE_OUT_$(release)) \
-	  > $(RELEASE_OUT_$(release)).log 2>&1 & pids+=($$!);) \
-	index=0; for log in $(foreach release,$(RELEASES),$(RELEASE_OUT_$(release)).log); do \
-	  wait $${pids[$$index]} || status=1; cat $$log; index=$$((index + 1)); done; \
+	printf '%s\n' $(foreach release,$(RELEASES),'$(RELEASE_SIGNOFF_$(release)) $(SIGNOFF_FLAGS) --out $(RELEASE_OUT_$(release)) \
+	  > $(RELEASE_OUT_$(release)).log 2>&1') | xargs -d '\n' -P $(SIGNOFF_PARALLEL) -I RUN sh -c 'RUN' || status=1; \
+	for log in $(foreach release,$(RELEASES),$(RELEASE_OUT_$(release)).log); do cat $$log; done; \
 	if [[ "$(SIGNOFF_FLAGS)" == *--record* ]]; then $(MAKE) --no-print-directory record-rows || status=1; fi; \
 	$(foreach release,$(RELEASES),$(MAKE) -k $(RELEASE_CHECKS_$(release)) || status=1;) \
 	$(MAKE) release-up-to-date release-checks test-release-record test-release-up-to-date || status=1; \
