@@ -4,7 +4,7 @@
 
 # The record that the ECO's base check reads is release 1.1's. make
 # release-record writes one record from a build; its defaults are release
-# 1.1's, and those of releases 1.2 to 1.5 are given on the command line
+# 1.1's, and those of releases 1.2 to 1.6 are given on the command line
 # (see below).
 RELEASE        ?= 1.1
 RELEASE_COMMIT ?= 89bdf5f
@@ -15,7 +15,7 @@ RECORD_HANDOFF ?= build/handoff
 
 # Every release that make signoff holds to its record
 RELEASE_RECORDS := eco/release-1.1.sha256 eco/release-1.2.sha256 eco/release-1.3.sha256 \
-                   eco/release-1.4.sha256 eco/release-1.5.sha256
+                   eco/release-1.4.sha256 eco/release-1.5.sha256 eco/release-1.6.sha256
 
 ECO_CHECKS = $(ECO_DIR)/checks
 BASE_GDS  ?= build/final/$(TOP).gds
@@ -47,6 +47,8 @@ FLIP_BYTE        = $(PYTHON_EXE) -c 'import sys; f = open(sys.argv[1], "r+b"); f
 #   RECORD_FINAL=build/wide/final RECORD_HANDOFF=build/wide/handoff
 # Release 1.5: make release-record RELEASE=1.5 RELEASE_COMMIT=4f7d607
 #   RECORD_FINAL=build/low_power/final RECORD_HANDOFF=build/low_power/handoff
+# Release 1.6: make release-record RELEASE=1.6 RELEASE_COMMIT=5b30937
+#   RECORD_FINAL=build/compact/final RECORD_HANDOFF=build/compact/handoff
 release-record:
 	test -s $(RELEASE_ROOT)/$(RECORD_HANDOFF)/SHA256SUMS -a -s $(RELEASE_ROOT)/$(RECORD_HANDOFF)/MANIFEST.txt
 	cd $(RELEASE_ROOT)/$(RECORD_HANDOFF) && sha256sum --quiet --strict -c SHA256SUMS
