@@ -53,9 +53,9 @@ Release 1.6 is an area-recovery release of release 1.5 at 8.70 ns on a
 smaller outline of its own (section 19). Its function, latency, ports, pin
 edges, pin order, layers, clocks and port budgets are release 1.5's, while its
 outline, pin positions, abstract, timing views, chain definition and power
-are its own. Run 030 signed it off in the working checkout with the record of
-its figures. It is not yet a signed-off release: the six-release build from a
-clean checkout is still to run.
+are its own. Run 031 signed releases 1.1 to 1.6 off from a clean checkout of
+the release commit with the record of their figures, and run 032 with the
+release bars.
 
 Release 1.1 is a layout release on the RTL of release 1.0. Against release
 1.0 it carries spare cells for metal-only changes (section 13) and 1.6 nF of
@@ -914,8 +914,10 @@ test a reset is needed, as for release 1.5.
 
 The hand-off set of release 1.6 holds every file of release 1.1's set
 (section 2), each written from the release's own layout (``make
-compact-handoff``). It has not yet been compared over two builds, and the
-project holds no release record of it yet.
+compact-handoff``). Its ``SHA256SUMS`` (20 files) are equal over three
+builds from an empty build folder (runs 031 and 032 and the working build),
+and its release record (23 files), written from run 031's build, is checked
+by every ``make signoff`` from the commit that adds it.
 
 20 Not checked or estimated
 ===========================

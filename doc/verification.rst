@@ -1033,10 +1033,10 @@ more output stage.
 15.2 Sign-off's bench groups
 ----------------------------
 
-Sign-off's bench groups on release 1.6 pass (run 030): bench 15 of 15 items,
-coverage 3 of 3 (lines 100%, 422 of 422, branches 99.45%, 180 of 181), and
-mutants 2 of 2 (28 of 30 and 19 of 20, one of each proved equivalent and one
-set aside). The three survivors lie in lines that release 1.6's patch does
+Sign-off's bench groups on release 1.6 pass (runs 030, 031 and 032): bench
+15 of 15 items, coverage 3 of 3 (lines 100%, 422 of 422, branches 99.45%,
+180 of 181), and mutants 2 of 2 (28 of 30 and 19 of 20, one of each proved
+equivalent and one set aside). The three survivors lie in lines that release 1.6's patch does
 not change: two of release 1.2 in the line buffer's read step and the input's
 beat output, and release 1.5's FIFO entry gate enable stuck open (section
 14.4).
@@ -1045,7 +1045,7 @@ beat output, and release 1.5's FIFO entry gate enable stuck open (section
 -------------------
 
 Six faults are planted in the release's configuration, and sign-off caught
-6 of 6 (run 030).
+6 of 6 (runs 030, 031 and 032).
 
 ============================== ========================================= ==============================
 Fault                          Hazard                                    Caught by

@@ -39,3 +39,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 029-levers,2026-12-27,560b665,cts,0.784,0.000,0.100,,,383116,release 1.6 (compact) levers at the tree stage: outline 410339 um2 and 23.11 mW; synthesis without buffer trees 406848 um2; RTL patch 389154 um2 and 20.19 mW; price of power 0.3 383116 um2 and 19.80 mW; die 1907103 um2 (91.6%)
 029-floorplan,2026-12-27,560b665,groute,1.025,0.000,0.102,0,,1907103,release 1.6 floorplans: north-east RAM lowered one gap east overflowed (6 edges); north row lowered overflowed (39 edges); north-east RAM lowered at the core's east edge with routes aimed at 90% left no overflow and was kept
 030,2026-12-27,08c7282,signoff,0.885,0.000,0.037,0,0,420857,release 1.6 (compact): SIGNOFF PASS ossipee_compact (31 passed) with the record written in the working checkout; goals 7 of 7 (die 1907103 um2 aspect 1.598 cell power 19.542 mW latency 11); faults 6 of 6; every project check passed; 1546 s
+031,2026-12-27,5b30937,signoff,0.885,0.000,0.037,0,0,420857,releases 1.1 to 1.6: SIGNOFF PASS for all six with the record written from a clean clone; runs/signoff.csv unchanged; faults 10 of 10 and 4 of 4 and 2 of 2 and 9 of 9 and 3 of 3 and 6 of 6; every project check passed; sign-off three at a time after six at once ran out of memory; release 1.6 record written (23 files); 8582 s
+032,2026-12-27,5b30937,signoff,0.885,0.000,0.037,0,0,420857,release 1.6 (compact): SIGNOFF PASS for releases 1.1 to 1.6 with the release bars the lock and the record check on a second clean clone of the release commit; faults 10 of 10 and 4 of 4 and 2 of 2 and 9 of 9 and 3 of 3 and 6 of 6; every project check passed; release 1.6 hand-off equal over three builds; 6373 s

@@ -24,35 +24,32 @@ other signal wires hidden (make eco-picture, run 015)](doc/ossipee_layout.png)
 
 ## Status
 
-The block is signed off in five releases: 1.1, the layout; 1.2, a
+The block is signed off in six releases: 1.1, the layout; 1.2, a
 metal-only change on it that adds the `CHROMA_ORDER` register for
 interleaved NV12 and NV21 frame buffers (commit 9d7d3be); 1.3, a 148.5 MHz
 grade of release 1.2 at 6.73 ns on a new layout (commit d2e9d57); 1.4, a
 wide-line derivative of release 1.2 with four 1024 x 64 RAMs for lines of up
-to 4,096 pixels on a larger outline (commit ac6c9a3); and 1.5, a low-power
+to 4,096 pixels on a larger outline (commit ac6c9a3); 1.5, a low-power
 implementation of release 1.2 at 8.70 ns on a new layout with release 1.2's
-outline and pins (commit 4f7d607). `make signoff` on a clean checkout of
-4f7d607 built the five from the committed files and signed them off first
-with `signoff run --record` (run 027), then with `--release` (run 028), and
-gave `SIGNOFF PASS` for each configuration in both: `ossipee` (release 1.1,
-31 passed with the release bars), `ossipee_eco1` (release 1.2, 32),
-`ossipee_148` (release 1.3, 32), `ossipee_wide` (release 1.4, 32) and
-`ossipee_low_power` (release 1.5, 32), with the lock, the record check and
-the planted faults included. Every project check of the five passed, no
-stage of any release was out of date, and releases 1.1 to 1.4 matched their
-release records. Release 1.5's own record (`eco/release-1.5.sha256`), written
-from that build, equals the working build's files and stands beside the
-other four. The record run wrote the same figures as the committed ones, so
-the figures below come from runs 015 and 016 for releases 1.1 and 1.2, from
-runs 018 and 019 for release 1.3, from runs 020 and 021 for release 1.4 and
-from run 025 for release 1.5, and runs 027 and 028 gave each of them again.
-
-Release 1.6, the compact release, gave `SIGNOFF PASS ossipee_compact` (31
-passed, with the planted faults) in the working checkout, with its figures
-written to the record (run 030), and every project check of the release
-passed. It is not yet a signed-off release: the six-release build and its
-record and release bars from a clean checkout are still to run, and so are its
-release commit and release record. Its figures below come from run 030.
+outline and pins (commit 4f7d607); and 1.6, an area-recovery release of
+release 1.5 at 8.70 ns on a smaller outline of its own (commit 5b30937). `make
+signoff` on a clean checkout of 5b30937 built the six from the committed files
+and signed them off first with `signoff run --record` (run 031, 8,582 s),
+then with `--release` on a second clean clone with a build of its own (run
+032, 6,373 s, its first 50 minutes beside the end of run 031), and gave
+`SIGNOFF PASS` for each configuration in both: `ossipee` (release 1.1, 31 passed with the
+release bars), `ossipee_eco1` (release 1.2, 32), `ossipee_148` (release 1.3,
+32), `ossipee_wide` (release 1.4, 32), `ossipee_low_power` (release 1.5, 32)
+and `ossipee_compact` (release 1.6, 32), with the lock, the record check and
+the planted faults included. Every project check of the six passed, no stage
+of any release was out of date, and releases 1.1 to 1.5 matched their release
+records. Release 1.6's own record (`eco/release-1.6.sha256`), written from
+run 031's build, equals the files of run 032's build and of the working
+build, and stands beside the other five. The record run wrote the same figures as the committed ones, so the
+figures below come from runs 015 and 016 for releases 1.1 and 1.2, from runs
+018 and 019 for release 1.3, from runs 020 and 021 for release 1.4, from run
+025 for release 1.5 and from run 030 for release 1.6, and runs 031 and 032
+gave each of them again.
 
 | Target | Specification | Release 1.1 | Release 1.2 | Release 1.3, 148.5 MHz | Release 1.4, wide-line | Release 1.5, low-power | Release 1.6, compact | Run |
 |---|---|---|---|---|---|---|---|---|
@@ -71,7 +68,7 @@ release commit and release record. Its figures below come from run 030.
 | DRC, LVS | no marker, no waiver | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 015, 018, 021, 025, 030 |
 | Planted faults | each caught | 10 of 10 | 4 of 4 | 2 of 2 | 9 of 9 (run 023) | 3 of 3 | 6 of 6 | 015, 016, 018, 019, 021, 023, 025, 030 |
 | Widest line checked, workload line | 4,096 and 2,560 pixels for release 1.4 | | | | 4,096 and 2,560 |  |  | 021 (bench) |
-| Hand-off set | repeatable | equal to the release record | equal to the release record | equal SHA-256 lists from two builds; equal to its release record | equal SHA-256 lists from three builds; equal to its release record | equal SHA-256 lists from two builds; equal to its release record | written (`make compact-handoff`); not yet compared over two builds | 016, 018, 019, 021, 027, 028 |
+| Hand-off set | repeatable | equal to the release record | equal to the release record | equal SHA-256 lists from two builds; equal to its release record | equal SHA-256 lists from three builds; equal to its release record | equal SHA-256 lists from two builds; equal to its release record | equal SHA-256 lists from three builds; equal to its release record | 016, 018, 019, 021, 027, 028, 031, 032 |
 | Utilization at placement start | 54% net of the keep-out; 54 +/- 1% for release 1.3, +/- 0.5% for release 1.4, at most 55% for release 1.5, +/- 0.5% for release 1.6 | 53.88% | the same | 54.04% | 53.91% | 50.65%, at most 55% | 53.93% | 015, 018, 021, 025, 030 |
 | Standard-cell power at full load | at most 29.82 mW for release 1.5 (90% of release 1.2's 33.134 mW); at most 23.14 mW for release 1.6 (release 1.5's plus 2%) | | 33.134 mW (42.726 less 9.592 of RAMs) | | | 22.686 mW (32.278 less 9.593 of RAMs) | 19.542 mW (29.135 less 9.593 of RAMs) | 025, 030 |
 
@@ -86,7 +83,10 @@ ports and their order along each edge, on a new layout and a smaller outline:
 1,745.76 x 1,092.42 um, 91.6% of release 1.5's 2,081,657 um2. It is not a
 drop-in, since the outline, the pin positions and the abstract change
 (Ossipee-DMS Integration Notes, section 19). Its standard cells draw 19.54 mW
-at full load against release 1.5's 22.69 mW and the limit of 23.14 mW.
+at full load against release 1.5's 22.69 mW and the limit of 23.14 mW. The
+release commit is 5b30937: `make signoff` on a clean checkout of it gave `SIGNOFF
+PASS ossipee_compact` with the record written (run 031) and with the release
+bars (run 032), beside the five earlier releases.
 
 ![Layout of release 1.6 with its clock tree in green, the spare islands in
 yellow, the TopMetal1 supply straps and the four RAMs, the north-east one
@@ -140,11 +140,10 @@ compact-picture, run 030)](doc/ossipee_compact_layout.png)
 
 Left open in release 1.6:
 
-- The release is signed off in the working checkout only. The six-release
-  build with the record and release bars from a clean checkout, its release
-  commit, the hand-off set over two builds and the release record are still
-  to come.
 - The price of power was judged at three values, on the first floorplan tried.
+- `make signoff` builds the six hand-off sets one after another (1,441 s of
+  run 031), and runs three sign-off configurations at a time for the
+  machine's memory (run 031).
 - Equality with release 1.2 holds with `scan_en` low, and a reset is needed
   after scan, as in release 1.5. The FIFO entry gate's mutant of release 1.5
   survives here too (Ossipee-DMS Verification, section 15.4).
@@ -502,16 +501,17 @@ enable check, the spare lists, the hand-off scripts, the base check, the mask
 comparison, the change list, the reset check's register list, the hand-off
 SDC period check, the abstract comparison and the derivative's RAM schedule
 on `sizes`. Each lane logs to `build/ci/`. It passed on a clean clone of
-commit fea6f85 with an empty HOME in 1,010 s (44 steps), alone on the
-machine. Its longest lanes are the bench lane (releases 1.1 and 1.5, 951 s)
-and the proof lane (865 s).
+commit c0591fc with an empty HOME in 1,083 s (57 steps), alone on the
+machine. Its longest lanes are the bench lane (releases 1.1 and 1.5, 1,007 s)
+and the proof lane (955 s).
 
 `make signoff` builds every result from a clean checkout: synthesis and the
 layout stages of the six releases to GDS, `RELEASE_BUILD_JOBS` (3) of them
 side by side at the pinned thread count, the six hand-off sets of `make
 views` (the base check and the ECO stage of release 1.2 among them), then the
-full sign-off of the six configurations side by side, one list of releases
-in the Makefile, with `make record-rows` after a record run, and the
+full sign-off of the six configurations, `SIGNOFF_PARALLEL` (3) of them side
+by side, since six at once ran the machine's 47 GB out of memory (run 031),
+one list of releases in the Makefile, with `make record-rows` after a record run, and the
 project's own checks of each, the scan enable check, the view
 comparison, the antenna check of the abstract, the grade's two own checks,
 the derivative's checks with the failing case of its tree stage's lead
@@ -551,7 +551,7 @@ the steps each runs, are described in the tool notes in `tools/`.
 | `flow/` | layout stages from floorplan to final, with their settings |
 | `scripts/` | project checks, hand-off scripts, feed points and the layout picture |
 | `signoff/` | sign-off configurations of the six releases and the locked limits |
-| `eco/` | the release records of releases 1.1 to 1.5, and the patches and ECO stage of release 1.2 |
+| `eco/` | the release records of releases 1.1 to 1.6, and the patches and ECO stage of release 1.2 |
 | `grade148/` | release 1.3's design description, tree, ECO and final stage scripts, and reset register list |
 | `wide/` | release 1.4's RTL and bench patches, design description, tree stage script and reset register list |
 | `low_power/` | release 1.5's RTL patch, the trial patch of its finer gates alone, design description, tree stage, utilization check and reset register list |
