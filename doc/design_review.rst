@@ -475,7 +475,8 @@ layout trials.
      - The scan flush through all 8 chains of the grade (runs 018 and 019)
 
 The reviewer also recomputed the following figures and found that they hold
-at 7.40 ns and carry over to the grade: the frame overhead of W + 13 cycles,
+at 7.40 ns and carry over to the grade: the frame overhead of W + 13 cycles
+with both sinks ready since the start of frame,
 the port register bound of 0.5 ns, the RAM inputs' setup and hold from the
 Liberty at moderate slews, the RAM's minimum pulse width against the high
 phase, the decap need of 1.56 nF, and the utilization bound of 54 +- 1%,

@@ -372,8 +372,10 @@ Ossipee-DMS Specification, section 8):
   port transfers.
 - After the release ``s_raw_tready`` rises within two cycles, and a beat
   offered in the first cycle is held by the handshake until then.
-- TUSER and TLAST of both outputs are low while their TVALID is low and are
-  known from the first cycle after reset. ``m_luma_tdata`` and
+- TUSER and TLAST of both outputs are low while their TVALID is low, except
+  from the edge that samples ``core_rst_n`` low to the next edge, when they
+  can keep the values of a beat that waited at the port. They are known from
+  the first cycle after reset. ``m_luma_tdata`` and
   ``m_chroma_tdata`` can be unknown until the first beat with TVALID high,
   because the datapath has no reset.
 
@@ -455,10 +457,12 @@ The delay should be set from the bound.
 
 The bound covers lines 0 to n-3 of a frame of n lines, with unpadded input
 and both sinks ready. Lines n-2 and n-1 come from the line buffer after the
-last input line, at one beat a cycle, and have no bound. The input runs
-without a stall when frames are at least two line times of vertical blanking
-apart. Closer frames are held off by ``s_raw_tready``, and none of their
-beats is lost.
+last input line, at one beat a cycle, and have no bound. With both sinks
+ready at every edge since the start of the frame before, the input runs
+without a stall when each start of frame comes at least ``W + 13`` cycles
+after the end of line ``H-1`` of the frame before, which two blank lines give
+with at least four cycles of horizontal blanking. Closer frames are held off
+by ``s_raw_tready``, and none of their beats is lost.
 
 12 Power
 ========
@@ -784,8 +788,12 @@ Ports, registers and function           Same, the chroma order register included
                                         outputs equal in every cycle with
                                         ``scan_en`` low
 Latency                                 Same, exactly 11 cycles beyond the
-                                        window's lines, so the frame writer's
-                                        fixed delay holds (section 11)
+                                        window's lines with both output FIFOs
+                                        empty, and at most 13 after
+                                        backpressure, as in release 1.2
+                                        (Ossipee-DMS Specification, section
+                                        3.1), so the frame writer's fixed delay
+                                        holds (section 11)
 Outline and keep-out                    Same, 1,823.52 x 1,141.56 um with the
                                         160 x 160 um keep-out (sections 3 and 4)
 Pins, pin order and pin layers          Same shapes and places, which sign-off's
@@ -854,7 +862,11 @@ Ports, registers and function           Same, the chroma order register included
                                         outputs equal to release 1.2's in every
                                         cycle with ``scan_en`` low
 Latency                                 Same, exactly 11 cycles beyond the
-                                        window's lines (section 11)
+                                        window's lines with both output FIFOs
+                                        empty, and at most 13 after
+                                        backpressure, as in release 1.2
+                                        (Ossipee-DMS Specification, section
+                                        3.1; section 11)
 Pin edges, pin order and pin layers     Same: raw input on the west edge on
                                         Metal3, both output streams on the east
                                         edge on Metal3, clock, reset and scan on

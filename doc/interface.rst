@@ -83,10 +83,12 @@ Every line that the pipeline takes has exactly ``W/2`` pixel beats:
 - A line that ends with TLAST after fewer than ``W/2`` beats is padded. The
   block inserts the missing beats itself, each a copy of the last pixel beat
   received, and holds ``s_raw_tready`` low while it does so, for at most the
-  number of missing beats plus two cycles.
+  number of missing beats plus two cycles while both sinks are ready.
+  Backpressure during the padding lengthens it.
 - Pixel beats after the ``W/2``-th beat of a line are accepted and dropped up
   to and including the next beat with TLAST. The line ends at its
-  ``W/2``-th beat.
+  ``W/2``-th beat. A start-of-frame beat among them is not dropped. It ends
+  the frame, which keeps its completed lines, as in section 2.3.
 - A start-of-frame beat that arrives inside a line ends that line first, as if
   the beat before it had carried TLAST, and the line is padded when it is
   line 2 or later of its frame. A frame that a start of frame ends before it
@@ -125,8 +127,10 @@ registers, and the beat enters the pipeline as the first beat of line 0 of
 the new frame. No beat is lost in any of these cases.
 
 Frames closer together than two line times plus the drain are held off by
-``s_raw_tready``. With both sinks ready, every video timing with vertical
-blanking of at least two lines runs without a stall.
+``s_raw_tready``. With both sinks ready at every edge since the start of the
+frame before, the input runs without a stall when each start of frame comes
+at least ``W + 13`` cycles after the end of line ``H-1`` of the frame before,
+which two blank lines give with at least four cycles of horizontal blanking.
 
 3 Output streams
 ================
@@ -154,11 +158,13 @@ Order ``m_chroma_tdata[9:0]``    ``m_chroma_tdata[19:10]``  Format
 1     Cr                         Cb                         NV21
 ===== ========================== ========================== ======
 
-The two streams are independent AXI4-Stream masters. With both sinks ready,
-the chroma beat of quad ``(r, 2j)`` is offered in the same cycle as the luma
-beat ``j`` of line ``r``. When one sink holds TREADY low, the output buffer
-of that stream fills, and the pipeline and ``s_raw_tready`` then stall. The
-other stream carries on until its own buffer is empty. No beat is lost or
+The two streams are independent AXI4-Stream masters. With both sinks ready
+at every edge since the start of frame entered the pipeline, the chroma beat
+of quad ``(r, 2j)`` is offered in the same cycle as the luma beat ``j`` of
+line ``r``. After backpressure on one stream, the two streams can be some
+cycles apart. When one sink holds TREADY low, the output buffer of that
+stream fills, and the pipeline and ``s_raw_tready`` then stall. The other
+stream carries on until its own buffer is empty. No beat is lost or
 reordered.
 
 3.1 Throughput and latency
@@ -236,9 +242,10 @@ Release                                     ``WIDTH``
 1.4 (wide-line derivative)                  16 to 4,096, even
 =========================================== =================
 
-Coefficient writes use value bits [7:0] as a two's complement number and
-ignore bits [15:8]. Addresses ``0x10 + k`` to ``0x3F`` with ``k`` of TAPS or
-more are not listed and are ignored.
+Writes to the luma coefficients and to the chroma matrix (0x04 to 0x07) use
+value bits [7:0] as a two's complement number and ignore bits [15:8].
+Addresses ``0x10 + k`` to ``0x3F`` with ``k`` of TAPS or more are not listed
+and are ignored.
 
 The tap positions and reset coefficients are given in table 2. Position
 ``(dy, dx)`` is relative to the output pixel. With TAPS below 13 the first

@@ -280,12 +280,14 @@ the drain loads the held beat as line 0, beat 0.
 
 After line ``H-1`` of a full frame, ready stays low through the flush and the
 drain, so the next start of frame is transferred only after every output beat
-of the previous frame. With both sinks ready, the first beat after the end of
-line ``H-1`` is transferred ``W + 13`` edges after it (1,933 at a width of
-1,920). The input runs without a stall when frames are at least two line times
-plus the drain apart, and closer frames are held off and lose no beat. Note
-that 1,920-pixel frames sent back to back bring the long-run rate to 1.996
-pixels a cycle, so throughput is measured inside a frame.
+of the previous frame. With both sinks ready at every edge since the start of
+frame entered the pipeline, the first beat after the end of line ``H-1`` is
+transferred ``W + 13`` edges after it (1,933 at a width of 1,920).
+Backpressure earlier in the frame can delay it further. The input runs without
+a stall when frames are at least two line times plus the drain apart, and
+closer frames are held off and lose no beat. Note that 1,920-pixel frames sent
+back to back bring the long-run rate to 1.996 pixels a cycle, so throughput is
+measured inside a frame.
 
 4.4 End of frame
 ----------------
@@ -317,8 +319,10 @@ first flush beat is loaded.
 The drain ends when the beat register, the window, the datapath and both
 output FIFOs hold no valid beat. Every output beat of the frame has then been
 transferred, and only then do the active registers take the shadows for the
-next frame. With both sinks ready, the next start of frame is transferred 13
-edges after the last flush beat is loaded.
+next frame. With both sinks ready at every edge since the start of frame
+entered the pipeline, the next start of frame is transferred 13 edges after
+the last flush beat is loaded. Backpressure earlier in the frame can delay it
+further.
 
 No output uses a RAM word that the current frame has not written, so the RAMs
 need no clearing after reset or between frames.
@@ -1728,11 +1732,11 @@ counters, compares and constants that take a beat or word index. The filter,
 direction, chroma and output units carry no position: the window reflects
 at column W-1 on the last-beat flag, not on a count. A 4,096-pixel line
 overflows every 10-bit beat and 9-bit word signal above, so each is widened.
-The configuration's ``write_value`` register is 16 bits in both. Latency
-stays 11 cycles, the read and write slots alternate as before (section 5.2),
-and ``TAPS`` stays 13. ``WIDTH`` accepts even values from 16 to 4,096, and
-its reset value stays 1920; a value outside that range is ignored, as in the
-release. ``HEIGHT`` is unchanged.
+The configuration's ``write_value`` register is 16 bits in both. Latency with
+empty output FIFOs stays 11 cycles, the read and write slots alternate as
+before (section 5.2), and ``TAPS`` stays 13. ``WIDTH`` accepts even values
+from 16 to 4,096, and its reset value stays 1920; a value outside that range
+is ignored, as in the release. ``HEIGHT`` is unchanged.
 
 20.4 Outline and floorplan
 --------------------------
@@ -1892,10 +1896,11 @@ final layout.
 
 Release 1.5 is a low-power implementation of release 1.2 at 8.70 ns. It has
 release 1.2's function, the chroma order register included, its latency of
-exactly 11 cycles, and its outline, keep-out, signal and supply pins, pin
-order, layers and chain ports, so it drops into release 1.2's place in the
-SoC's floorplan and in the frame writer's fixed delay. It is a new layout on
-every mask.
+exactly 11 cycles with both output FIFOs empty, and at most 13 after
+backpressure, as in release 1.2 (section 3.1), and its outline, keep-out,
+signal and supply pins, pin order, layers and chain ports, so it drops into
+release 1.2's place in the SoC's floorplan and in the frame writer's fixed
+delay. It is a new layout on every mask.
 
 21.1 Purpose and limits
 -----------------------
@@ -1917,8 +1922,9 @@ Standard-cell power at full load            33.134 mW                29.82 mW at
 (sign-off figure ``power_mw`` less
 ``macro_power_mw``, typical corner,
 ``workload`` run)
-Latency beyond the window's two lines       14 cycles at most        exactly 11 cycles
-                                            (11 as built)
+Latency beyond the window's two lines       14 cycles at most        exactly 11 with empty
+                                            (11 as built)            output FIFOs (section
+                                                                     3.1)
 =========================================== ======================== ========================
 
 The power figure is sign-off's own, computed from the ``workload`` run of
@@ -2196,16 +2202,17 @@ goal at the tree stage by 0.4 mW.
 The merged product stage removes the 728 product flops of the luma filter,
 which change in nearly every cycle (4.19 mW on release 1.2's layout), and 91
 leaf buffers with them, and the merged multiply and sum is smaller than the
-two stages it replaces. The stage that it saves stands behind the
-saturation, where a lane is 10 bits, so the latency stays 11 cycles. The
-trial was taken only after synthesis showed that the merged stage meets 8.70
-ns (by its estimate, with 0.01 ns to spare), and the layout keeps +1.08 ns on
-the filter lanes at the slow corner (finding L5). Sign-off counts power
-without delays, so a replay of both final layouts with their delays, over
-3,745 clock edges of the ``workload`` run (``make lp-glitch``), was compared
-(finding L8). Glitches added 1.95 mW to release 1.2's logic and 1.09 mW to
-release 1.5's, so the merge adds none, and with glitches release 1.5 draws
-16.77 mW of standard cells against release 1.2's 24.98 mW in that replay.
+two stages it replaces. The stage that it saves stands behind the saturation,
+where a lane is 10 bits, so the latency with empty output FIFOs stays 11
+cycles. The trial was taken only after synthesis showed that the merged stage
+meets 8.70 ns (by its estimate, with 0.01 ns to spare), and the layout keeps
++1.08 ns on the filter lanes at the slow corner (finding L5). Sign-off counts
+power without delays, so a replay of both final layouts with their delays,
+over 3,745 clock edges of the ``workload`` run (``make lp-glitch``), was
+compared (finding L8). Glitches added 1.95 mW to release 1.2's logic and 1.09
+mW to release 1.5's, so the merge adds none, and with glitches release 1.5
+draws 16.77 mW of standard cells against release 1.2's 24.98 mW in that
+replay.
 
 The worst slack of each path class at the final layout, at the slow and fast
 corners, is given below beside release 1.2's (``make lp-classes``). The gate
@@ -2314,10 +2321,11 @@ pin order and outline to release 1.2's final layout.
 
 Release 1.6 is an area-recovery release of release 1.5 at 8.70 ns. It has
 release 1.5's function, which is release 1.2's with the chroma order register,
-its latency of exactly 11 cycles, and its ports and pin order, on a smaller
-outline that the block's own rule gives its smaller netlist. It is a new
-layout on every mask and not a drop-in: the outline, the pin positions and the
-abstract change.
+its latency of exactly 11 cycles with both output FIFOs empty, and at most 13
+after backpressure, as in release 1.2 (section 3.1), and its ports and pin
+order, on a smaller outline that the block's own rule gives its smaller
+netlist. It is a new layout on every mask and not a drop-in: the outline, the
+pin positions and the abstract change.
 
 22.1 Purpose and limits
 -----------------------
@@ -2342,7 +2350,9 @@ die_height_um``)
 Standard-cell power at full load            22.686 mW (goal          23.14 mW at most (release
 (``power_mw`` less ``macro_power_mw``,      29.82 mW)                1.5's plus 2%)
 typical corner, ``workload`` run)
-Latency beyond the window's two lines       exactly 11 cycles        exactly 11 cycles
+Latency beyond the window's two lines       exactly 11 with empty    exactly 11 with empty
+                                            output FIFOs (section    output FIFOs (section
+                                            3.1)                     3.1)
 =========================================== ======================== ==========================
 
 The power limit keeps area from being bought with power. The power table of
@@ -2510,9 +2520,9 @@ two lanes share load straight from the window at stage 4 on
 coefficient operands and the set they hold also load at stage 4, by release
 1.5's rule, so each lane's sums of products load at stage 5 (``g_gate[5]``),
 the rounding at stage 6 and the saturation at stage 7. Two delay stages at
-stages 8 and 9 keep the latency at 11 cycles. The chroma products of stage 6
-read the active matrix without an operand register, so the chroma gate of
-stage 5 clocks the colour differences alone.
+stages 8 and 9 keep the latency with empty output FIFOs at 11 cycles. The
+chroma products of stage 6 read the active matrix without an operand
+register, so the chroma gate of stage 5 clocks the colour differences alone.
 
 No gate is added, so every row names release 1.2 or 1.5, and the cycle kinds
 and rules of section 21.3 apply unchanged.

@@ -700,8 +700,8 @@ The grade runs release 1.2's RTL, testbench and model unchanged, from the
 same patched copy. Its design description differs only in the clock, so the
 sign-off bench, the netlist simulations and the power runs use a period of
 6.73 ns (Ossipee-DMS Specification, section 19). The throughput of 2.0 pixels
-per cycle and the latency of 11 cycles are counted in cycles and do not
-change with the period.
+per cycle and the latency of 11 cycles with empty output FIFOs are counted
+in cycles and do not change with the period.
 
 The sign-off groups of the grade are those of release 1.2, and their results
 on the grade's layout are given below (run 018).

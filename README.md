@@ -56,7 +56,7 @@ gave each of them again.
 | Clock period, `func` | 8.70 ns; 6.73 ns for release 1.3 | setup slack +1.528 ns (slow), hold +0.088 ns (fast) | setup +1.531 ns, hold +0.088 ns | setup +0.126 ns, hold +0.070 ns | setup +0.979 ns, hold +0.071 ns | setup +1.063 ns, hold +0.034 ns | setup +0.885 ns, hold +0.037 ns | 015, 018, 021, 025, 030 |
 | Clock period, `shift` | 40 ns | setup slack +32.29 ns, `scan_en` timed | +32.25 ns | +32.95 ns | +32.16 ns | +32.05 ns | +32.19 ns | 015, 018, 021, 025, 030 |
 | Throughput | 2.0 pixels per cycle | 2.000 | 2.000 | 2.000 | 2.000, lines of 2,560 pixels | 2.000 | 2.000 | 015, 018, 021, 025, 030 (bench `workload`) |
-| Latency beyond the window's lines | at most 14 cycles; exactly 11 for releases 1.5 and 1.6 | 11 | 11 | 11 | 11 | 11 | 11 | 015, 018, 021, 025, 030 (bench `workload`) |
+| Latency beyond the window's lines | at most 14 cycles; for releases 1.5 and 1.6 exactly 11 with empty output FIFOs (Ossipee-DMS Specification, section 3.1) | 11 | 11 | 11 | 11 | 11 | 11 | 015, 018, 021, 025, 030 (bench `workload`) |
 | Size | about 32,000 cells (ceiling 64,000) | 27,941 after synthesis (26,963 logic), TAPS 13; 32,026 placed, 240 spares, 49,780 decap | the same cells; 32 spares used, 208 free | 28,103 after synthesis (27,180 logic), TAPS 13; 33,134 placed, 240 spares, 49,690 decap | 27,918 after synthesis (26,913 logic), TAPS 13; 32,386 placed, 240 spares, 49,764 decap | 25,090 after synthesis (24,352 logic), TAPS 13; 29,642 placed, 240 spares, 33,825 decap | 24,774 after synthesis (24,764 logic), TAPS 13; 29,206 placed, 240 spares, 27,129 decap | 015, 018, 021, 025, 030 |
 | Metal-only change | no cell added, removed, moved or resized | | 0, 0, 0, 0; 87 nets routed again; 9 masks changed, Metal1 to Metal5 and Via1 to Via4 | new layout on every mask; ports, pins, pin order and outline of release 1.2 | new layout and outline; ports and pin order of release 1.2 | new layout on every mask; ports, pins, pin order and outline of release 1.2 | new layout on every mask and a new outline; ports and pin order of release 1.5 | 015, 018, 021, 025, 030 |
 | Die area | 2,081,000 to 2,082,300 um2; 2,889,000 to 2,989,000 um2 for release 1.4; at most 1,915,000 um2 and 1.595 to 1.605:1 for release 1.6 | 2,081,657 um2 | the same | the same | 2,941,585 um2 | 2,081,657 um2 | 1,907,103 um2 (1,745.76 x 1,092.42 um, 1.598:1) | 015, 018, 021, 025, 030 |
@@ -74,19 +74,21 @@ gave each of them again.
 
 ## Release 1.6
 
-Release 1.6 is an area-recovery release of release 1.5 at 8.70 ns for a
-second SoC whose slot for the block keeps the 1.6:1 shape, the north-east
-corner and the pin edges, but holds at most 92% of release 1.5's area
-(Ossipee-DMS Specification, section 22). It keeps release 1.5's function,
-the chroma order register included, its latency of exactly 11 cycles, its
-ports and their order along each edge, on a new layout and a smaller outline:
-1,745.76 x 1,092.42 um, 91.6% of release 1.5's 2,081,657 um2. It is not a
-drop-in, since the outline, the pin positions and the abstract change
-(Ossipee-DMS Integration Notes, section 19). Its standard cells draw 19.54 mW
-at full load against release 1.5's 22.69 mW and the limit of 23.14 mW. The
-release commit is 5b30937: `make signoff` on a clean checkout of it gave `SIGNOFF
-PASS ossipee_compact` with the record written (run 031) and with the release
-bars (run 032), beside the five earlier releases.
+Release 1.6 is an area-recovery release of release 1.5 at 8.70 ns for a second
+SoC whose slot for the block keeps the 1.6:1 shape, the north-east corner and
+the pin edges, but holds at most 92% of release 1.5's area (Ossipee-DMS
+Specification, section 22). It keeps release 1.5's function, the chroma order
+register included, its latency of exactly 11 cycles with both output FIFOs
+empty, and at most 13 after backpressure, as in release 1.2 (Ossipee-DMS
+Specification, section 3.1), its ports and their order along each edge, on a
+new layout and a smaller outline: 1,745.76 x 1,092.42 um, 91.6% of release
+1.5's 2,081,657 um2. It is not a drop-in, since the outline, the pin positions
+and the abstract change (Ossipee-DMS Integration Notes, section 19). Its
+standard cells draw 19.54 mW at full load against release 1.5's 22.69 mW and
+the limit of 23.14 mW. The release commit is 5b30937: `make signoff` on a
+clean checkout of it gave `SIGNOFF PASS ossipee_compact` with the record
+written (run 031) and with the release bars (run 032), beside the five earlier
+releases.
 
 ![Layout of release 1.6 with its clock tree in green, the spare islands in
 yellow, the TopMetal1 supply straps and the four RAMs, the north-east one
@@ -153,15 +155,16 @@ Left open in release 1.6:
 Release 1.5 is a low-power implementation of release 1.2 at 8.70 ns for a
 battery-powered IoT camera SoC whose budget allows the block about 30 mW of
 standard-cell power at full load (Ossipee-DMS Specification, section 21). It
-keeps release 1.2's function, the chroma order register included, its
-latency of exactly 11 cycles, its outline, keep-out, pins, pin order, layers
-and chain ports, so it is a drop-in for release 1.2 on a new layout on every
-mask (Ossipee-DMS Integration Notes, section 18). Sign-off gives 22.686 mW of
-standard cells at full load against the goal of 29.82 mW, 68.5% of release
-1.2's 33.134 mW (run 025). The release commit is 4f7d607: `make signoff` on
-a clean checkout of it gave `SIGNOFF PASS ossipee_low_power` with the record
-written (run 027) and with the release bars (run 028), beside the four
-earlier releases.
+keeps release 1.2's function, the chroma order register included, its latency
+of exactly 11 cycles with both output FIFOs empty, and at most 13 after
+backpressure, as in release 1.2 (Ossipee-DMS Specification, section 3.1), its
+outline, keep-out, pins, pin order, layers and chain ports, so it is a drop-in
+for release 1.2 on a new layout on every mask (Ossipee-DMS Integration Notes,
+section 18). Sign-off gives 22.686 mW of standard cells at full load against
+the goal of 29.82 mW, 68.5% of release 1.2's 33.134 mW (run 025). The release
+commit is 4f7d607: `make signoff` on a clean checkout of it gave `SIGNOFF PASS
+ossipee_low_power` with the record written (run 027) and with the release bars
+(run 028), beside the four earlier releases.
 
 ![Layout of release 1.5 with its clock tree in green, the spare islands in
 yellow, the TopMetal1 supply straps and the four RAMs; other signal wires
@@ -245,7 +248,7 @@ hidden (make wide-picture, run 020)](doc/ossipee_wide_layout.png)
   position is listed with its width in both (section 20.3), and the RTL
   patch (`wide/rtl.patch`) widens each by one bit, the window's step test and
   the width decode included. `WIDTH` accepts even values from 16 to 4,096.
-  Latency stays 11 cycles and TAPS 13.
+  Latency with empty output FIFOs stays 11 cycles and TAPS 13.
 - The bench patch (`wide/bench.patch`), written from the specification,
   moves the model's limit and the RAM schedule probe to 4,096 pixels and
   10-bit addresses, adds lines of 2,050 to 4,096 pixels to `sizes`, 4,096
